@@ -1,0 +1,145 @@
+# ==============================================================================
+# test_model.py : unit tests of the model arithmetic and entry
+# ==============================================================================
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from combiner_model import (  # noqa: E402
+    Entry, Term, entry_bits, entry_data_words, entry_words, macro_fields, pack_entry, round_shift,
+    saturate, slot_output, unpack_entry)
+
+
+class Rounding(unittest.TestCase):
+
+    def test_exact_halves_go_to_even(self):
+        for shift in range(8):
+            half = 1 << (10 + shift)
+            one = 1 << (11 + shift)
+            self.assertEqual(round_shift(half, shift), 0)
+            self.assertEqual(round_shift(3 * half, shift), 2)
+            self.assertEqual(round_shift(5 * half, shift), 2)
+            self.assertEqual(round_shift(-half, shift), 0)
+            self.assertEqual(round_shift(-3 * half, shift), -2)
+            self.assertEqual(round_shift(-5 * half, shift), -2)
+            self.assertEqual(round_shift(half + 1, shift), 1)
+            self.assertEqual(round_shift(half - 1, shift), 0)
+            self.assertEqual(round_shift(-half - 1, shift), -1)
+            self.assertEqual(round_shift(7 * one, shift), 7)
+
+    def test_halves_at_the_ports(self):
+        self.assertEqual(slot_output([(1, 0)], [(1024, 1024)], 0), (0, 0))
+        self.assertEqual(slot_output([(3, 0)], [(1024, 1024)], 0), (2, 2))
+        self.assertEqual(slot_output([(-1, 0)], [(1024, 1024)], 0), (0, 0))
+        self.assertEqual(slot_output([(-3, 0)], [(1024, 1024)], 0), (-2, -2))
+
+
+class Saturation(unittest.TestCase):
+
+    def test_most_negative_inputs(self):
+        samples = [(-2048, -2048)] * 4
+        self.assertEqual(slot_output(samples, [(-2048, -2048)] * 4, 0), (0, 2047))
+        self.assertEqual(slot_output(samples, [(2047, 2047)] * 4, 0), (0, -2048))
+        self.assertEqual(slot_output(samples[:1], [(-2048, 0)], 0), (2047, 2047))
+        self.assertEqual(slot_output(samples[:1], [(-2048, 0)], 7), (16, 16))
+
+    def test_ends_without_saturation(self):
+        self.assertEqual(slot_output([(0, -2048)], [(0, -2048)], 0), (-2048, 0))
+        self.assertEqual(slot_output([(2047, 0)], [(2047, 0)], 0), (2046, 0))
+        self.assertEqual(saturate(2048), 2047)
+        self.assertEqual(saturate(-2049), -2048)
+        self.assertEqual(saturate(-2048), -2048)
+
+    def test_five_terms_at_the_largest_sum(self):
+        result = slot_output([(-2048, -2048)] * 5, [(-2048, -2048)] * 5, 7)
+        self.assertEqual(result, (0, 160))
+        self.assertEqual(slot_output([(-2048, -2048)] * 5, [(-2048, -2048)] * 5, 0), (0, 2047))
+        self.assertEqual(slot_output([(-2048, -2048)] * 5, [(2047, 2047)] * 5, 0), (0, -2048))
+        self.assertEqual(slot_output([(-2048, -2048)] * 5, [(-2048, 0)] * 5, 7), (80, 80))
+
+
+class Packing(unittest.TestCase):
+
+    def test_sizes(self):
+        self.assertEqual([entry_bits(t) for t in (3, 4, 5)], [108, 143, 178])
+        self.assertEqual([entry_words(t) for t in (3, 4, 5)], [7, 9, 12])
+
+    def test_round_trip_and_split(self):
+        rng = random.Random(5)
+        for terms in (3, 4, 5):
+            for _ in range(50):
+                entry = Entry([Term(rng.randrange(8), rng.randrange(256), rng.randrange(-2048, 2048),
+                                    rng.randrange(-2048, 2048)) for _ in range(terms)], rng.randrange(8))
+                value = pack_entry(entry)
+                self.assertLess(value, 1 << entry_bits(terms))
+                self.assertEqual(unpack_entry(value, terms), entry)
+                control, low, high = macro_fields(value, terms)
+                self.assertLess(control, 1 << (11 * terms + 3))
+                self.assertLessEqual(11 * terms + 3, 64)
+                self.assertLess(low, 1 << (12 * terms))
+                self.assertLess(high, 1 << (12 * terms))
+                words = entry_data_words(value, terms)
+                joined = 0
+                for word in words:
+                    joined = (joined << 16) | word
+                self.assertEqual(joined, value)
+
+    def test_weight_halves_at_five_terms(self):
+        entry = Entry([Term(7, 0, 0, 0) for _ in range(5)], 0)
+        entry.terms[2].weight_i = -1
+        control, low, high = macro_fields(pack_entry(entry), 5)
+        self.assertEqual(low, 0xFFF << 48)
+        self.assertEqual(high, 0)
+        entry.terms[2].weight_i = 0
+        entry.terms[2].weight_q = -1
+        control, low, high = macro_fields(pack_entry(entry), 5)
+        self.assertEqual(low, 0)
+        self.assertEqual(high, 0xFFF)
+
+    def test_field_positions_at_four_terms(self):
+        entry = Entry([Term(7, 0, 0, 0) for _ in range(4)], 5)
+        entry.terms[1] = Term(3, 0xA5, 0x123, -0x456)
+        value = pack_entry(entry)
+        self.assertEqual(value & 7, 5)
+        self.assertEqual(value >> 14 & 0xFF, 0xA5)
+        self.assertEqual(value >> 22 & 7, 3)
+        self.assertEqual(value >> (47 + 24) & 0xFFF, 0x123)
+        self.assertEqual(value >> (47 + 36) & 0xFFF, -0x456 & 0xFFF)
+
+    def test_last_term_at_each_count(self):
+        # offset, source, weight_i and weight_q of the last term, low bit and width
+        fields = {
+            3: [(25, 8), (33, 3), (84, 12), (96, 12)],
+            4: [(36, 8), (44, 3), (119, 12), (131, 12)],
+            5: [(47, 8), (55, 3), (154, 12), (166, 12)],
+        }
+        for terms, positions in fields.items():
+            entry = Entry([Term(7, 0, 0, 0) for _ in range(terms)], 0)
+            entry.terms[-1] = Term(4, 0xFF, -1, -1)
+            value = pack_entry(entry)
+            expected = 0
+            for low, width in positions:
+                expected |= ((1 << width) - 1) << low
+            for k in range(terms - 1):
+                expected |= 7 << (3 + 11 * k + 8)
+            expected &= ~(3 << (3 + 11 * (terms - 1) + 8))
+            self.assertEqual(value, expected, f"TERMS = {terms}")
+            self.assertEqual(positions[-1][0] + 12, entry_bits(terms))
+
+    def test_data_words_at_five_terms(self):
+        value = (1 << 178) - 1
+        words = entry_data_words(value, 5)
+        self.assertEqual(len(words), 12)
+        self.assertEqual(words[0], 0x3)
+        self.assertEqual(words[1:], [0xFFFF] * 11)
+        entry = unpack_entry(value, 5)
+        self.assertEqual([term.source for term in entry.terms], [7] * 5)
+        self.assertEqual(entry.shift, 7)
+
+
+if __name__ == "__main__":
+    unittest.main()

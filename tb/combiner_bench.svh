@@ -1,0 +1,388 @@
+// ==============================================================================
+// combiner_bench.svh : stimulus, ring master and checks of both benches
+// ==============================================================================
+
+// ------------------------------------------------------------------------------
+// Case storage
+// ------------------------------------------------------------------------------
+// Record layouts are those written by model/make_cases.py.
+
+localparam int CORE_DEPTH     = 40960;
+localparam int RING_DEPTH     = 8192;
+localparam int PACKET_DEPTH   = 1024;
+localparam int MISMATCH_LIMIT = 10;
+localparam real RING_PHASE_NS = 13.0;
+localparam real RING_HALF_NS  = 20.0;
+
+logic [159:0] core_case   [CORE_DEPTH];
+logic [59:0]  ring_case   [RING_DEPTH];
+logic [367:0] packet_case [PACKET_DEPTH];
+logic [31:0]  info        [16];
+
+string test_name = "workload";
+real   period_ns = 7.52;
+int    core_cycles = 0;
+int    ring_cycles = 0;
+int    packet_count = 0;
+int    return_delay = 0;
+int    mismatches = 0;
+
+// ------------------------------------------------------------------------------
+// Design ports
+// ------------------------------------------------------------------------------
+
+logic        core_clk = 1'b0;
+logic        core_rst_n = 1'b0;
+logic        ring_clk = 1'b0;
+logic        ring_rst_n = 1'b0;
+logic        test_mode = 1'b0;
+logic        scan_en = 1'b0;
+logic [7:0]  scan_in = 8'd0;
+logic [7:0]  scan_out;
+logic        up_frame = 1'b0;
+logic [11:0] up_i [5] = '{default: 12'd0};
+logic [11:0] up_q [5] = '{default: 12'd0};
+logic        up_valid [5] = '{default: 1'b0};
+logic        up_sof [5] = '{default: 1'b0};
+logic [11:0] dn_i;
+logic [11:0] dn_q;
+logic        dn_valid;
+logic        dn_sof;
+logic [15:0] ring_in_data = 16'd0;
+logic        ring_in_valid = 1'b0;
+logic        ring_in_sop = 1'b0;
+logic [15:0] ring_out_data;
+logic        ring_out_valid;
+logic        ring_out_sop;
+
+// ------------------------------------------------------------------------------
+// Clocks
+// ------------------------------------------------------------------------------
+
+initial begin
+  if (!$value$plusargs("period_ns=%f", period_ns))
+    period_ns = 7.52;
+  forever #(period_ns / 2.0) core_clk = ~core_clk;
+end
+
+initial begin
+  #(RING_PHASE_NS) ring_clk = 1'b1;
+  forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+end
+
+// ------------------------------------------------------------------------------
+// Reporting
+// ------------------------------------------------------------------------------
+
+task automatic mismatch(input string message);
+  mismatches++;
+  if (mismatches <= MISMATCH_LIMIT)
+    $display("BENCH FAIL %s: %s", test_name, message);
+  if (mismatches == MISMATCH_LIMIT)
+    $display("BENCH FAIL %s: further mismatches not shown", test_name);
+endtask
+
+// ------------------------------------------------------------------------------
+// Core side
+// ------------------------------------------------------------------------------
+// Inputs of cycle c are driven at the falling edge inside cycle c, so the
+// design registers them at edge c + 1. Outputs of cycle c are read at that
+// falling edge, before the new inputs are driven.
+
+int  last_frame = -1000000;
+int  frame_samples = 0;
+bit  in_frame = 1'b0;
+int  min_frame_samples = 1000000;
+int  max_latency = -1;
+int  full_frames = 0;
+logic [26:0] compare_store [4096];
+
+task automatic drive_core(input logic [159:0] record);
+  core_rst_n = record[0];
+  up_frame = record[1];
+  for (int u = 0; u < 5; u++) begin
+    up_i[u]     = record[2 + 26 * u +: 12];
+    up_q[u]     = record[14 + 26 * u +: 12];
+    up_valid[u] = record[26 + 26 * u];
+    up_sof[u]   = record[27 + 26 * u];
+  end
+endtask
+
+task automatic check_core(input int cycle, input logic [159:0] record);
+  logic [26:0] seen;
+  logic [26:0] expected;
+  seen = {dn_q, dn_i, dn_sof, dn_valid, 1'b1};
+  expected = {record[158:147], record[146:135], record[134], record[133], 1'b1};
+  if (record[132] && seen !== expected)
+    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d expected valid %b sof %b i %0d q %0d",
+                       cycle, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), record[133], record[134],
+                       $signed(record[146:135]), $signed(record[158:147])));
+
+  // frame alignment: the second window repeats the first
+  if (info[6] != 0) begin
+    if (cycle >= int'(info[4]) && cycle < int'(info[4] + info[6]))
+      compare_store[cycle - int'(info[4])] = seen;
+    if (cycle >= int'(info[5]) && cycle < int'(info[5] + info[6]) && compare_store[cycle - int'(info[5])] !== seen)
+      mismatch($sformatf("core cycle %0d: output differs from cycle %0d after the other reset phase",
+                         cycle, cycle - int'(info[5]) + int'(info[4])));
+  end
+
+  // samples per frame and slot counter to output latency
+  if (dn_sof === 1'b1) begin
+    if (in_frame) begin
+      full_frames++;
+      if (frame_samples < min_frame_samples)
+        min_frame_samples = frame_samples;
+    end
+    in_frame = 1'b1;
+    frame_samples = 0;
+    if (cycle - last_frame - 2 > max_latency)
+      max_latency = cycle - last_frame - 2;
+  end
+  if (dn_valid === 1'b1)
+    frame_samples++;
+endtask
+
+task automatic run_core();
+  drive_core(core_case[0]);
+  for (int c = 0; c < core_cycles; c++) begin
+    @(negedge core_clk);
+    check_core(c, core_case[c]);
+    drive_core(core_case[c]);
+    if (core_case[c][1])
+      last_frame = c;
+  end
+endtask
+
+// ------------------------------------------------------------------------------
+// Ring master
+// ------------------------------------------------------------------------------
+// The master sends its packets in order. A refusal of a tracked write is seen
+// a ring return delay after the header came back, and the master then resends
+// that write, with resend set, and every write after it.
+
+bit sent       [PACKET_DEPTH];
+bit resend_now [PACKET_DEPTH];
+int generation [PACKET_DEPTH];
+int earliest   [PACKET_DEPTH];
+int learn_cycle [$];
+int learn_index [$];
+int learn_generation [$];
+int sending = -1;
+int send_position = 0;
+int last_header_cycle = -10;
+int last_header_index = 0;
+int group_state [16];
+bit packet_variant = 1'b0;
+int open_refused = 0;
+int open_served = 0;
+
+function automatic logic [17:0] packet_word(input int index, input int position);
+  return packet_case[index][48 + 20 * position +: 18];
+endfunction
+
+function automatic bit is_write(input int index);
+  logic [1:0] opcode;
+  opcode = packet_word(index, 0)[12:11];
+  return opcode == 2'd0 || opcode == 2'd2;
+endfunction
+
+task automatic master_step(input int m, output logic [17:0] word);
+  int next;
+  logic [15:0] data;
+
+  // returned header of the packet sent one cycle earlier
+  if (ring_out_valid === 1'b1 && ring_out_sop === 1'b1 && last_header_cycle == m - 1) begin
+    data = ring_out_data;
+    if (packet_case[last_header_index][24] && data[10] && !data[9]) begin
+      learn_cycle.push_back(m + return_delay);
+      learn_index.push_back(last_header_index);
+      learn_generation.push_back(generation[last_header_index]);
+    end
+  end
+
+  // refusals learnt this cycle
+  for (int k = 0; k < learn_cycle.size(); k++) begin
+    if (learn_cycle[k] == m) begin
+      int index;
+      index = learn_index[k];
+      if (generation[index] == learn_generation[k] && sent[index]) begin
+        for (int j = index; j < packet_count; j++)
+          if (is_write(j) && sent[j]) begin
+            sent[j] = 1'b0;
+            generation[j]++;
+          end
+        resend_now[index] = 1'b1;
+        if (m + int'(packet_case[index][47:40]) > earliest[index])
+          earliest[index] = m + int'(packet_case[index][47:40]);
+      end
+    end
+  end
+  for (int k = learn_cycle.size() - 1; k >= 0; k--)
+    if (learn_cycle[k] == m) begin
+      learn_cycle.delete(k);
+      learn_index.delete(k);
+      learn_generation.delete(k);
+    end
+
+  // next word
+  word = 18'd0;
+  if (sending < 0) begin
+    next = -1;
+    for (int j = 0; j < packet_count && next < 0; j++)
+      if (!sent[j])
+        next = j;
+    if (next >= 0 && earliest[next] <= m) begin
+      sent[next] = 1'b1;
+      sending = next;
+      send_position = 0;
+    end
+  end
+  if (sending >= 0) begin
+    word = packet_word(sending, send_position);
+    if (send_position == 0) begin
+      if (resend_now[sending])
+        word[8] = 1'b1;
+      last_header_cycle = m;
+      last_header_index = sending;
+    end
+    send_position++;
+    if (send_position == int'(packet_case[sending][39:32]))
+      sending = -1;
+  end
+endtask
+
+// ------------------------------------------------------------------------------
+// Ring side
+// ------------------------------------------------------------------------------
+
+task automatic check_ring(input int m, input logic [59:0] record);
+  logic [15:0] expected;
+  logic [15:0] other;
+  int group;
+  bit variant;
+  if (!record[19])
+    return;
+  if (ring_out_valid !== record[20]) begin
+    mismatch($sformatf("ring cycle %0d: ring_out_valid %b expected %b", m, ring_out_valid, record[20]));
+    return;
+  end
+  if (!record[20])
+    return;
+  expected = record[37:22];
+  other = record[54:39];
+  group = int'(record[59:56]);
+  if (ring_out_sop !== record[21])
+    mismatch($sformatf("ring cycle %0d: ring_out_sop %b expected %b", m, ring_out_sop, record[21]));
+  if (!record[38]) begin
+    if (ring_out_data !== expected)
+      mismatch($sformatf("ring cycle %0d: ring_out_data %04h expected %04h", m, ring_out_data, expected));
+    return;
+  end
+
+  // an outcome left open: not yet served, or served
+  if (record[55]) begin
+    if (ring_out_data === expected)
+      variant = 1'b0;
+    else if (ring_out_data === other)
+      variant = 1'b1;
+    else begin
+      mismatch($sformatf("ring cycle %0d: ring_out_data %04h expected %04h or %04h", m, ring_out_data, expected, other));
+      return;
+    end
+    if (int'(variant) < group_state[group])
+      mismatch($sformatf("ring cycle %0d: refused after an earlier packet was served", m));
+    group_state[group] = int'(variant);
+    packet_variant = variant;
+    if (variant)
+      open_served++;
+    else
+      open_refused++;
+  end else if (ring_out_data !== (packet_variant ? other : expected))
+    mismatch($sformatf("ring cycle %0d: ring_out_data %04h expected %04h", m, ring_out_data,
+                       packet_variant ? other : expected));
+endtask
+
+task automatic run_ring();
+  logic [17:0] word;
+  ring_rst_n = ring_case[0][0];
+  for (int m = 0; m < ring_cycles; m++) begin
+    @(negedge ring_clk);
+    check_ring(m, ring_case[m]);
+    master_step(m, word);
+    if (word !== {ring_case[m][1], ring_case[m][2], ring_case[m][18:3]})
+      mismatch($sformatf("ring cycle %0d: master drives %05h, the model expected %05h", m, word,
+                         {ring_case[m][1], ring_case[m][2], ring_case[m][18:3]}));
+    ring_rst_n = ring_case[m][0];
+    ring_in_valid = word[17];
+    ring_in_sop = word[16];
+    ring_in_data = word[15:0];
+  end
+endtask
+
+// ------------------------------------------------------------------------------
+// Run
+// ------------------------------------------------------------------------------
+
+initial begin
+  real limit;
+  for (int k = 0; k < 16; k++) begin
+    info[k] = 32'd0;
+    group_state[k] = 0;
+  end
+  for (int j = 0; j < PACKET_DEPTH; j++) begin
+    sent[j] = 1'b0;
+    resend_now[j] = 1'b0;
+    generation[j] = 0;
+    earliest[j] = 0;
+  end
+  void'($value$plusargs("test=%s", test_name));
+  $readmemh({"tests/cases/", test_name, ".info.hex"}, info);
+  core_cycles = int'(info[0]);
+  ring_cycles = int'(info[1]);
+  packet_count = int'(info[2]);
+  return_delay = int'(info[7]);
+  if (core_cycles == 0 || core_cycles > CORE_DEPTH || ring_cycles > RING_DEPTH || packet_count > PACKET_DEPTH
+      || int'(info[8]) != TERMS || info[6] > 4096)
+    mismatch("case files missing or not for this bench");
+  else begin
+    $readmemh({"tests/cases/", test_name, ".core.hex"}, core_case, 0, core_cycles - 1);
+    $readmemh({"tests/cases/", test_name, ".ring.hex"}, ring_case, 0, ring_cycles - 1);
+    if (packet_count > 0)
+      $readmemh({"tests/cases/", test_name, ".master.hex"}, packet_case, 0, packet_count - 1);
+    for (int j = 0; j < packet_count; j++)
+      earliest[j] = int'(packet_case[j][23:0]);
+
+    // watchdog
+    limit = (core_cycles + 64) * period_ns;
+    fork
+      begin
+        fork
+          run_core();
+          run_ring();
+        join
+      end
+      begin
+        #(limit);
+        mismatch($sformatf("watchdog after %0.0f ns", limit));
+      end
+    join_any
+    disable fork;
+
+    if (info[3][0]) begin
+      if (full_frames == 0)
+        mismatch("no full output frame seen");
+      $display("FIGURE samples_per_frame %0d", min_frame_samples);
+      $display("FIGURE latency_cycles %0d", max_latency);
+      $display("FIGURE sustained_from_ns %0d", int'((real'(info[9]) + 0.5) * period_ns));
+      $display("FIGURE sustained_to_ns %0d", int'((real'(info[10]) + 0.5) * period_ns));
+    end
+  end
+  $display("%s: %0d core cycles, %0d ring cycles, %0d packets, %0d full frames, open outcomes %0d served %0d refused",
+           test_name, core_cycles, ring_cycles, packet_count, full_frames, open_served, open_refused);
+  if (mismatches == 0)
+    $display("BENCH PASS");
+  else
+    $display("BENCH FAIL %s: %0d mismatches", test_name, mismatches);
+  $finish;
+end
