@@ -66,7 +66,8 @@
       "+test=fifo",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=align"
+      "+test=align",
+      "+test=rejects"
     ],
     "timescale": "1ns/1ps"
   },

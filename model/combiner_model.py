@@ -859,8 +859,6 @@ def simulate(stim):
                 continue
             if cycle + 1 < epoch.release + FRAME:
                 continue
-            if cycle + 1 == epoch.release + FRAME and sof:
-                raise TimingError(f"uplink {u} sof in cycle {cycle} meets the end of initialization")
             error = False
             if sof:
                 error = aligned[u] and pointer[u] != 0

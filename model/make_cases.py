@@ -66,6 +66,19 @@ class Builder:
             x_i, x_q = value(u, c) if value else self.random_sample()
             self.stim.uplinks[u][c] = (x_i & 0xFFF, x_q & 0xFFF, 1, int((c - sof) % FRAME == 0))
 
+    def gaps(self, u, start, stop, gap):
+        """Valid gaps in a running uplink, each frame start moved to 256 valid samples after the last."""
+        lane = self.stim.uplinks[u]
+        last = max(c for c in range(start) if lane[c][2] and lane[c][3])
+        count = sum(1 for c in range(last, start) if lane[c][2])
+        for c in range(start, self.stim.core_cycles):
+            x_i, x_q, _, _ = lane[c]
+            if c < stop and gap(c):
+                lane[c] = (x_i, x_q, 0, 0)
+                continue
+            lane[c] = (x_i, x_q, 1, int(count % FRAME == 0))
+            count += 1
+
     def ring_reset(self, low, high):
         for m in range(low, high):
             self.stim.ring_reset[m] = 0
@@ -397,6 +410,13 @@ def uplinks():
     m = b.read_at_core(after + 100, ADDR_STATUS, "slip")
     m = b.register(m + 1, ADDR_STATUS, 0x04, "clear slip")
     m = b.read_at_core(b.applied_by + 100, ADDR_STATUS, "slip cleared")
+
+    # valid gaps on uplinks 1, 2 and 4 as well, late in the run
+    start = base + 45 * FRAME
+    b.gaps(1, start, n - 2 * FRAME, lambda c: c % 41 == 7)
+    b.gaps(2, start, n - 2 * FRAME, lambda c: c % 59 in (3, 4))
+    b.gaps(4, start, n - 2 * FRAME, lambda c: c % 113 in range(10, 14))
+    b.read_at_core(n - 250, ADDR_STATUS, "no frame errors after the gaps")
     return b
 
 
@@ -566,6 +586,17 @@ def core_reset():
     down = late + 4 * FRAME + 77
     b.core_reset(down, down + 20)
     done = down + 22 + FRAME
+
+    # one frame on uplinks 3 and 4 from the edge of initialization: the frame start
+    # of uplink 3 is dropped, so it never aligns, and that of uplink 4 is the first kept
+    for u, first in ((3, done - 2), (4, done - 1)):
+        for c in range(down, b.stim.core_cycles):
+            x_i, x_q, valid, sof = b.stim.uplinks[u][c]
+            b.stim.uplinks[u][c] = (x_i, x_q, int(first <= c < first + FRAME), int(c == first))
+    edge = [(21, Entry([Term(3, 21, 1024, -512)] + [Term() for _ in range(b.terms - 1)], 0)),
+            (22, Entry([Term(3, (22 - 145) % FRAME, -700, 900)] + [Term() for _ in range(b.terms - 1)], 0)),
+            (23, Entry([Term(), Term(4, 23, 1024, -512)] + [Term() for _ in range(b.terms - 2)], 0)),
+            (24, Entry([Term(), Term(4, 25, -700, 900)] + [Term() for _ in range(b.terms - 2)], 0))]
     rise = ring_cycle_of(down + 20) + 1
     b.add(Packet(rise, [(1, 1, header(OPCODE_TABLE_WRITE, 20))] + [(1, 0, 0xFFFF)] * entry_words(b.terms),
                  note="table write in the first ring cycle after the release"))
@@ -576,7 +607,7 @@ def core_reset():
     after = ring_cycle_of(done) + int(READY_WINDOW / 40) + 1
     b.add(Packet(after, [(1, 1, header(OPCODE_REG_WRITE, ADDR_CTRL)), (1, 0, 0), (1, 0, 1)], tracked=True,
                  retry_wait=2, note="enable without resend, refused"))
-    m = b.table(after + 30, [(20, entry)])
+    m = b.table(after + 30, [(20, entry)] + edge)
     m = b.read_at_core(b.applied_by + 110, ADDR_STATUS, "status after the second reset")
     return b
 
@@ -603,6 +634,8 @@ def ring_reset():
     b.ring_reset(fall, release)
     b.read(fall + 6, ADDR_STATUS, "read during ring reset")
     first = release + 2
+    b.add(Packet(first - 3, [(1, 1, header(OPCODE_REG_WRITE, ADDR_CTRL)), (1, 0, 0), (1, 0, 0)],
+                 note="disable in the last three ring cycles before the release"))
     m = b.read(first, ADDR_STATUS, "read in the first ring cycle after the release")
     m = b.read(m, ADDR_STATUS, "read as ready returns")
     m = b.read(first + int(READY_WINDOW / 40) + 2, ADDR_STATUS, "lost after the ring reset")
@@ -621,7 +654,8 @@ def alignment():
     for u in range(5):
         samples = [(b.random.randrange(4096), b.random.randrange(4096)) for _ in range(FRAME)]
         b.stream(u, base + 30 + 10 * u, value=lambda u, c, s=samples, p=30 + 10 * u: s[(c - base - p) % FRAME])
-    down = base + 17 * FRAME + 90
+    # core_rst_n falls in the cycle in which slot 0 is on the dn_* pins
+    down = base + 17 * FRAME + 10
     b.core_reset(down, down + 50)
     rng = b.random
     entries = [(s, random_entry(rng, b.terms)) for s in (0, 5, 6, 120, 200, 239)]
@@ -633,6 +667,38 @@ def alignment():
     b.stim.compare = (windows[0], windows[1], 2 * FRAME)
     if (windows[1] - windows[0]) % FRAME or windows[0] + 2 * FRAME > down:
         raise TimingError("align: windows not one frame phase apart")
+    return b
+
+
+def rejects():
+    """Every traffic slot rejected until REJECTS saturates, with no up_frame pulse at all."""
+    b = Builder("rejects", 101 * 1024, 1212)
+    rng = b.random
+    entries = []
+    for s in range(240):
+        sources = [rng.randrange(8) for _ in range(b.terms)]
+        first, second = sorted(rng.sample(range(b.terms), 2))
+        sources[first] = sources[second] = rng.randrange(5)
+        entries.append((s, random_entry(rng, b.terms, sources=sources)))
+    rng.shuffle(entries)
+    m = b.table(ring_cycle_of(22 + FRAME), entries)
+
+    # the output runs for a set number of frames between reads, 240 rejections each
+    def run_frames(start, count, note):
+        start = b.register(start, ADDR_CTRL, 1, "enable")
+        on = b.applied_by
+        start = b.register(ring_cycle_of(on + (count - 1) * FRAME + 20), ADDR_CTRL, 0, "disable")
+        if b.applied_by != on + count * FRAME:
+            raise TimingError(f"rejects: {count} active frames expected before '{note}'")
+        return b.read_at_core(b.applied_by + 120, ADDR_REJECTS, note)
+
+    m = run_frames(m + 1, 8, "rejects 1920, bit 11 clear")
+    m = run_frames(m + 1, 1, "rejects 2160, bit 11 set")
+    m = run_frames(m + 1, 264, "rejects 65520")
+    m = run_frames(m + 1, 1, "rejects saturated")
+    m = b.register(m + 1, ADDR_REJECTS, 0, "rejects cleared")
+    m = b.read_at_core(b.applied_by + 120, ADDR_REJECTS, "rejects after the clear")
+    run_frames(m + 1, 1, "rejects counted again")
     return b
 
 
@@ -664,6 +730,7 @@ BUILDERS = {
     "core_reset": core_reset,
     "ring_reset": ring_reset,
     "align": alignment,
+    "rejects": rejects,
     "terms3": terms(3),
     "terms4": terms(4),
     "terms5": terms(5),

@@ -7,8 +7,8 @@
 // ------------------------------------------------------------------------------
 // Record layouts are those written by model/make_cases.py.
 
-localparam int CORE_DEPTH     = 40960;
-localparam int RING_DEPTH     = 8192;
+localparam int CORE_DEPTH     = 106496;
+localparam int RING_DEPTH     = 20480;
 localparam int PACKET_DEPTH   = 1024;
 localparam int MISMATCH_LIMIT = 10;
 localparam real RING_PHASE_NS = 13.0;
@@ -142,6 +142,15 @@ task automatic check_core(input int cycle, input logic [159:0] record);
   if (dn_valid === 1'b1)
     frame_samples++;
 endtask
+
+// The core reset acts at once, so dn_* are checked a quarter period after
+// core_rst_n falls, before the next clock edge could clear them.
+always @(negedge core_rst_n) begin
+  #(period_ns / 4.0);
+  if ({dn_valid, dn_sof, dn_i, dn_q} !== 26'd0)
+    mismatch($sformatf("%0.1f ns: dn valid %b sof %b i %0d q %0d while core_rst_n is low", $realtime, dn_valid,
+                       dn_sof, $signed(dn_i), $signed(dn_q)));
+end
 
 task automatic run_core();
   drive_core(core_case[0]);
