@@ -1,0 +1,180 @@
+# ==============================================================================
+# backend.mk: clock tree, routing, views and sign-off
+# ==============================================================================
+
+.PHONY: cts groute droute eco finish gds views handoff clock_report bank_report \
+        scan_shift four_state scan_shift-bad four_state-bad reports signoff
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES   := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+PYTHON_EXE   ?= python3
+HANDOFF      := $(BUILD)/handoff
+SIGNOFF_OUT  := build/signoff/full
+
+BACKEND_COMMON := $(STAGE_COMMON) flow/figures.tcl
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+# Each stage reads the previous database and writes its own. The stamp of a
+# stage holds its script, the shared files and the stamp of the stage before.
+UPSTREAM_cts    = place
+UPSTREAM_groute = cts
+UPSTREAM_droute = groute
+UPSTREAM_eco    = droute
+UPSTREAM_finish = eco
+
+SCRIPTS_cts    = flow/cts.tcl
+SCRIPTS_groute = flow/groute.tcl
+SCRIPTS_droute = flow/droute.tcl
+SCRIPTS_eco    = flow/eco.tcl flow/extract.tcl
+SCRIPTS_finish = flow/finish.tcl
+
+define backend_stamp
+$(BUILD)/stamps/$(1): FORCE
+	$$(call stamp,$(1),$$(BACKEND_COMMON) $$(SCRIPTS_$(1)) $$(BUILD)/stamps/$$(UPSTREAM_$(1)),)
+endef
+$(foreach stage,cts groute droute eco finish,$(eval $(call backend_stamp,$(stage))))
+
+# Run one OpenROAD stage script, keep its log and its run time in seconds.
+define run_stage
+	@start=$$(date +%s) ; \
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/$(1).log $(2) > /dev/null 2>&1 || \
+	  { grep -E "^(Error|\[ERROR)" $(BUILD)/$(1).log ; exit 1 ; } ; \
+	echo "$(1) $$(( $$(date +%s) - start ))" > $(BUILD)/$(1).seconds ; \
+	cat $(BUILD)/$(1).seconds
+endef
+
+cts:    $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+droute: $(BUILD)/droute.odb
+eco:    $(BUILD)/eco.odb
+finish: $(BUILD)/final.odb
+
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts | $(BUILD)/place.odb
+	$(call run_stage,cts,flow/cts.tcl)
+
+$(BUILD)/groute.odb: $(BUILD)/stamps/groute | $(BUILD)/cts.odb
+	$(call run_stage,groute,flow/groute.tcl)
+
+$(BUILD)/droute.odb: $(BUILD)/stamps/droute | $(BUILD)/groute.odb
+	$(call run_stage,droute,flow/droute.tcl)
+
+$(BUILD)/droute.spef: $(BUILD)/droute.odb flow/extract.tcl
+	$(FLOW_ENV) EXTRACT_STAGE=droute $(OPENROAD) -log $(BUILD)/droute_extract.log flow/extract.tcl > /dev/null
+
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco $(BUILD)/droute.spef | $(BUILD)/droute.odb
+	$(call run_stage,eco,flow/eco.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/finish | $(BUILD)/eco.odb
+	$(call run_stage,finish,flow/finish.tcl)
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc: $(BUILD)/final.odb
+
+$(BUILD)/final.spef: $(BUILD)/final.odb flow/extract.tcl
+	$(FLOW_ENV) EXTRACT_STAGE=final $(OPENROAD) -log $(BUILD)/final_extract.log flow/extract.tcl > /dev/null
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# KLayout reads the LEF paths of the technology file relative to the DEF, so
+# the file is made for the DEF's own folder.
+gds: $(BUILD)/final.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt flow/backend.mk
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	              $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) \
+	  --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=combiner -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" \
+	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { grep -E "ERROR" $(BUILD)/gds.log ; exit 1 ; }
+	@! grep -q "\[ERROR\]" $(BUILD)/gds.log
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each Liberty view is written in a session of its own corner, from constraints
+# without the input driving cell, which write_timing_model would count into
+# every arc.
+VIEW_CORNERS := slow typ fast
+VIEW_SDC     := $(BUILD)/views/combiner_func.sdc
+
+views handoff: $(HANDOFF)/combiner.gds $(HANDOFF)/combiner.lef $(HANDOFF)/combiner.v \
+               $(HANDOFF)/combiner.spef $(HANDOFF)/combiner.sdc \
+               $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/combiner_$(corner).lib)
+
+$(VIEW_SDC): constraints/combiner_func.sdc constraints/combiner_clocks.sdc constraints/combiner_interfaces.sdc
+	@mkdir -p $(dir $@)
+	cp constraints/combiner_func.sdc constraints/combiner_clocks.sdc $(dir $@)
+	sed '/set_driving_cell/d' constraints/combiner_interfaces.sdc > $(dir $@)combiner_interfaces.sdc
+
+$(HANDOFF)/combiner_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_SDC) flow/views.tcl
+	@mkdir -p $(HANDOFF)
+	$(FLOW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl > /dev/null
+
+$(HANDOFF)/combiner.lef $(HANDOFF)/combiner.sdc: $(HANDOFF)/combiner_slow.lib
+
+$(HANDOFF)/combiner.gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/combiner.v: $(BUILD)/final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/combiner.spef: $(BUILD)/final.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Own reports and simulations
+# ------------------------------------------------------------------------------
+REPORT_ENV := $(FLOW_ENV) REPORT_STAGE=final
+
+clock_report: $(BUILD)/clock_report.txt
+bank_report:  $(BUILD)/bank_report.txt
+
+$(BUILD)/clock_report.txt: $(BUILD)/final.odb $(BUILD)/final.spef scripts/clock_report.tcl scripts/report_load.tcl
+	$(REPORT_ENV) REPORT_OUT=$@ $(OPENROAD) -log $(BUILD)/clock_report.log scripts/clock_report.tcl > /dev/null
+
+$(BUILD)/bank_report.txt: $(BUILD)/final.odb $(BUILD)/final.spef scripts/bank_report.tcl scripts/report_load.tcl
+	$(REPORT_ENV) REPORT_OUT=$@ $(OPENROAD) -log $(BUILD)/bank_report.log scripts/bank_report.tcl > /dev/null
+
+# Gate-level runs of the final netlist in Icarus. The chain lengths come from
+# the stitcher's own record.
+scan_shift: $(BUILD)/final.v
+	scripts/gate_sim.sh scan_shift $(BUILD)/final.v $(BUILD)/sim/scan_shift $(BUILD)/scan_chains.txt
+
+four_state: $(BUILD)/final.v
+	scripts/gate_sim.sh four_state $(BUILD)/final.v $(BUILD)/sim/four_state
+
+# Each must fail on its planted fault: a chain one register longer than built,
+# and resets that are never asserted.
+scan_shift-bad: $(BUILD)/final.v
+	! scripts/gate_sim.sh scan_shift $(BUILD)/final.v $(BUILD)/sim/scan_shift_bad $(BUILD)/scan_chains.txt 1
+
+four_state-bad: $(BUILD)/final.v
+	! scripts/gate_sim.sh four_state $(BUILD)/final.v $(BUILD)/sim/four_state_bad +skip_reset
+
+reports: clock_report bank_report scan_shift four_state
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Everything is built from the checkout first. Each own check and the sign-off
+# run are all attempted, and the target fails if any of them failed.
+signoff: $(BUILD)/final.gds handoff
+	@status=0 ; \
+	for check in clock_report bank_report scan_shift four_state scan_shift-bad four_state-bad ; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check" ; status=1 ; } ; \
+	done ; \
+	signoff run signoff/combiner.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1 ; \
+	exit $$status

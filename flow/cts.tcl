@@ -1,0 +1,256 @@
+# ==============================================================================
+# cts.tcl: clock trees, SRAM clock pins and timing repair
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/figures.tcl
+read_stage place
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Tree settings
+# ------------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at
+# 8 sinks and the root is buffered along the trunk.
+set cluster_size      8
+set cluster_diameter  60
+set buffer_distance   100
+set root_buffer       sg13g2_buf_16
+set tree_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set spare_fanout      7
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# apart from the registers. Their clock pins are taken off the clock net here
+# and hung on register leaves once the tree is built.
+proc macro_clock_pins {clock} {
+  set found {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend found $iterm }
+  }
+  return $found
+}
+
+set sram_pins [macro_clock_pins core_clk]
+set expected 0
+foreach pattern [list $bank_pattern $table_pattern] {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[regexp {^([AB]_)?CLK$} [$mterm getName]]} { incr expected }
+    }
+  }
+}
+if {[llength $sram_pins] != $expected} {
+  error "found [llength $sram_pins] SRAM clock pins on core_clk, expected $expected"
+}
+
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock tree synthesis
+# ------------------------------------------------------------------------------
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance \
+  -root_buf $root_buffer \
+  -buf_list $tree_buffers \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# ------------------------------------------------------------------------------
+# Root on the spine
+# ------------------------------------------------------------------------------
+# core_clk enters on the north edge at the spine. The tree builder roots each
+# tree at the centre of its sinks, which for core_clk lies on the spine between
+# the bank column and the schedule column; that is checked here. An entry
+# buffer at the pin then drives the trunk down the spine to the roots.
+proc macro_span {pattern} {
+  set xs {}
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    lappend xs [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+}
+
+set spine_west [lindex [macro_span $bank_pattern] 1]
+set spine_east [lindex [macro_span $table_pattern] 0]
+foreach iterm [[$block findNet core_clk] getITerms] {
+  set root [$iterm getInst]
+  lassign [$root getLocation] x y
+  puts [format "core_clk root %-26s at %7.1f %7.1f" [$root getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {$x < $spine_west || $x > $spine_east} {
+    error "core_clk root [$root getName] lies outside the spine"
+  }
+}
+
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set pin_box  [[$block findBTerm core_clk] getBBox]
+set entry_x  [expr {min(max([$pin_box xMin] / double($dbu), $spine_west / double($dbu) + 20.0), $spine_east / double($dbu) - 20.0)}]
+insert_buffer -buffer_cell $root_buffer -net [get_nets core_clk] \
+  -location [list $entry_x [expr {$core_top - 10.0}]] -buffer_name clock_entry_core -net_name core_clk_trunk
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on register leaves
+# ------------------------------------------------------------------------------
+# A leaf qualifies when its driver is a tree buffer with no clock gate between
+# it and the root, and it drives registers only, with a dummy load or room
+# under the fanout limit. Each SRAM clock pin joins the nearest such leaf and
+# takes the place of its dummy load, which keeps the leaf's load as built.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc is_ungated {inst} {
+  while {1} {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return 0 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]] > 0} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+  }
+}
+
+proc leaf_entry {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return {} }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { return {} }
+  set dummy ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set load [$iterm getInst]
+    incr loads
+    if {[string match clkload* [$load getName]]} {
+      set dummy $load
+    } elseif {![string match sg13g2_sdf* [[$load getMaster] getName]]} {
+      return {}
+    }
+  }
+  if {$dummy eq "" && $loads > $::spare_fanout} { return {} }
+  if {![is_ungated $inst]} { return {} }
+  list $net $dummy {*}[$inst getLocation]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set entry [leaf_entry $net]
+  if {[llength $entry]} { lappend leaves $entry }
+}
+puts "ungated register leaves open to an SRAM clock pin: [llength $leaves]"
+
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set best_index -1
+  set best_distance 0
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf net dummy x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_index < 0 || $distance < $best_distance} {
+      set best_index $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best_index < 0} { error "no register leaf left for $pin_name" }
+  lassign [lindex $leaves $best_index] net dummy
+  if {$dummy ne ""} { odb::dbInst_destroy $dummy }
+  $iterm connect $net
+  puts [format "%-36s on %-34s %7.1f um" $pin_name [$net getName] [expr {$best_distance / double($dbu)}]]
+  set leaves [lreplace $leaves $best_index $best_index]
+  set entry [leaf_entry $net]
+  if {[llength $entry]} { lappend leaves $entry }
+}
+
+# ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+# The tree builder can leave a root driving more than 8 branches (16 on the
+# ring_clk register tree). Such a net's loads are split, west to east, into
+# groups of at most 8, each behind a buffer of its own, so every load of that
+# net sees the same one extra stage.
+set fanout_limit 8
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} { lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {*}[$iterm getAvgXY]] }
+  }
+  if {[llength $loads] <= $fanout_limit} continue
+  set loads [lsort -integer -index 2 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+  puts "clock net [$net getName]: [llength $loads] loads split into $groups groups"
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 2]}]
+      set sum_y [expr {$sum_y + [lindex $load 3]}]
+    }
+    set location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+      -load_pins [get_pins [lmap load $group { lindex $load 0 }]] -location $location \
+      -buffer_name clock_split -net_name clock_split
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Propagated clocks and port budgets
+# ------------------------------------------------------------------------------
+# The port budgets count from the mean register arrival, which exists only
+# now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# The SRAM inputs need about 1 ns of hold at the slow corner, so hold repair
+# may add a buffer at several hundred pins.
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+report_design_area
+stage_figures cts
+
+write_stage cts

@@ -1,0 +1,79 @@
+# ==============================================================================
+# groute.tcl: global routing, repair and antennas
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/figures.tcl
+set ::clock_tree_built 1
+read_stage cts
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------------------
+# The platform's track file swaps the pitches of the horizontal and vertical
+# layers, so tracks miss the cells' pins. Vertical tracks follow the 0.48 um
+# site and horizontal ones the 0.42 um grid that divides the row height.
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+    odb::dbTrackGrid_destroy $grid
+  }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+# Metal2 carries the SRAM and cell pins, so it is kept the emptiest.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+set congestion_report $build/groute_congestion.rpt
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+stage_figures groute_initial
+
+# ------------------------------------------------------------------------------
+# Repair on routed parasitics
+# ------------------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $build/groute_antennas.rpt
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -path_group core_clk -fields {slew capacitance fanout net} -digits 3
+report_checks -path_delay min -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+stage_figures groute
+
+write_stage groute

@@ -1,0 +1,81 @@
+# ==============================================================================
+# settings.tcl: floorplan, grid and placement settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set bank_master   RM_IHPSG13_2P_256x32_c2_bm_bist
+set table_master  RM_IHPSG13_1P_256x64_c2_bm_bist
+
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs    [list $sram_dir/lef/$bank_master.lef $sram_dir/lef/$table_master.lef]
+
+set corner_libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${table_master}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${table_master}_fast_1p32V_m55C.lib]
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The core is sized from the netlist after buffer removal, with every flop
+# counted as its scan twin: core = (cells + macros) / utilization.
+set utilization    0.48
+# Width over height. Rounding to rows and sites moves it by up to 0.01, so the
+# target stays under the limit of 1.5.
+set aspect_ratio   1.48
+# Four rows between die and core for the pin escapes
+set core_margin    15.12
+# Keep-out around every SRAM, for the escapes of its Metal2 pins
+set macro_halo     10.0
+# Banks 1 and 2 meet back to back and have no pins there: two rows apart
+set back_gap       7.56
+# Channel under table macro 0: 24 rows for the capture registers of its
+# 58-bit word and their routes to the spine
+set table_channel  90.72
+# Soft blockages at the spine end of each channel keep half the area free for
+# the read data and addresses that leave there
+set mouth_depth    40.0
+set mouth_density  50
+
+set bank_pattern   {u_bank*.u_ram.u_macro}
+set table_pattern  {u_schedule.u_ram*.u_macro}
+
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+set min_signal_layer     Metal2
+set max_signal_layer     Metal5
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# Metal5 is the only signal layer over the SRAMs, so its straps are narrow:
+# 2 x 2.0 um in every 45.36 um take 9 % of its tracks. Pitch and the VDD to
+# VSS split are whole numbers of rows (3.78 um), and the split is odd, so each
+# strap keeps to rails of its own net.
+set rail_width     0.44
+set metal5_width   2.0
+set metal5_pitch   45.36
+set metal5_split   18.90
+set metal5_offset  10.34
+set top1_width     6.0
+set top1_pitch     100.8
+set top1_offset    25.2
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density  0.55
+set setup_margin   0.0
+set hold_margin    0.05
+set scan_chains    8
