@@ -148,3 +148,23 @@ stage-report: $(BUILD)/place.odb
 # doc/layout_placed.png is committed and made by this target.
 layout-image: $(BUILD)/place.odb
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Continuous integration: the test command of the README
+# ------------------------------------------------------------------------------
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci ci-function ci-terms ci-early
+
+ci-function:
+	python3 -m unittest discover -s model
+	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+
+ci-terms:
+	tests/run_terms.sh
+
+ci-early: flow-ci
+	signoff run signoff/combiner.toml --early $(CI_LEGAL) --out $(SIGNOFF_OUT)/early
+
+ci: ci-function ci-terms flow-ci check-floorplan-bad ci-check-bad ci-early
+	@echo "CI PASS"

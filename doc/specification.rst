@@ -106,7 +106,7 @@ table lists the units in the order of the data flow.
 Unit                              Module                  Function
 ================================  ======================  ============================================================
 Uplink writer (x5)                ``uplink_writer``       input register, alignment flag, write pointer, bank write,
-                                                          frame-length errors
+                                                          frame-length errors, own copy of the initialization flag
 Skew bank (x5)                    ``skew_bank``           ``skew_bank_ram``, read capture at the pins, hit flag and
                                                           write data for the same-address bypass
 Slot timing                       ``slot_timer``          ``up_frame`` register, slot counter, phase check and slip
@@ -124,7 +124,8 @@ Output stage                      ``output_stage``        shift by 11 + s, round
                                                           ``dn_*`` registers
 Ring slave                        ``ring_slave``          packet decode, hop count, taken and accepted bits, refusal
                                                           state, read data
-Write FIFO                        ``config_fifo``         four-entry asynchronous FIFO of whole writes, Gray pointers
+Write FIFO                        ``config_fifo``         four-entry asynchronous FIFO of whole writes, Gray pointers,
+                                                          head register on the core side
 Registers                         ``config_registers``    control and status, lost flag, status snapshot to the ring
                                                           domain
 ================================  ======================  ============================================================
@@ -315,13 +316,13 @@ the block holds four reset synchronizers, which the following table lists.
 ======================  ============  ======================================================================
 Synchronizer            Clock         Resets
 ======================  ============  ======================================================================
-core reset in core      ``core_clk``  datapath, slot timer, uplink alignment, registers, FIFO read pointer
-                                      and its copy of the write pointer, then starts initialization
+core reset in core      ``core_clk``  datapath, slot timer, uplink alignment, registers, FIFO read pointer,
+                                      head flag and copy of the write pointer, then starts initialization
 core reset in ring      ``ring_clk``  ready bit and status copy, FIFO write pointer and its copy of the read
                                       pointer
 ring reset in ring      ``ring_clk``  ring slave, FIFO write pointer and its copy of the read pointer,
                                       ``ring_out_*``
-ring reset in core      ``core_clk``  FIFO read pointer and its copy of the write pointer, and sets
+ring reset in core      ``core_clk``  FIFO read pointer, head flag and copy of the write pointer, and sets
                                       ``STATUS.lost``
 ======================  ============  ======================================================================
 
@@ -380,13 +381,14 @@ operand, partial-product and product registers of each term     that term's enab
 schedule capture and output data                                traffic slot
 packet assembly in the ring slave                               its write enable
 FIFO entries                                                    their write enable
+FIFO head                                                       pop, or head empty
 ==============================================================  ==============================
 
 Every register that decides whether a gate opens stays on a free-running
 clock. These are the valid, frame start, write pointer and alignment flag of
 each uplink, the ``up_frame`` register, the slot flags, the term enables,
-``ring_out_valid`` and ``ring_out_sop``, the FIFO pointers and every
-synchronizer. A gated register keeps a stale value while its gate is closed,
+``ring_out_valid`` and ``ring_out_sop``, the FIFO pointers and head flag,
+and every synchronizer. A gated register keeps a stale value while its gate is closed,
 so the logic after it must ignore that value by its flag. A disabled term is
 forced to zero at the adder-tree input for this reason.
 

@@ -27,6 +27,10 @@ module address_generator #(
   logic       entry_valid;
   logic [7:0] entry_slot;
 
+  // The output stage registers the same slot flag, and synthesis merges the
+  // two. The keep makes this flop the one that remains, so the decode below
+  // is not driven from beside the output.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       entry_valid <= 1'b0;

@@ -21,10 +21,10 @@ module config_fifo #(
 );
 
   // Each pointer is reset asynchronously by its own domain only, and cleared
-  // synchronously while the other domain's reset flag is low. Both pointer
-  // synchronizers are one stage longer than the flag synchronizers, so a
-  // pointer jump from the other side's reset arrives no earlier than the
-  // flag that masks it.
+  // synchronously while the other domain's reset flag is low, as is the head
+  // valid flag. Both pointer synchronizers are one stage longer than the flag
+  // synchronizers, so a pointer jump from the other side's reset arrives no
+  // earlier than the flag that masks it.
   logic [2:0] write_gray;
   logic [2:0] read_gray;
 
@@ -139,21 +139,50 @@ module config_fifo #(
   // Read pointer
   logic [2:0] read_binary;
   logic [2:0] read_binary_next;
+  logic [2:0] read_gray_next;
 
   assign read_binary      = {read_gray[2], read_gray[2] ^ read_gray[1], ^read_gray};
   assign read_binary_next = ring_reset_core_n ? read_binary + {2'b00, pop} : 3'd0;
+  assign read_gray_next   = read_binary_next ^ (read_binary_next >> 1);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       read_gray <= '0;
     end else begin
-      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+      read_gray <= read_gray_next;
     end
   end
 
-  // An entry is read only once the synchronized pointer has passed it
-  assign head_valid = ring_reset_core_n & (read_gray != write_gray_core);
-  assign head_data  = entry[read_binary[1:0]];
+  // Head register
+  // The head loads the entry at the next read pointer and is valid only once
+  // the synchronized write pointer has passed that entry, so a load from an
+  // entry still being written is never used. The pop, not the load, frees the
+  // entry, so the FIFO still holds four writes.
+  logic head_loaded;
+  logic head_enable;
+  logic head_clk;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      head_loaded <= 1'b0;
+    end else begin
+      head_loaded <= ring_reset_core_n & (read_gray_next != write_gray_core);
+    end
+  end
+
+  assign head_valid  = ring_reset_core_n & head_loaded;
+  assign head_enable = pop | ~head_loaded;
+
+  clock_gate u_head_gate (
+    .clk       (core_clk),
+    .enable    (head_enable),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= entry[read_binary_next[1:0]];
+  end
 
   // --------------------------------------------------------------------------
   // Protocol checks

@@ -56,6 +56,9 @@ module slot_timer (
   // Initialization sweep
   // ------------------------------------------------------------------------
 
+  // Every uplink lane sets its own copy of the flag from the sweep address.
+  // The keep stops synthesis from merging this flop with those copies.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sweep_address <= 8'd0;

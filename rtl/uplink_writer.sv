@@ -10,13 +10,30 @@ module uplink_writer (
   input  logic [11:0] uplink_q,
   input  logic        uplink_valid,
   input  logic        uplink_sof,
-  input  logic        initialized,
   input  logic [7:0]  sweep_address,
   output logic        write_enable,
   output logic [7:0]  write_address,
   output logic [23:0] write_sample,
   output logic        frame_error
 );
+
+  // ------------------------------------------------------------------------
+  // Initialization flag
+  // ------------------------------------------------------------------------
+
+  // Each lane sets its own copy of the slot timer's flag from the same sweep
+  // count, in the same cycle, so that the copy is placed beside the lane. The
+  // keep stops synthesis from merging the copies back into one flop.
+  logic initialized;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      initialized <= 1'b0;
+    end else if (!initialized) begin
+      initialized <= (sweep_address == 8'd255);
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Input register
