@@ -158,9 +158,10 @@ module config_fifo #(
   // the synchronized write pointer has passed that entry, so a load from an
   // entry still being written is never used. The pop, not the load, frees the
   // entry, so the FIFO still holds four writes.
-  logic head_loaded;
-  logic head_enable;
-  logic head_clk;
+  logic       head_loaded;
+  logic       head_enable;
+  logic       head_clk;
+  logic [1:0] head_index;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -180,8 +181,12 @@ module config_fifo #(
     .gated_clk (head_clk)
   );
 
+  // The gate opens only on a pop or while the head is empty, so the entry to
+  // load follows from registers alone and the pop stays off the wide select.
+  assign head_index = read_binary[1:0] + {1'b0, head_loaded};
+
   always_ff @(posedge head_clk) begin
-    head_data <= entry[read_binary_next[1:0]];
+    head_data <= entry[head_index];
   end
 
   // --------------------------------------------------------------------------
