@@ -1,0 +1,6 @@
+run,commit,terms,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,synth_cell_area_um2,placed_area_um2,utilization_pct,record
+synth_t4,before 1b06447,4,synthesis,,,,,,408622,,,trial_netlist
+place_t5_first,1b06447,5,placement,-0.238,-3.460,,,,486591,1287105,49.0,trial_netlist
+place_multiplier_split,a3c4549,5,placement,-0.177,-0.345,,,,493852,1302981,49.0,trial_netlist
+place_fifo_head,932ec0f,5,placement,-0.085,-0.085,,,,500838,1315791,49.0,trial_netlist
+place_head_index,68f1748,5,placement,0.026,0.000,,,,502905,1315903,49.0,trial_netlist
