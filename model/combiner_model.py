@@ -548,7 +548,8 @@ class RingModel:
             pop_low, pop_high = self.pop_window(write)
             if pop_high < t:
                 continue
-            if pop_low <= t:
+            # a write to an unlisted address may meet the reset, since it has no effect either way
+            if pop_low <= t and (write.is_table or write.addr in (ADDR_CTRL, ADDR_STATUS, ADDR_REJECTS)):
                 raise TimingError(f"{reason} at {t:.0f} ns meets the application of write '{write.note}'")
             write.lost = True
 

@@ -484,10 +484,12 @@ def fifo():
     base = slot0(pulse)
     random_streams(b, base, [12, 12, 99, 180, 201])
     rng = b.random
-    old = [(s, random_entry(rng, b.terms)) for s in (10, 11, 12, 17, 30)]
+    old = [(s, random_entry(rng, b.terms)) for s in (10, 11, 12, 17, 30, 31)]
     m = b.table(ring_cycle_of(base + FRAME + 10), old)
 
-    # the burst ends just before an idle region, so the fifth write finds four queued
+    # the burst ends just before an idle region, so the fifth write finds four queued; after six
+    # writes it starts at FIFO entry 2, and the second value of table 10 waits in entry 0 while
+    # the clear of REJECTS is pushed behind it
     timeline = Timeline(b.stim)
     region = next(r for r in timeline.regions if r[0] > b.applied_by + FRAME)
     edge = ring_cycle_of(region[0])
@@ -529,15 +531,30 @@ def core_reset():
     b.core_reset(down, down + 100)
     done = release + FRAME
 
-    # uplink 3 starts one frame early before the reset; uplink 2 realigns late after it
+    # uplink 3 starts one frame early before the reset
     early = base + 3 * FRAME + phases[3] + 50
     for c in range(early, down):
         x_i, x_q, valid, sof = b.stim.uplinks[3][c]
         b.stim.uplinks[3][c] = (x_i, x_q, valid, int((c - early) % FRAME == 0))
-    late = done + 236 + 16 + 100
-    for c in range(down, b.stim.core_cycles):
-        x_i, x_q, valid, sof = b.stim.uplinks[2][c]
-        b.stim.uplinks[2][c] = (x_i, x_q, valid, int(c >= late and (c - late) % FRAME == 0))
+
+    # after each later reset every uplink sends one frame from the edge of initialization and
+    # then pauses, so that the table can read its bank while nothing rewrites it
+    def edge_frame(u, start, first, length, stop):
+        lane = b.stim.uplinks[u]
+        for c in range(start, stop):
+            x_i, x_q, _, _ = lane[c]
+            lane[c] = (x_i, x_q, int(c < first + length), int(c == first))
+
+    def resume(u, start, stop):
+        lane = b.stim.uplinks[u]
+        for c in range(start, stop):
+            x_i, x_q, _, _ = lane[c]
+            lane[c] = (x_i, x_q, 1, int((c - start) % FRAME == 0))
+
+    def bank_read(s, addresses, shift=3):
+        terms = [Term(u, (s - a) % FRAME, rng.randrange(-2048, 2048), rng.randrange(-2048, 2048))
+                 for u, a in enumerate(addresses)]
+        return s, Entry(terms[:b.terms], shift)
 
     entries = [(s, random_entry(rng, b.terms)) for s in (0, 1, 2, 7, 100)]
     entries.append((50, Entry([Term(1, 3, 5, 5), Term(1, 4, 5, 5)] + [Term() for _ in range(b.terms - 2)], 0)))
@@ -577,22 +594,30 @@ def core_reset():
     m = max(m, after) + 4
     entry = Entry([Term(2, 0, 1500, -700), Term(0, 9, 400, 300), Term(1, 200, -900, 20), Term(4, 60, 33, 2047),
                    Term(3, 131, -2048, -1)], 2)
-    m = b.table(m, [(20, entry)])
+
+    # frame starts in cycle R + 255 on uplinks 0, 1 and 3 (kept) and in R + 254 on 2 and 4
+    # (dropped, so their banks keep the zeros of initialization)
+    reads = [bank_read(30, [0] * 5), bank_read(31, [255] * 5), bank_read(32, [rng.randrange(256) for _ in range(5)])]
+    m = b.table(m, [(20, entry)] + reads)
     m = b.read_at_core(b.applied_by + 110, ADDR_STATUS, "status after the reset")
     m = b.read(m + 1, ADDR_REJECTS, "rejects after the reset")
-    m = b.read_at_core(late + FRAME + 60, ADDR_STATUS, "no frame error from the realigning starts")
+    late = b.applied_by + 2 * FRAME
+    second = late + 4 * FRAME + 77
+    for u in range(5):
+        edge_frame(u, down, done - 1 if u in (0, 1, 3) else done - 2, FRAME, late + 20 * u)
+        resume(u, late + 20 * u, second)
+    m = b.read_at_core(late + FRAME + 150, ADDR_STATUS, "no frame error from the realigning starts")
 
     # second reset: writes refused in reset keep the slave refusing once it is ready
-    down = late + 4 * FRAME + 77
+    down = second
     b.core_reset(down, down + 20)
     done = down + 22 + FRAME
 
-    # one frame on uplinks 3 and 4 from the edge of initialization: the frame start
-    # of uplink 3 is dropped, so it never aligns, and that of uplink 4 is the first kept
-    for u, first in ((3, done - 2), (4, done - 1)):
-        for c in range(down, b.stim.core_cycles):
-            x_i, x_q, valid, sof = b.stim.uplinks[u][c]
-            b.stim.uplinks[u][c] = (x_i, x_q, int(first <= c < first + FRAME), int(c == first))
+    # frame starts in cycle R + 254 on uplinks 0, 1 and 3 (dropped, the uplink never aligns) and in
+    # R + 255 on 2 and 4 (kept), the last two followed by part of a frame only
+    for u, first, length in ((0, done - 2, FRAME), (1, done - 2, FRAME), (2, done - 1, 200), (3, done - 2, FRAME),
+                             (4, done - 1, 220)):
+        edge_frame(u, down, first, length, b.stim.core_cycles)
     edge = [(21, Entry([Term(3, 21, 1024, -512)] + [Term() for _ in range(b.terms - 1)], 0)),
             (22, Entry([Term(3, (22 - 145) % FRAME, -700, 900)] + [Term() for _ in range(b.terms - 1)], 0)),
             (23, Entry([Term(), Term(4, 23, 1024, -512)] + [Term() for _ in range(b.terms - 2)], 0)),
@@ -607,6 +632,8 @@ def core_reset():
     after = ring_cycle_of(done) + int(READY_WINDOW / 40) + 1
     b.add(Packet(after, [(1, 1, header(OPCODE_REG_WRITE, ADDR_CTRL)), (1, 0, 0), (1, 0, 1)], tracked=True,
                  retry_wait=2, note="enable without resend, refused"))
+    edge += [bank_read(25, [0] * 5), bank_read(26, [1] * 5), bank_read(27, [rng.randrange(2, 200) for _ in range(5)]),
+             bank_read(28, [rng.randrange(220, 256) for _ in range(5)])]
     m = b.table(after + 30, [(20, entry)] + edge)
     m = b.read_at_core(b.applied_by + 110, ADDR_STATUS, "status after the second reset")
     return b
@@ -614,7 +641,7 @@ def core_reset():
 
 def ring_reset():
     """Ring reset alone in traffic with accepted writes waiting and one being received."""
-    b = Builder("ring_reset", 7 * 1024, 909)
+    b = Builder("ring_reset", 14 * 1024, 909)
     pulse = 40
     b.frames(pulse)
     base = slot0(pulse)
@@ -642,6 +669,21 @@ def ring_reset():
     m = b.register(m + 1, ADDR_STATUS, 0x2, "clear lost")
     m = b.read_at_core(b.applied_by + 100, ADDR_STATUS, "lost cleared")
     m = b.table(m + 1, waiting)
+
+    # ring resets that meet the application of two queued writes to an unlisted address, at
+    # fall times stepping through the idle region, with an old value of table 3 in FIFO entry 0
+    m += 40
+    for step in range(12):
+        m = b.table(m, [(3, random_entry(rng, b.terms)), (3, random_entry(rng, b.terms))])
+        unlisted = [register_write_packet(0, 0x41 + k, step, note="write to an unlisted address") for k in range(2)]
+        m = b.place_writes(unlisted, ring_cycle_of(b.applied_by + 20))
+        start = b.applied_by - 16
+        fall = ring_cycle_of(start) - 2
+        while ring_edge(fall) + 20 < core_edge(start) - 35 + 5 * step:
+            fall += 1
+        b.ring_reset(fall, fall + 3)
+        m = fall + 5 + int(READY_WINDOW / 40) + 2
+    b.read(m, ADDR_STATUS, "lost after the last ring reset")
     return b
 
 
