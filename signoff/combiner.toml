@@ -32,3 +32,54 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs low"
+
+# ---------- crossings ----------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes  = ["func"]
+reason = "the core reset is asserted at once and released through a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes  = ["func"]
+reason = "the ring reset is asserted at once and released through a two-stage synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_ring.stage1"]
+modes  = ["func"]
+reason = "the core reset enters the ring domain as data and clears the ring side synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_core.stage1"]
+modes  = ["func"]
+reason = "the ring reset enters the core domain as data and clears the core side synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_gray", "u_fifo.read_gray"]
+stages = 3
+reason = "Gray pointers of the write FIFO, one bit changing per write or read, three stages so that the other domain's reset flag always arrives first"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.request", "u_registers.acknowledge"]
+reason = "toggles of the status snapshot handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_entry[*].data"]
+to     = ["u_fifo.head_data"]
+reason = "FIFO entries, loaded into the head only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.snapshot"]
+reason = "status snapshot, held from the request toggle until the acknowledge returns and copied behind the synchronized request"
