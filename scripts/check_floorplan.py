@@ -171,6 +171,12 @@ def plant(block, path):
                 x, y = inst.getLocation()
                 inst.setLocation(x + int(float(words[2]) * dbu), y + int(float(words[3]) * dbu))
             inst.setPlacementStatus(status)
+        elif words[0] == "onto":
+            inst = block.findInst(words[1])
+            status = inst.getPlacementStatus()
+            inst.setPlacementStatus("PLACED")
+            inst.setLocation(*block.findInst(words[2]).getLocation())
+            inst.setPlacementStatus(status)
         elif words[0] == "pin":
             term = block.findBTerm(words[1])
             layer = term.getBPins()[0].getBoxes()[0].getTechLayer()
