@@ -168,3 +168,4 @@ ci-early: flow-ci
 
 ci: ci-function ci-terms flow-ci check-floorplan-bad ci-check-bad ci-early
 	@echo "CI PASS"
+-include flow/checks.mk

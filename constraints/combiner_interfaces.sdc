@@ -10,6 +10,8 @@ source /opt/signoff/sdc.tcl
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports dn*]
+# The kit's cells are characterized for a fanout of 8 at most.
+set_max_fanout 8 [current_design]
 
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]

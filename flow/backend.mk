@@ -32,7 +32,7 @@ SCRIPTS_eco    = flow/eco.tcl flow/extract.tcl
 SCRIPTS_finish = flow/finish.tcl
 
 define backend_stamp
-$(BUILD)/stamps/$(1): FORCE
+$(BUILD)/stamps/$(1): FORCE $(BUILD)/stamps/$(UPSTREAM_$(1))
 	$$(call stamp,$(1),$$(BACKEND_COMMON) $$(SCRIPTS_$(1)) $$(BUILD)/stamps/$$(UPSTREAM_$(1)),)
 endef
 $(foreach stage,cts groute droute eco finish,$(eval $(call backend_stamp,$(stage))))

@@ -19,14 +19,14 @@ set cluster_diameter  60
 set buffer_distance   100
 set root_buffer       sg13g2_buf_16
 set tree_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set spare_fanout      7
+set fanout_limit      8
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # apart from the registers. Their clock pins are taken off the clock net here
-# and hung on register leaves once the tree is built.
+# and given buffers of their own beside register leaves once the tree is built.
 proc macro_clock_pins {clock} {
   set found {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -103,12 +103,13 @@ insert_buffer -buffer_cell $root_buffer -net [get_nets core_clk] \
   -location [list $entry_x [expr {$core_top - 10.0}]] -buffer_name clock_entry_core -net_name core_clk_trunk
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins on register leaves
+# SRAM clock pins beside register leaves
 # ------------------------------------------------------------------------------
-# A leaf qualifies when its driver is a tree buffer with no clock gate between
-# it and the root, and it drives registers only, with a dummy load or room
-# under the fanout limit. Each SRAM clock pin joins the nearest such leaf and
-# takes the place of its dummy load, which keeps the leaf's load as built.
+# Each SRAM clock pin gets a buffer of its own at the pin, driven by the parent
+# of the nearest register leaf, so it sits at the same depth of the tree as
+# that leaf. A leaf qualifies when its driver is a tree buffer with no clock
+# gate between it and the root, it drives registers only, and it lies on the
+# pin side of the macro, since a wire behind the macro must go round it.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -134,21 +135,15 @@ proc leaf_entry {net} {
   if {$driver eq "NULL"} { return {} }
   set inst [$driver getInst]
   if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { return {} }
-  set dummy ""
-  set loads 0
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} continue
     set load [$iterm getInst]
-    incr loads
-    if {[string match clkload* [$load getName]]} {
-      set dummy $load
-    } elseif {![string match sg13g2_sdf* [[$load getMaster] getName]]} {
+    if {![string match clkload* [$load getName]] && ![string match sg13g2_sdf* [[$load getMaster] getName]]} {
       return {}
     }
   }
-  if {$dummy eq "" && $loads > $::spare_fanout} { return {} }
   if {![is_ungated $inst]} { return {} }
-  list $net $dummy {*}[$inst getLocation]
+  list $inst {*}[$inst getLocation]
 }
 
 set leaves {}
@@ -157,32 +152,45 @@ foreach net [$block getNets] {
   set entry [leaf_entry $net]
   if {[llength $entry]} { lappend leaves $entry }
 }
-puts "ungated register leaves open to an SRAM clock pin: [llength $leaves]"
+puts "ungated register leaves: [llength $leaves]"
 
+# Rows start one halo away from the macro edge.
+set pin_offset [expr {$macro_halo + 2.0}]
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] ok pin_x pin_y
-  set best_index -1
+  set box [[$iterm getInst] getBBox]
+  set pins_down [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+  set best ""
   set best_distance 0
-  set index 0
   foreach leaf $leaves {
-    lassign $leaf net dummy x y
+    lassign $leaf inst x y
+    if {($pins_down && $y > [$box yMin]) || (!$pins_down && $y < [$box yMax])} continue
+    set parent [[$inst findITerm A] getNet]
+    if {[llength [$parent getITerms]] - 1 >= $fanout_limit} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_index < 0 || $distance < $best_distance} {
-      set best_index $index
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
       set best_distance $distance
     }
-    incr index
   }
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  if {$best_index < 0} { error "no register leaf left for $pin_name" }
-  lassign [lindex $leaves $best_index] net dummy
-  if {$dummy ne ""} { odb::dbInst_destroy $dummy }
+  if {$best eq ""} { error "no register leaf for $pin_name" }
+
+  set parent [[$best findITerm A] getNet]
+  set name   "clock_sram_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
   $iterm connect $net
-  puts [format "%-36s on %-34s %7.1f um" $pin_name [$net getName] [expr {$best_distance / double($dbu)}]]
-  set leaves [lreplace $leaves $best_index $best_index]
-  set entry [leaf_entry $net]
-  if {[llength $entry]} { lappend leaves $entry }
+  set y [expr {$pins_down ? $pin_y - $pin_offset * $dbu : $pin_y + $pin_offset * $dbu}]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%-36s from the parent of %-30s %7.1f um" $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+global_connect
 
 # ------------------------------------------------------------------------------
 # Clock fanout
@@ -191,7 +199,6 @@ foreach iterm $sram_pins {
 # ring_clk register tree). Such a net's loads are split, west to east, into
 # groups of at most 8, each behind a buffer of its own, so every load of that
 # net sees the same one extra stage.
-set fanout_limit 8
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [driver_of $net]

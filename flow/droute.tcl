@@ -17,7 +17,6 @@ set drc_report $build/droute_drc.rpt
 set route_args [list \
   -output_drc $drc_report \
   -output_maze $build/droute_maze.log \
-  -top_routing_layer $max_signal_layer \
   -drc_report_iter_step 5 \
   -verbose 1]
 detailed_route {*}$route_args

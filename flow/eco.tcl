@@ -15,6 +15,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # What is left
 # ------------------------------------------------------------------------------
+# Hold, slew and capacitance are mended here. Setup is mended by resizing
+# only, because added or removed buffers would move too much of a routed block.
 proc violations {} {
   set found {}
   set slow [sta::find_scene slow]
@@ -52,8 +54,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {"electrical" in $left} { repair_design }
-if {"setup" in $left} { repair_timing -setup -setup_margin 0.0 -verbose }
 if {"hold" in $left} { repair_timing -hold -hold_margin $hold_margin -verbose }
+if {"setup" in $left} { repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose }
 
 set unlocked {}
 foreach inst [$block getInsts] {
@@ -88,10 +90,10 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 set drc_report $build/eco_drc.rpt
-detailed_route -output_drc $drc_report -top_routing_layer $max_signal_layer -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 if {[check_antennas]} {
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $drc_report -top_routing_layer $max_signal_layer -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file $build/eco_antennas.rpt
 stage_figures eco

@@ -28,15 +28,30 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
-# Metal2 carries the SRAM and cell pins, so it is kept the emptiest.
+# Metal2 carries the SRAM and cell pins, so it is kept the emptiest. Metal3 at
+# 0.5 left three overflows at the mouth of the schedule channel, so it is 0.4.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
 set congestion_report $build/groute_congestion.rpt
+file delete -force $congestion_report
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+
+# The incremental routes after repair report their overflow instead of
+# stopping the stage, and the stage is judged once at its end. Their own
+# overflow passes are capped, since each takes about 20 seconds here.
+proc overflow_count {report} {
+  if {![file exists $report]} { return 0 }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+grt::set_allow_congestion 1
+grt::set_congestion_iterations 10
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end
@@ -48,13 +63,20 @@ stage_figures groute_initial
 repair_design
 global_route -start_incremental
 detailed_placement
+file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+
+# Hold buffers at the SRAM inputs land on paths that were already sized, so a
+# last setup pass resizes and swaps pins only. Any other move could take a
+# hold buffer out again.
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
 global_route -start_incremental
 detailed_placement
+file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # ------------------------------------------------------------------------------
@@ -76,4 +98,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 stage_figures groute
 
+set overflow [overflow_count $congestion_report]
+puts "global route overflow: $overflow gcells"
+if {$overflow > 0} {
+  write_db $build/groute_failed.odb
+  error "global route leaves $overflow overflowing gcells, see $congestion_report"
+}
 write_stage groute

@@ -30,9 +30,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch
 
 # Metal1 and Metal5 run in parallel, so the rails reach TopMetal1 by via
 # stacks. A rail that lies under a Metal5 strap of its own net blocks that
-# stack and is joined to the strap itself.
+# stack and is joined to the strap itself. The join is one short via array:
+# a stack along the whole overlap blocked every vertical track above the
+# rail and left global routing with 36,138 overflows.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 8
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------

@@ -4,3 +4,5 @@ place_t5_first,1b06447,5,placement,-0.238,-3.460,,,,486591,1287105,49.0,trial_ne
 place_multiplier_split,a3c4549,5,placement,-0.177,-0.345,,,,493852,1302981,49.0,trial_netlist
 place_fifo_head,932ec0f,5,placement,-0.085,-0.085,,,,500838,1315791,49.0,trial_netlist
 place_head_index,68f1748,5,placement,0.026,0.000,,,,502905,1315903,49.0,trial_netlist
+route_scratch,1b06447 (scratch grid),5,eco,0.002,0.000,0.049,0,0,,,51.7,first_route
+route_grid,68f1748,5,global route failed,,,,36138,,,,,first_route

@@ -15,15 +15,33 @@ set slow  [sta::find_scene slow]
 # ------------------------------------------------------------------------------
 # Net lengths
 # ------------------------------------------------------------------------------
-# Routed length from the database's wires. A net without wires counts by the
-# half perimeter of its pins, and the report says so.
+# Routed length from the database's wires: the sum of the segments between
+# the points of each path, vias and patches aside. A net without wires counts
+# by the half perimeter of its pins, and the report says so.
 set estimated 0
 proc net_length {net} {
   set wire [$net getWire]
-  if {$wire ne "NULL"} { return [expr {[$wire getLength] / double($::dbu)}] }
-  incr ::estimated
-  set box [$net getTermBBox]
-  expr {([$box dx] + [$box dy]) / double($::dbu)}
+  if {$wire eq "NULL"} {
+    incr ::estimated
+    set box [$net getTermBBox]
+    return [expr {([$box dx] + [$box dy]) / double($::dbu)}]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set last {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[llength $last]} { incr total [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}] }
+      set last [list $x $y]
+    }
+  }
+  expr {$total / double($::dbu)}
 }
 
 proc longest {nets} {
@@ -39,14 +57,15 @@ proc longest {nets} {
   list $best $best_length
 }
 
-# Nets driven along a timing path, from its start to its end.
+# Data nets driven along a timing path. The path's pins include the launch
+# clock's tree, which is left out.
 proc path_nets {path_end} {
   set nets {}
   foreach pin [[$path_end path] pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
-    if {$net ne "NULL"} { lappend nets $net }
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { lappend nets $net }
   }
   return $nets
 }
