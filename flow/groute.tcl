@@ -28,10 +28,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
-# Metal2 carries the SRAM and cell pins, so it is kept the emptiest. Metal3 at
-# 0.5 left three overflows at the mouth of the schedule channel, so it is 0.4.
+# Metal2 carries the SRAM and cell pins, so it is kept the emptiest. The
+# horizontal layers overflow first, at the mouth of the schedule channel,
+# where the table read and write buses meet the FIFO, so Metal3 is 0.3.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 

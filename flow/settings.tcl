@@ -42,7 +42,7 @@ set macro_halo     10.0
 set back_gap       7.56
 # Channel under table macro 0: 24 rows for the capture registers of its
 # 58-bit word and their routes to the spine
-set table_channel  90.72
+set table_channel  120.96
 # Soft blockages at the spine end of each channel keep half the area free for
 # the read data and addresses that leave there
 set mouth_depth    40.0

@@ -93,7 +93,36 @@ The scan shift simulation passed on the routed netlist and failed with chain
 0 declared one register longer. The four-state simulation passed and failed
 with the resets never asserted.
 
-4. Not Run
+4. Global Routing After the Grid Fix
+====================================
+
+Run ``route_grid_fix`` repeated ``route_grid`` with the short via arrays. The
+overflow fell from 36,138 to 122, all of it on the horizontal layers at the
+west end of the channel below schedule macro 0, where the table read and
+write buses meet the FIFO entries:
+
+.. code-block:: text
+
+   Metal3          382299        141200           36.93%             3 /  0 / 49
+   Metal5          500400         48583            9.71%             3 /  0 / 49
+   Total          1472428        303851           20.64%             6 /  2 / 122
+
+Run ``route_channel`` widened that channel from 90.72 um to 120.96 um (32
+rows, taken from the datapath band below it) and lowered the Metal3 routing
+adjustment from 0.4 to 0.3. Global routing then ended with no overflow in
+420 s. The following table gives its figures at the slow corner (setup) and
+both corners (hold).
+
+=========================  ====================  ================
+Stage                      Setup WNS / TNS (ns)  Hold slow / fast
+=========================  ====================  ================
+Placement, ideal clocks    +0.028 / 0            not timed
+Clock tree                 +0.004 / 0            +0.072 / +0.049
+Global route, first pass   -0.764 / -41.2        -0.455 / -0.346
+Global route, repaired     -0.163 / -0.287       +0.057 / +0.019
+=========================  ====================  ================
+
+5. Not Run
 ==========
 
 DRC, LVS, grid, power, IR drop, equivalence and crossings were not run on a

@@ -17,24 +17,25 @@ schedule macros at the east, and the datapath between them.
 
 ## Status
 
-The figures below come from commit 68f1748 (RTL) and cee5b81 (testbench) unless a row says otherwise. The
-design is **not signed off**: no routed database exists yet, so the full
-`signoff` run has not been made. RTL freeze has not been declared.
+The figures below come from commit 68f1748 (RTL) and cee5b81 (testbench)
+unless a row says otherwise. The design is **not signed off**: no routed
+database of the current RTL exists yet, so the full `signoff` run has not been
+made. RTL freeze has not been declared.
 
 The following table gives the targets against the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 7.52 ns (133 MHz) at slow_1p08V_125C, 5 % OCV | setup WNS +0.026 ns after placement, ideal clocks | `place_head_index` |
-| Hold | met at slow and fast | not measured (no clock tree yet) | none |
+| Hold | met at slow and fast | +0.059 ns slow, +0.049 ns fast after the clock tree, flow estimate | clock tree of `route_grid` |
 | Samples per frame | exactly 240 | 240 | sign-off bench, `workload` |
 | Latency, slot counter to output | at most 11 cycles | 10 cycles | sign-off bench, `workload` |
 | Utilization at RTL freeze | 48 % | 48.0 % after global placement, 49.0 % placed | `place_head_index` |
 | Aspect ratio | 1:1 to 1.5:1 | 1.476 (core 1991.52 x 1349.46 um) | `place_head_index` |
 | Cells (planned about 30,000) | within 1.5 x 60,000 in synthesis | 30,162 without buffers and ties, 36,053 in all | synthesis at 68f1748 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in the flow; not routed yet | none |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, routed with 0 router markers on an older netlist and a scratch grid | `route_scratch` |
 | Static IR drop | 3 % per rail | not measured | none |
-| Bank path report | delivered | not made (needs a routed database) | none |
+| Bank path report | delivered | first version on an older netlist: read slack 1.047 ns or more, bank to multiplier 0.513 ns or more | `route_scratch` |
 
 ## Closed and Open
 
@@ -57,9 +58,14 @@ Closed:
 
 Open:
 
-- Clock tree, routing, GDS, hand-off views, the full sign-off run, the bank
-  path report and RTL freeze. Each open sign-off item is listed in
-  `signoff/pending`.
+- Routing of the current RTL. Global routing on the committed power grid
+  overflowed (run `route_grid`, `runs/first_route.rst`), because the Metal1
+  to Metal5 connect stacked vias along every rail under its own strap. The
+  connect is now one short via array per covered rail; whether that routes
+  and meets the IR-drop limit is not measured yet.
+- The full sign-off run, DRC, LVS, IR drop, the final bank path report, the
+  hand-off views of the current RTL and RTL freeze. Each open sign-off item
+  is listed in `signoff/pending`.
 
 ## Tools
 
@@ -82,7 +88,10 @@ modes, macros, supplies, floorplan and scan targets, each check also seen to
 fail on a planted fault), and `signoff run --early` on the placed database.
 
 Other targets are `make synth`, `make place`, `make check-floorplan`,
-`make stage-report` and `make layout-image`. Every stage writes its database
+`make stage-report`, `make layout-image`, the back-end stages `make cts`,
+`groute`, `droute`, `eco`, `finish` and `gds`, `make handoff`, `make reports`
+and `make signoff`, which rebuilds everything to GDS and runs the full
+`signoff` with the project's own checks. Every stage writes its database
 to `build/flow/` and reruns only when the content of its inputs changes.
 
 ## Layout of the Repository
