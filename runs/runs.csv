@@ -7,4 +7,4 @@ place_head_index,68f1748,5,placement,0.026,0.000,,,,502905,1315903,49.0,trial_ne
 route_scratch,1b06447 (scratch grid),5,eco,0.002,0.000,0.049,0,0,,,51.7,first_route
 route_grid,68f1748,5,global route failed,,,,36138,,,,,first_route
 route_grid_fix,e0362be,5,global route failed,,,,122,,,,,first_route
-route_channel,HEAD,5,global route,-0.163,-0.287,0.019,0,,,,52.0,first_route
+route_channel,bd68077,5,global route,-0.163,-0.287,0.019,0,,,,52.0,first_route
