@@ -21,7 +21,7 @@ FLOW_ENV     := PROJECT_ROOT=$(CURDIR) BUILD=$(BUILD) THREADS=$(THREADS) \
                 FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 
 .PHONY: all synth floorplan scan pdn global_place stitch place flow-ci \
-        check-floorplan check-floorplan-bad ci-check-bad stage-report layout-image FORCE
+        check-floorplan check-floorplan-bad ci-check-bad stage-report layout-image layout-image-routed FORCE
 
 all: place
 
@@ -147,25 +147,30 @@ stage-report: $(BUILD)/place.odb
 
 # doc/layout_placed.png is committed and made by this target.
 layout-image: $(BUILD)/place.odb
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
+	$(FLOW_ENV) IMAGE_STAGE=place IMAGE_NAME=placed QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
+
+layout-image-routed: $(BUILD)/final.odb
+	$(FLOW_ENV) IMAGE_STAGE=final IMAGE_NAME=routed QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/layout_image.tcl > $(BUILD)/layout_image_routed.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Continuous integration: the test command of the README
 # ------------------------------------------------------------------------------
-SIGNOFF_OUT := build/signoff
+SIGNOFF_CI  := build/signoff
 
 .PHONY: ci ci-function ci-terms ci-early
 
 ci-function:
 	python3 -m unittest discover -s model
-	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci
 
 ci-terms:
 	tests/run_terms.sh
 
 ci-early: flow-ci
-	signoff run signoff/combiner.toml --early $(CI_LEGAL) --out $(SIGNOFF_OUT)/early
+	signoff run signoff/combiner.toml --early $(CI_LEGAL) --out $(SIGNOFF_CI)/early
 
-ci: ci-function ci-terms flow-ci check-floorplan-bad ci-check-bad ci-early
+ci: ci-function ci-terms flow-ci check-floorplan-bad ci-check-bad current-density-bad ci-early
 	@echo "CI PASS"
 -include flow/checks.mk

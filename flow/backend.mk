@@ -93,10 +93,10 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	klayout -zz -rd design_name=combiner -rd in_def=$(BUILD)/final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" \
-	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(BUILD)/final.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { grep -E "ERROR" $(BUILD)/gds.log ; exit 1 ; }
 	@! grep -q "\[ERROR\]" $(BUILD)/gds.log
-	mv $@.tmp $@
+	mv $(BUILD)/final.tmp.gds $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views

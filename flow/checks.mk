@@ -1,0 +1,33 @@
+# ==============================================================================
+# checks.mk: own checks on sign-off output
+# ==============================================================================
+
+.PHONY: current-density current-density-bad
+
+TECH_LEF      ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CURRENT_RUN   ?= build/signoff/full
+DENSITY_CHECK := python3 scripts/check_current_density.py --lef $(TECH_LEF)
+BUILD         ?= build/flow
+DENSITY_BAD   := $(BUILD)/current_density_bad
+
+# ------------------------------------------------------------------------------
+# Supply current density
+# ------------------------------------------------------------------------------
+# CURRENT_RUN is the output folder of a sign-off run that included the ir
+# check, for example make current-density CURRENT_RUN=build/signoff/full.
+current-density:
+	$(DENSITY_CHECK) $(CURRENT_RUN)
+
+# The check must fail on the planted Metal5 segment and on that segment alone,
+# and must fail when a net's file is missing.
+current-density-bad:
+	rm -rf $(DENSITY_BAD)
+	python3 tests/cases/current_density_bad.py $(DENSITY_BAD)/over
+	$(DENSITY_CHECK) $(DENSITY_BAD)/over > $(DENSITY_BAD)/over.log 2>&1 && exit 1 || test $$? -eq 1
+	grep -q "^FAIL VDD segment Metal5 (40, 120) to Metal5 (80, 120) on Metal5: 0.5000 mA against 0.4000 mA" \
+	  $(DENSITY_BAD)/over.log
+	grep -q "^FAIL: 1 of 12 items exceed their DC current limit" $(DENSITY_BAD)/over.log
+	python3 tests/cases/current_density_bad.py $(DENSITY_BAD)/missing --only VDD
+	$(DENSITY_CHECK) $(DENSITY_BAD)/missing > $(DENSITY_BAD)/missing.log 2>&1 && exit 1 || test $$? -eq 1
+	grep -q "^FAIL: no current file for VSS" $(DENSITY_BAD)/missing.log
+	@echo "current-density-bad: the check failed on both planted inputs as it must"
