@@ -122,8 +122,76 @@ Global route, first pass   -0.764 / -41.2        -0.455 / -0.346
 Global route, repaired     -0.163 / -0.287       +0.057 / +0.019
 =========================  ====================  ================
 
-5. Not Run
-==========
+5. Routed Database of the Current RTL
+=====================================
 
-DRC, LVS, grid, power, IR drop, equivalence and crossings were not run on a
-routed database. No routed database of the current RTL exists yet.
+Run ``route_channel`` went on through detailed routing (1,798 s on 8 threads,
+with one antenna round, 0 router markers), the ECO round and finish. The
+flow's own figures after the ECO were setup +0.042 ns, hold +0.117 ns at the
+slow corner and +0.051 ns at the fast corner, 39,311 cells and 52.0 %
+utilization. A full sign-off run (``signoff run signoff/combiner.toml -j 8``)
+was then made on ``build/flow/final.odb`` and ``final.gds``.
+
+The following checks passed: lock, design, size, bench, coverage, mutants,
+structure, crossings, placement, equiv, rtl, gatesim, parasitics, antenna,
+corners, grid, macros, routing, power, constrained, exceptions and sdc. Each
+also reported a stale pending row, which made it read FAIL in that run; the
+pending list now holds only the items that failed.
+
+The checks below failed on their figures:
+
+.. code-block:: text
+
+   OPEN  slack   setup/func/slow_1p08V_125C: -0.36386 ns, u_bank1.bypass_hit to
+                 g_term[4].u_multiplier.sample_i[2]; 8 of 8404 endpoints miss, by 1.206 ns in all
+   OPEN  clocks  port_skew/func/slow_1p08V_125C/core_clk: 0.84813 ns (at most 0.5),
+                 24 of 171 port registers over
+                 slew/func/typ_1p20V_25C: 340.17 ps (at most 150), 129 of 3971 pins over
+   OPEN  electrical  slew at u_schedule.u_ram1.u_macro/A_DIN[9] 1.073 ns (at most 0.5952);
+                 capacitance at fanout buffers up to 338 fF (at most 300) and at
+                 u_schedule.u_ram0.u_macro/A_DOUT[13] 78.27 fF (at most 64)
+
+Hold passed in both modes at both corners. The setup misses are all on the
+crossbar stage, from the bank capture registers across the spine to the
+operand registers in the datapath band, which the flow timed as met at
+nominal RC and sign-off times at maximum RC.
+
+A separate run of the groups power and ir on the same database measured
+53.5 mW and a static drop of 10.06 % on VDD (121 mV, near x = 17 um,
+y = 662 um, at the west end of a rail) and 2.98 % on VSS, against 3 %. The
+project's current density check (``scripts/check_current_density.py``) on
+that run failed, worst on a VDD Metal1 rail. Each covered rail is fed by one
+via array (section 2), which explains a drop concentrated at a rail's end.
+
+The bank path report (``make bank_report``) on this database gave the
+following figures at slow_1p08V_125C.
+
+=======  ============  =================  ===================  ==========  =============
+Bank     Pin net (um)  Capture out (um)   Net to operand (um)  Read (ns)   Crossbar (ns)
+=======  ============  =================  ===================  ==========  =============
+u_bank0  55.6          190.7              1446.2               0.985       1.812
+u_bank1  61.5          161.9              1214.0               1.349       0.208
+u_bank2  60.1          949.0              1008.1               1.207       1.723
+u_bank3  66.7          133.0              1008.1               1.152       2.320
+u_bank4  53.9          179.5              1203.1               1.332       0.997
+=======  ============  =================  ===================  ==========  =============
+
+The report times at the flow's nominal extraction, so its crossbar slacks are
+more optimistic than sign-off's -0.364 ns.
+
+The project's clock report (``make clock_report``) gave, for ``core_clk`` at
+the slow corner, register arrivals of 1.623 to 2.802 ns (mean 2.029 ns,
+spread 1.180 ns, 0.637 ns among ungated registers) and SRAM clock pins at
+1.954 to 2.327 ns, between 0.076 ns before and 0.298 ns after the register
+mean. The scan shift simulation through all eight chains and the four-state
+simulation passed on the routed netlist, and each failed on its planted fault
+(``make scan_shift four_state scan_shift-bad four_state-bad``).
+
+6. Next
+=======
+
+The grid must feed the rails under the Metal5 straps at many points without
+blocking the vertical tracks, for example one short via array at every
+TopMetal1 crossing. The crossbar routes need repair at maximum RC, and the
+SRAM pins and fanout buffers their slew and capacitance repair. The clock
+tree needs tighter skew at the port registers and sharper edges.

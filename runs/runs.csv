@@ -8,3 +8,4 @@ route_scratch,1b06447 (scratch grid),5,eco,0.002,0.000,0.049,0,0,,,51.7,first_ro
 route_grid,68f1748,5,global route failed,,,,36138,,,,,first_route
 route_grid_fix,e0362be,5,global route failed,,,,122,,,,,first_route
 route_channel,bd68077,5,global route,-0.163,-0.287,0.019,0,,,,52.0,first_route
+route_channel_signoff,bd68077,5,full sign-off,-0.364,-1.206,0.033,0,,,,52.0,first_route

@@ -10,32 +10,34 @@ slots a frame. A configuration ring on its own 25 MHz clock writes the table
 and the registers. The block holds about 30,000 logic cells and eight kit
 SRAMs.
 
-![Placed combiner](doc/layout_placed.png)
+![Routed combiner](doc/layout_routed.png)
 
-The picture shows run `place_head_index`: the bank column at the west, the
-schedule macros at the east, and the datapath between them.
+The picture shows the routed database of run `route_channel`: the bank column
+at the west, the schedule macros at the east, and the datapath between them.
 
 ## Status
 
-The figures below come from commit 68f1748 (RTL) and cee5b81 (testbench)
-unless a row says otherwise. The design is **not signed off**: no routed
-database of the current RTL exists yet, so the full `signoff` run has not been
-made. RTL freeze has not been declared.
+The figures below come from commit bd68077 (run `route_channel`, routed and
+given a full `signoff` run) unless a row says otherwise. The design is **not
+signed off**: the full run failed on setup, clocks, electrical limits and IR
+drop, listed in `signoff/pending`. RTL freeze has not been declared.
 
 The following table gives the targets against the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.52 ns (133 MHz) at slow_1p08V_125C, 5 % OCV | setup WNS +0.026 ns after placement, ideal clocks | `place_head_index` |
-| Hold | met at slow and fast | +0.059 ns slow, +0.049 ns fast after the clock tree, flow estimate | clock tree of `route_grid` |
+| Core clock, setup | 7.52 ns at slow_1p08V_125C, 5 % OCV | WNS -0.364 ns, 8 of 8,404 endpoints (crossbar stage) | `route_channel`, sign-off |
+| Hold | met at slow and fast | met in both modes at both corners, worst +0.033 ns at the fast corner | `route_channel`, sign-off |
 | Samples per frame | exactly 240 | 240 | sign-off bench, `workload` |
 | Latency, slot counter to output | at most 11 cycles | 10 cycles | sign-off bench, `workload` |
-| Utilization at RTL freeze | 48 % | 48.0 % after global placement, 49.0 % placed | `place_head_index` |
-| Aspect ratio | 1:1 to 1.5:1 | 1.476 (core 1991.52 x 1349.46 um) | `place_head_index` |
-| Cells (planned about 30,000) | within 1.5 x 60,000 in synthesis | 30,162 without buffers and ties, 36,053 in all | synthesis at 68f1748 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, routed with 0 router markers on an older netlist and a scratch grid | `route_scratch` |
-| Static IR drop | 3 % per rail | not measured | none |
-| Bank path report | delivered | first version on an older netlist: read slack 1.047 ns or more, bank to multiplier 0.513 ns or more | `route_scratch` |
+| Utilization | 48 % at RTL freeze | 48.0 % after global placement, 52.0 % routed | `route_channel` |
+| Aspect ratio | 1:1 to 1.5:1 | 1.476 (core 1992.00 x 1349.46 um) | `route_channel` |
+| Cells (planned about 30,000) | within 1.5 x 60,000 in synthesis | 30,162 without buffers and ties, 36,053 in all | synthesis at bd68077 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 0 router markers, routing check passed | `route_channel`, sign-off |
+| Static IR drop | 3 % per rail | VDD 10.06 %, VSS 2.98 % | `route_channel`, sign-off |
+| Power | none given | 53.5 mW on the workload | `route_channel`, groups power and ir |
+| Clock skew at port registers | 0.5 ns (sign-off bar) | 0.848 ns on `core_clk` | `route_channel`, sign-off |
+| Bank path report | delivered | worst read slack 0.985 ns; crossbar slack 0.208 ns or more at nominal RC | `route_channel`, `make bank_report` |
 
 ## Closed and Open
 
@@ -53,19 +55,24 @@ Closed:
   head by the ring reset, can only change whether a write that meets a ring
   reset is applied or lost, and the specification allows both. No test
   allowed by the specification can catch them (`tb/README.rst`, section 5).
-- Constraints by mode (`constraints/`) and the flow through detailed
-  placement with timing repair (`flow/`), with the floorplan and scan check.
+- Constraints by mode (`constraints/`) and the flow from synthesis to GDS
+  (`flow/`), with the floorplan and scan check. The hand-off views (`make
+  handoff`) were written only in run `route_scratch`.
+- In the full sign-off run: lock, design, size, bench, coverage, mutants,
+  structure, crossings, placement, equivalence, RTL match, gate-level
+  simulation, parasitics, antenna, corners, grid, macros, routing, power,
+  constraints, exceptions and SDC pass. The project's scan shift simulation
+  through all eight chains and the four-state simulation pass on the routed
+  netlist (`make scan_shift four_state`).
 
 Open:
 
-- Routing of the current RTL. Global routing on the committed power grid
-  overflowed (run `route_grid`, `runs/first_route.rst`), because the Metal1
-  to Metal5 connect stacked vias along every rail under its own strap. The
-  connect is now one short via array per covered rail; whether that routes
-  and meets the IR-drop limit is not measured yet.
-- The full sign-off run, DRC, LVS, IR drop, the final bank path report, the
-  hand-off views of the current RTL and RTL freeze. Each open sign-off item
-  is listed in `signoff/pending`.
+- Setup at maximum RC on the crossbar stage, clock skew and slew, slew and
+  capacitance at the schedule SRAM pins, and the IR drop on VDD, which comes
+  from rails under a Metal5 strap of their own net that are fed at one point
+  (`runs/first_route.rst`, sections 5 and 6).
+- RTL freeze, and the outline that it fixes.
+- Each open sign-off item is listed in `signoff/pending` with its figure.
 
 ## Tools
 
