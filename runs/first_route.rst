@@ -134,7 +134,7 @@ was then made on ``build/flow/final.odb`` and ``final.gds``.
 
 The following checks passed: lock, design, size, bench, coverage, mutants,
 structure, crossings, placement, equiv, rtl, gatesim, parasitics, antenna,
-corners, grid, macros, routing, power, constrained, exceptions and sdc. Each
+corners, grid, macros, routing, power, constrained, exceptions, sdc and lvs. Each
 also reported a stale pending row, which made it read FAIL in that run; the
 pending list now holds only the items that failed.
 

@@ -61,7 +61,7 @@ Closed:
 - In the full sign-off run: lock, design, size, bench, coverage, mutants,
   structure, crossings, placement, equivalence, RTL match, gate-level
   simulation, parasitics, antenna, corners, grid, macros, routing, power,
-  constraints, exceptions and SDC pass. The project's scan shift simulation
+  constraints, exceptions, SDC and LVS pass. The project's scan shift simulation
   through all eight chains and the four-state simulation pass on the routed
   netlist (`make scan_shift four_state`).
 
