@@ -18,7 +18,7 @@ BACKEND_COMMON := $(STAGE_COMMON) flow/figures.tcl
 # Stages
 # ------------------------------------------------------------------------------
 # Each stage reads the previous database and writes its own. The stamp of a
-# stage holds its script, the shared files and the stamp of the stage before.
+# stage holds its script, the common files and the stamp of the stage before.
 UPSTREAM_cts    = place
 UPSTREAM_groute = cts
 UPSTREAM_droute = groute
