@@ -219,27 +219,6 @@ foreach leaf $leaves {
 }
 puts "parents of register leaves: [dict size $parents]"
 
-# A wire can cross a macro only east to west, on Metal5. A parent is refused
-# when another macro spans the whole width between its driver and the pins,
-# since the wire would then go round that macro (schedule macro 0's clock took
-# a 1,430 um route round schedule macro 1 in run closure2).
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_boxes $inst }
-}
-
-proc blocked_by_macro {served x1 y1 x2 y2} {
-  set halo [expr {$::macro_halo * $::dbu}]
-  foreach macro $::macro_boxes {
-    if {$macro eq $served} continue
-    set box [$macro getBBox]
-    if {[$box xMin] - $halo > min($x1, $x2) || [$box xMax] + $halo < max($x1, $x2)} continue
-    if {[$box yMax] + $halo <= min($y1, $y2) || [$box yMin] - $halo >= max($y1, $y2)} continue
-    return [$macro getName]
-  }
-  return ""
-}
-
 # One buffer drives the clock pins of one macro, which lie 30 um apart, so
 # eight buffers take eight places on parent nets that the kit's fanout limit
 # leaves few of. The buffer stands beside the parent's driver, so the parent
@@ -266,15 +245,10 @@ dict for {macro iterms} $macro_pins {
   set pins_down [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
   set best ""
   set best_distance 0
-  set refused 0
   dict for {parent driver} $parents {
     lassign [$driver getLocation] x y
     if {($pins_down && $y > [$box yMin]) || (!$pins_down && $y < [$box yMax])} continue
     if {[llength [$parent getITerms]] - 1 >= $fanout_limit} continue
-    if {[blocked_by_macro $macro $x $y $pin_x $pin_y] ne ""} {
-      incr refused
-      continue
-    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $parent
@@ -301,8 +275,8 @@ dict for {macro iterms} $macro_pins {
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   lappend grafts [list $driver $buffer]
-  puts [format "%-28s %d clock pins from %-30s %7.1f um away, %d parents behind other macros" \
-    [$macro getName] [llength $iterms] [$driver getName] [expr {$best_distance / double($dbu)}] $refused]
+  puts [format "%-28s %d clock pins from %-30s %7.1f um away" [$macro getName] [llength $iterms] \
+    [$driver getName] [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 
