@@ -166,19 +166,19 @@ following table gives the two faults found.
 ====  ==================================================  =========  ============================================  ==================================================
 No.   Failing case                                        Severity   Fix                                           Covered by
 ====  ==================================================  =========  ============================================  ==================================================
-C1    The 650 um reach of an SRAM clock buffer is         moderate   Open. A parent should be rejected, or its     not yet; in run ``closure2`` that pin's clock
-      judged in x plus y and sees only the served                    detour added to its distance, when the path   slew was 218.6 ps at typical, and sign-off
-      macro. Schedule macro 0 took a driver 431 um                   from its driver to the pins crosses any       passed
-      away in the datapath band, whose route goes                    macro with its halo, and the global route
-      round schedule macro 1 for about 1,430 um, so                  stage should print each SRAM clock net's
-      its clock comes about 0.1 ns later at slow than                routed length and stop above the reach.
-      over a direct route (estimate). A parent in the
-      spine at 609 um would have routed directly.
-E1    The ECO starts hold repair below 0.05 ns and        moderate   Open. The ECO should start hold repair        not yet; sign-off hold at fast was
-      repairs to 0.08 ns, so in the second round an                  below the margin that it repairs to, so that  +0.072 ns in run ``closure2``
-      endpoint at 0.05 to 0.08 ns is left alone while                every round that edits the database leaves
-      other edits reroute its nets. Rerouting moved                  every endpoint at 0.08 ns on its own
-      hold by 71 ps in run ``freeze_eco`` (+0.051 to                 estimate.
+C1    The 650 um reach of an SRAM clock buffer is         moderate   Open in release 1.0. Commit 21464a1 refused   run ``review_fix``: the pin's clock slew fell
+      judged in x plus y and sees only the served                    a parent when another macro spans the whole   from 218.6 to 89.5 ps and its clock from
+      macro. Schedule macro 0 took a driver 431 um                   width between its driver and the pins, and    +0.054 to -0.011 ns off the register mean;
+      away in the datapath band, whose route goes                    schedule macro 0 took the spine parent at     in release 1.0 (run ``closure_clean``) the
+      round schedule macro 1 for about 1,430 um, so                  609.5 um. It was taken out again because the  slew is 218.6 ps, within the macro's limit,
+      its clock comes about 0.1 ns later at slow than                sign-off margins of its build came out        and sign-off passed
+      over a direct route (estimate). A parent in the                thinner (run record "Closure of the Frozen
+      spine at 609 um would have routed directly.                    Design", section 8).
+E1    The ECO starts hold repair below 0.05 ns and        moderate   Open in release 1.0. Commit 21464a1 started   run ``review_fix``: hold at fast +0.068 ns
+      repairs to 0.08 ns, so in the second round an                  hold repair below 0.08 ns, and was taken out  at sign-off against +0.072 ns in run
+      endpoint at 0.05 to 0.08 ns is left alone while                with the fix of C1.                           ``closure_clean``, so the change gained
+      other edits reroute its nets. Rerouting moved                                                                nothing in that build
+      hold by 71 ps in run ``freeze_eco`` (+0.051 to
       -0.020 ns), which would leave such an endpoint
       at -0.011 ns with no stage after it.
 ====  ==================================================  =========  ============================================  ==================================================

@@ -9,18 +9,24 @@ Closure of the Frozen Design
 1. Runs
 =======
 
-The closure was attempted in two runs on 8 threads. The RTL is that of RTL
-freeze (commit 68f1748), unchanged.
+The closure was made in the four runs below, each on 8 threads. The RTL is
+that of RTL freeze (commit 68f1748), unchanged.
 
-==============  ==========  ===========================================================  ==================
-Run             Commit      Build                                                        Verdict
-==============  ==========  ===========================================================  ==================
-``closure``     83c53ee     ``make signoff SIGNOFF_ARGS=--record`` from a clean          SIGNOFF FAIL
-                            checkout on an empty build folder, 113 minutes
-``closure2``    1974673     ``make signoff SIGNOFF_ARGS=--record`` on a copy of the      SIGNOFF PASS
-                            build folder of ``closure``: only the ECO rounds and the
-                            stages after them had changed inputs and were rebuilt
-==============  ==========  ===========================================================  ==================
+==================  ==========  ===========================================================  ==================
+Run                 Commit      Build                                                        Verdict
+==================  ==========  ===========================================================  ==================
+``closure``         83c53ee     ``make signoff SIGNOFF_ARGS=--record`` from a clean          SIGNOFF FAIL
+                                checkout on an empty build folder, 113 minutes
+``closure2``        1974673     ``make signoff SIGNOFF_ARGS=--record`` on a copy of the      SIGNOFF PASS
+                                build folder of ``closure``: only the ECO rounds and the
+                                stages after them had changed inputs and were rebuilt
+``closure_clean``   456252f     ``make signoff SIGNOFF_ARGS=--record`` from a clean          SIGNOFF PASS, and
+                                checkout on an empty build folder, 109 minutes, then         SIGNOFF PASS from
+                                ``--release`` and the extra DRC decks on the same build      ``--release``
+``review_fix``      21464a1     as ``closure_clean``, with the fixes of design review        SIGNOFF PASS, and
+                                items C1 and E1 (section 8)                                  SIGNOFF PASS from
+                                                                                             ``--release``
+==================  ==========  ===========================================================  ==================
 
 Three changes to the back end went into ``closure``, each traced below to a
 report of run ``freeze_eco2``: the SRAM clock buffers (section 2), the balance
@@ -31,13 +37,11 @@ changed the ECO for one of them, and ``closure2`` rebuilt from the ECO on.
 Its first sign-off passed every check it reached, the clocks among them, and
 failed only on the row of ``signoff/pending`` under which nothing failed any
 more. That run was stopped, commit 1974673 emptied the list, and the sign-off
-was run again on the same database; these figures are its own. A rebuild of
-the final commit from an empty folder did not fit in the time left, so the
-figures of ``closure2`` rest on the stages of ``closure`` up to detailed
-routing. Those stages' inputs are the same in both commits by content, and
-the flow repeats exactly at a fixed thread count (the clock tree figures of
-``closure`` equal those of a trial of the same scripts from the frozen
-placement).
+was run again on the same database. Run ``closure_clean`` then rebuilt commit
+456252f, whose flow and RTL equal those of 1974673, from an empty folder and
+reproduced the database of ``closure2`` exactly (section 7). Its figures are
+those of release 1.0. Run ``review_fix`` tried the fixes of the two faults
+that the design review of these changes found, and was not taken (section 8).
 
 2. Clock Slew at the SRAM Clock Buffers
 =======================================
@@ -290,53 +294,150 @@ own output folder, ended:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS combiner: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-7. Extra DRC Decks
+7. Clean Rebuild of the Final Commit
+====================================
+
+Run ``closure_clean`` built commit 456252f from a clean checkout on an empty
+build folder by ``make signoff SIGNOFF_ARGS=--record`` in 109 minutes on 8
+threads. Detailed routing took 26 minutes, the two ECO rounds 19 and 18, and
+the views, the project's checks and sign-off 27. Every stage's figures equal
+those of ``closure`` up to detailed routing and those of ``closure2`` from the
+ECO on. The final DEF, the netlist, the clock report, the bank report and the
+scan chain record are identical with those of ``closure2``, the parasitics
+differ only in their date line and the GDS only in its date records. The
+figures that the run recorded in ``runs/signoff.csv`` did not change. The
+flow therefore repeats exactly on this machine at 8 threads, and the figures
+of section 6 are those of this run too.
+
+The run ended as ``closure2`` did, with every project check passing:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 373 s
+   PASS  clocks       16 of 16 items passed, 594 s
+   PASS  lvs          11 of 11 items passed, 1117 s
+   PASS  drc          3 of 3 items passed, 1274 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS combiner: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS: 636044 items within their DC current limits
+
+``signoff run signoff/combiner.toml --release`` on the same build, with its
+own output folder, ended:
+
+.. code-block:: text
+
+@@RELEASE_A@@
+
+The lock check was not applicable in either run, because the run's checkout
+had no locked limits beside it. CI compares them. ``make view-check`` on this
+build gave the same comparison as on ``closure2`` (run record "Reading of the
+Hand-off Views").
+
+8. Trial of the Review Fixes
+============================
+
+Commit 21464a1 fixed the two faults of the design review of the clock
+changes. The clock tree stage refuses an SRAM clock parent when another macro,
+with its halo, spans the whole width between the parent's driver and the
+pins, since every route between them would then cross that macro north to
+south, and it prints how many parents it refused for each macro (item C1).
+The ECO repairs hold whenever it reads less than its repair margin of
+0.08 ns, not 0.05 ns (item E1). Run ``review_fix`` built that commit as
+``closure_clean`` was built. Its choices of parent were:
+
+.. code-block:: text
+
+   u_bank0.u_ram.u_macro        2 clock pins from clkbuf_5_1_0_core_clk_regs       373.7 um away, 3 parents behind other macros
+   u_bank1.u_ram.u_macro        2 clock pins from clkbuf_5_5_0_core_clk_regs       474.9 um away, 0 parents behind other macros
+   u_bank2.u_ram.u_macro        2 clock pins from clkbuf_5_0_0_core_clk_regs        99.8 um away, 0 parents behind other macros
+   u_bank3.u_ram.u_macro        2 clock pins from clkbuf_5_2_0_core_clk_regs       309.2 um away, 0 parents behind other macros
+   u_bank4.u_ram.u_macro        2 clock pins from clkbuf_5_8_0_core_clk_regs       422.0 um away, 1 parents behind other macros
+   u_schedule.u_ram0.u_macro    1 clock pins from clkbuf_5_27_0_core_clk_regs      609.5 um away, 10 parents behind other macros
+   u_schedule.u_ram1.u_macro    1 clock pins from clkbuf_5_29_0_core_clk_regs      193.1 um away, 0 parents behind other macros
+   u_schedule.u_ram2.u_macro    1 clock pins from clkbuf_5_22_0_core_clk_regs      153.5 um away, 0 parents behind other macros
+
+Schedule macro 0 now hangs on a parent in the spine with no macro between,
+and schedule macro 1 took the parent that this freed. The run ended in
+SIGNOFF PASS with every project check passing, and ``--release`` on its
+build @@RELEASE_B@@. The following table compares it with ``closure_clean``
+(sign-off figures, and the project's clock report for the last three rows).
+
+=============================================  ====================  ====================
+Figure                                         ``closure_clean``     ``review_fix``
+=============================================  ====================  ====================
+Setup WNS, slow, maximum RC                    +0.154 ns             +0.062 ns
+Hold WNS, slow                                 +0.150 ns             +0.143 ns
+Hold WNS, fast                                 +0.072 ns             +0.068 ns
+Port skew, ``core_clk``, slow / typ / fast     0.383 / 0.268 /       0.470 / 0.332 /
+                                               0.203 ns              0.247 ns
+Clock slew, registers, typical                 134.2 ps              136.1 ps
+Registers at 135 ps or more                    0                     1
+Worst SRAM clock pin slew, typical             218.6 ps              89.5 ps
+Schedule macro 0 clock from register mean      +0.054 ns             -0.011 ns
+=============================================  ====================  ====================
+
+Both fixes did what they were aimed at. Schedule macro 0's clock arrives with
+the register mean, and the slew at its pin fell to 89.5 ps. Every sign-off
+margin came out thinner, though. The latest port register is again
+``u_fifo.head_data[39]``, now 0.470 ns after the mean at slow, and the worst
+setup path also ends in the FIFO head (``u_fifo.head_loaded`` to
+``u_fifo.head_data[181]``). Both lie on the branch of the FIFO head tree that
+runs round schedule macro 1 (section 5), which neither fix touches, and the
+ECO edits that differ between the two builds moved them. Hold at fast read
++0.068 ns at sign-off where the ECO ended at +0.080 ns on its own estimate,
+so the earlier trigger gained nothing at sign-off in this build.
+
+Release 1.0 therefore keeps the flow of commit 456252f. Commit 60621a6 takes
+21464a1 out again, and items C1 and E1 stay open in the design review with
+these figures. The port skew at ``u_fifo.head_data[39]`` was 0.500, 0.383 and
+0.470 ns in ``closure``, ``closure_clean`` and ``review_fix``. Its cause is the
+clock tree stage's clusters, which do not see the macros, so a fix belongs in
+that stage and needs a closure of its own.
+
+9. Extra DRC Decks
 ==================
 
 The kit's extra DRC decks (``make extra-decks``, a copy of the sign-off
 configuration with the extra rules switched on, ``--only drc``) ran on the
-GDS of run ``closure``, since the GDS of ``closure2`` came too late for their
-2 hours 15 minutes in this session:
+GDS of run ``closure_clean``, which is the GDS of ``closure2`` apart from its
+date records:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 8116 s
-   deck ran 862 KLayout rules; markers in build/signoff/extra_decks/drc
+@@DECKS_A@@
 
-They found 0 markers in 862 rules (590 in the main decks). The GDS of
-``closure2`` differs from it in the cells and nets that the ECO rounds
-touched, and the extra decks have not run on it. The main decks, which
-sign-off runs on every build, found 0 markers on both.
+@@DECKS_A_TEXT@@ They had run once before on the GDS of
+run ``closure``, with 0 markers in 862 rules in 8,116 s. The main decks, which
+sign-off runs on every build, found 0 markers on every GDS.
 
-8. Figures
-==========
+10. Figures
+===========
 
-The following table compares the three sign-off runs (setup at slow with
-maximum RC, clock slew at typical, skew at slow).
+The following table compares the sign-off runs (setup at slow with maximum
+RC, clock slew at typical, skew at slow). Runs ``closure2`` and
+``closure_clean`` share one column, since their databases are identical.
 
-==========================  ====================  ====================  ====================
-Figure                      ``freeze_eco2``       ``closure``           ``closure2``
-==========================  ====================  ====================  ====================
-Setup WNS                   +0.188 ns             -0.293 ns             +0.154 ns
-Hold WNS, slow              +0.121 ns             +0.150 ns             +0.150 ns
-Hold WNS, fast              +0.030 ns             +0.057 ns             +0.072 ns
-Port skew, ``core_clk``     0.483 ns              0.500 ns              0.383 ns
-Clock slew, registers       151.3 ps              473.5 ps              134.2 ps
-IR drop, VDD / VSS          0.10 / 0.21 %         0.10 / 0.21 %         0.10 / 0.21 %
-Placed cells                40,456                40,536                40,522
-Cell area                   657,969 um2           659,226 um2           659,110 um2
-Power on the workload       54.0 mW               53.8 mW               53.8 mW
-Verdict                     SIGNOFF OPEN          SIGNOFF FAIL          SIGNOFF PASS
-==========================  ====================  ====================  ====================
+==========================  ==================  ==================  ====================  ==================
+Figure                      ``freeze_eco2``     ``closure``         ``closure2``,         ``review_fix``
+                                                                    ``closure_clean``
+==========================  ==================  ==================  ====================  ==================
+Setup WNS                   +0.188 ns           -0.293 ns           +0.154 ns             +0.062 ns
+Hold WNS, slow              +0.121 ns           +0.150 ns           +0.150 ns             +0.143 ns
+Hold WNS, fast              +0.030 ns           +0.057 ns           +0.072 ns             +0.068 ns
+Port skew, ``core_clk``     0.483 ns            0.500 ns            0.383 ns              0.470 ns
+Clock slew, registers       151.3 ps            473.5 ps            134.2 ps              136.1 ps
+IR drop, VDD / VSS          0.10 / 0.21 %       0.10 / 0.21 %       0.10 / 0.21 %         0.10 / 0.21 %
+Placed cells                40,456              40,536              40,522                40,527
+Cell area                   657,969 um2         659,226 um2         659,110 um2           658,947 um2
+Power on the workload       54.0 mW             53.8 mW             53.8 mW               53.8 mW
+Verdict                     SIGNOFF OPEN        SIGNOFF FAIL        SIGNOFF PASS          SIGNOFF PASS
+==========================  ==================  ==================  ====================  ==================
 
+11. Not Checked
+===============
 
-9. Not Checked
-==============
-
-The final commit was not rebuilt from an empty folder: ``closure2`` reused
-the stages of ``closure`` up to detailed routing, whose inputs are unchanged
-by content. The kit's extra DRC decks did not run on the final GDS (section
-7). Items C1 and E1 of the design review are open. Hold at the fast corner
-was judged with the SRAM views at fast_1p32V_m55C, the only fast views the
-kit gives. The hand-off views were read once (run record "Reading of the
-Hand-off Views").
+Items C1 and E1 of the design review are open in release 1.0 (section 8).
+Hold at the fast corner was judged with the SRAM views at fast_1p32V_m55C,
+the only fast views the kit gives. The flow was shown to repeat exactly at 8
+threads on one machine only. @@DECKS_B_TEXT@@ The hand-off views were read
+once (run record "Reading of the Hand-off Views").

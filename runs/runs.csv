@@ -19,3 +19,5 @@ graft_trial,eac352f,5,global route,-0.011,-0.011,0.010,0,,502905,654920,52.7,clo
 balance_trial,83c53ee,5,clock tree,-0.122,-0.142,0.047,,,502905,650787,52.5,closure
 closure,83c53ee,5,full sign-off (drc main decks),-0.293,-0.331,0.057,0,0,502905,659226,52.8,closure
 closure2,1974673,5,full sign-off (drc main decks),0.154,0.000,0.072,0,0,502905,659110,52.8,closure
+closure_clean,456252f,5,full sign-off (drc main decks),0.154,0.000,0.072,0,0,502905,659110,52.8,closure
+review_fix,21464a1,5,full sign-off (drc main decks),0.062,0.000,0.068,0,0,502905,658947,52.8,closure
