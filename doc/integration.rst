@@ -14,11 +14,11 @@ payload processor, delivered as one flat hard block on IHP SG13G2. Its
 function, ports and registers are given in the Combiner Specification and the
 Combiner Interface, which this document cites by section and does not repeat.
 
-Measured figures below come from run ``closure2`` (commit 1974673) and name
-it. That run's ``make signoff`` ended in SIGNOFF PASS, and ``signoff run
---release`` on the same build ended in SIGNOFF PASS. Release 1.0 has not been
-declared, because that build reused the stages of run ``closure`` up to
-detailed routing instead of starting from an empty folder (section 11).
+Measured figures below come from run ``closure_clean``, a build of commit
+456252f from a clean checkout on an empty build folder, and name it. Its ``make
+signoff`` and ``signoff run --release`` both ended in SIGNOFF PASS, and it is
+the sign-off of release 1.0. Its database is identical with that of the
+earlier run ``closure2``.
 
 2. Instances and Configuration Ring
 ===================================
@@ -146,8 +146,8 @@ continuous over the core height.
 The block's drop in section 4.3 takes every TopMetal1 strap as an ideal supply
 along its whole length. The drop along a strap between the chip's TopVia2
 crossings therefore belongs to the chip's share. With the current spread evenly
-over the 20 straps of each net (about 2.24 mA a strap, run ``closure2``) and
-the kit's 0.021 ohm per square, a strap fed only at its two ends drops about
+over the 20 straps of each net (about 2.24 mA a strap, run
+``closure_clean``) and the kit's 0.021 ohm per square, a strap fed only at its two ends drops about
 1.3 mV at its middle (estimate).
 
 The block holds no decoupling cells. Only plain filler is placed, because the
@@ -160,7 +160,7 @@ analysed (section 11).
 The specification's limit is 3 % of the 1.2 V supply, that is 36 mV, on each
 rail. It is counted from the TopMetal1 straps with the activity of the
 testbench's sustained workload (Combiner Specification, section 11.3). The
-following table gives the figures of run ``closure2``.
+following table gives the figures of run ``closure_clean``.
 
 ======================================================  ==================  ==================
 Figure                                                  ``VDD``             ``VSS``
@@ -173,14 +173,14 @@ The current is the workload's power of 53.85 mW in mode ``func`` at
 typ_1p20V_25C (23.28 mW of it in the SRAMs) drawn at 1.2 V, and it all enters
 through the TopMetal1 straps. The project's current-density check put the worst
 supply segment of either net at 0.41 of the kit's DC limit (run
-``closure2``).
+``closure_clean``).
 
 The drops of the chip and the block add. The block was closed to the whole 3 %
 at its own straps. If the processor keeps one 3 % budget from its supply pads
 to the cells, the figures above leave 34.8 mV on ``VDD`` and 33.5 mV on ``VSS``
-for the chip's grid down to the TopMetal1 straps (run ``closure2``). No
+for the chip's grid down to the TopMetal1 straps (run ``closure_clean``). No
 share of the 3 % has yet been set for the block. Any share of at least 0.21 %
-(2.51 mV) on each rail is met by run ``closure2``.
+(2.51 mV) on each rail is met by run ``closure_clean``.
 
 5. Clocks
 =========
@@ -209,7 +209,7 @@ The jitter of the chip's clock sources and any skew that the chip's trees leave
 after the balancing of section 5.3 must fit within this uncertainty. With it the
 block closed with +0.154 ns of setup slack at slow_1p08V_125C and +0.150 ns and
 +0.072 ns of hold slack at slow_1p08V_125C and fast_1p32V_m40C (run
-``closure2``). The crossings are bounded by one core period and assume
+``closure_clean``). The crossings are bounded by one core period and assume
 ``core_clk`` the faster clock (Combiner Specification, section 6.3). The block
 has been timed and simulated at the periods above only.
 
@@ -220,7 +220,7 @@ The project's clock report gives the insertion delay of each tree from its
 clock pin, as the late arrival of the rising edge with the 5 % late derate,
 with the parasitics at maximum RC at the slow corner, nominal at typical and
 minimum at fast. The following table gives it at the registers and at the
-SRAM clock pins for run ``closure2``. ``ring_clk`` reaches no SRAM.
+SRAM clock pins for run ``closure_clean``. ``ring_clk`` reaches no SRAM.
 
 ============  =================  ==================  =====  ========  =========  ========
 Clock         Corner             Sinks               Count  Min (ns)  Mean (ns)  Max (ns)
@@ -246,7 +246,7 @@ arrival of the following table, so that the edge reaches the block's registers
 together with those of its neighbours. These means are the sign-off's, taken
 over every register of the clock midway between the early and late arrival,
 which cancels the derate. The table also gives how far the clock at a port
-register lies from that mean (run ``closure2``).
+register lies from that mean (run ``closure_clean``).
 
 ===================================================  ================  ==============  ================
 Figure                                               slow_1p08V_125C   typ_1p20V_25C   fast_1p32V_m40C
@@ -414,7 +414,7 @@ to the next, or ``STATUS.frame_error`` is set for that uplink.
 
 The block has full scan in eight chains, stitched after placement, and no chain
 crosses a clock domain (Combiner Specification, section 8). The following table
-gives the chains of run ``closure2`` from the stitcher's record.
+gives the chains of run ``closure_clean`` from the stitcher's record.
 
 =======  ====================================  ============  =========
 Chain    Ports                                 Clock         Registers
@@ -425,7 +425,8 @@ Chain    Ports                                 Clock         Registers
 =======  ====================================  ============  =========
 
 The chains hold all 3,971 registers. Both clocks shift at 25 MHz, and a full
-load takes 1,009 shift cycles (40.4 us), set by chain 7 (run ``closure2``).
+load takes 1,009 shift cycles (40.4 us), set by chain 7 (run
+``closure_clean``).
 Each ``scan_out`` is driven by the last register of its chain, so it toggles in
 operation. The following table gives the static values of the test controls.
 
@@ -447,7 +448,7 @@ constraints, in which the test controls are free.
 The SRAMs' BIST inputs are tied off inside the block (Combiner Specification,
 section 4.1), so the chip has no BIST access to them. No test patterns are
 delivered. The chains were checked by a gate-level shift simulation through
-all eight chains in run ``closure2``.
+all eight chains in run ``closure_clean``.
 
 10. Hand-off Views
 ==================
@@ -507,7 +508,7 @@ four causes, and the chip must allow for them.
 * The models are written with the on-chip variation set aside, so at the
   wrapper the 5 % derate reaches only the models' delay arcs. At
   slow_1p08V_125C the input slacks read up to 0.37 ns better and the output
-  slacks up to 0.25 ns worse than the flat block (run ``closure2``). The
+  slacks up to 0.25 ns worse than the flat block (run ``closure_clean``). The
   differences are about half to three quarters of that at typical and a
   quarter to a half at fast.
 * The models carry the minimum and maximum tree delay of each clock, while the
@@ -529,28 +530,26 @@ record "Reading of the Hand-off Views".
 11. Open Items and Estimates
 ============================
 
-The following table lists what is open or estimated at run ``closure2``.
+The following table lists what is open or estimated at run ``closure_clean``.
 
 ====  ==================================================================  ==================================================
 No.   Item                                                                State
 ====  ==================================================================  ==================================================
-O1    The kit's extra DRC decks ran on the GDS of run ``closure``, whose  0 markers in 862 rules on that GDS; not run on the final GDS
-      ECO rounds differ from those of the final database, and not on
-      the final GDS
-O2    The final commit was signed off on a database that reused the       open; a rebuild from an empty folder is the next
-      stages of run ``closure`` up to detailed routing, not rebuilt from  check
-      an empty folder
-O3    Share of the 3 % static IR drop between the chip and the block      to be set by chip integration
-O4    Supply current at typ_1p20V_25C on one workload only, no dynamic    open
+O1    Share of the 3 % static IR drop between the chip and the block      to be set by chip integration
+O2    Supply current at typ_1p20V_25C on one workload only, no dynamic    open
       drop analysis, no decoupling cells in the block
-O5    Ring position of each polarization                                  to be set by chip integration
-O6    Scan capture (``test_mode`` 1, ``scan_en`` 0) not timed at          open
+O3    Ring position of each polarization                                  to be set by chip integration
+O4    Scan capture (``test_mode`` 1, ``scan_en`` 0) not timed at          open
       sign-off, no test patterns, no SRAM BIST access
-O7    The timing models differ from the flat block by up to 0.37 ns at    use the netlist and parasitics for sign-off
+O5    The timing models differ from the flat block by up to 0.37 ns at    use the netlist and parasitics for sign-off
       the ports and read the reset bound wrongly (section 10)
-O8    Schedule macro 0's clock net runs round schedule macro 1 for        open, design review item C1
-      about 1,430 um, and the ECO's hold repair leaves endpoints between
-      0.05 and 0.08 ns alone in its second round                          open, design review item E1
+O6    Schedule macro 0's clock net runs round schedule macro 1 for        open, design review item C1; a fix was built and
+      about 1,430 um, and the ECO's hold repair leaves endpoints between  not taken (run record "Closure of the Frozen
+      0.05 and 0.08 ns alone in its second round                          Design", section 8)
+                                                                          open, design review item E1
+O7    The latest port register, ``u_fifo.head_data[39]``, sits on a       open; 0.383 ns against the 0.5 ns bar in this
+      clock branch that runs round schedule macro 1, and its skew moved   build
+      between 0.383 and 0.500 ns over three builds of the frozen RTL
 E1    Maximum and minimum RC scaled from the nominal extraction           estimate
 E2    Hold at the fast corner uses SRAM views at fast_1p32V_m55C          estimate
       (Combiner Specification, section 6.1)

@@ -306,10 +306,10 @@ the fast hold check uses the SRAM views at -55 C beside the cell library at
 ``ring_clk`` enters on the south edge and serves only the configuration unit at
 the south end of the spine.
 
-The following table gives the clock trees as built in run ``closure2``, from
-the project's clock report: the late arrival of the rising edge at the
-registers and the SRAM clock pins, with maximum RC at slow, nominal at typical
-and minimum at fast. ``ring_clk`` reaches no SRAM.
+The following table gives the clock trees as built in run ``closure_clean``,
+from the project's clock report: the late arrival of the rising edge at the
+registers and the SRAM clock pins, with maximum RC at slow, nominal at
+typical and minimum at fast. ``ring_clk`` reaches no SRAM.
 
 ============  ===============  =================  =====  ========  =========  ========  ===========
 Clock         Corner           Sinks              Count  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
@@ -599,7 +599,7 @@ stage stops with an error if the core it builds differs from the frozen one or
 a later netlist fills more than 48% of it, and the CI floorplan check fails on
 any other die.
 
-As built in run ``closure2``, the routed block holds 40,522 cells in
+As built in run ``closure_clean``, the routed block holds 40,522 cells in
 659,110 um2, so that cells and macros fill 52.8 % of the frozen core after
 scan, the clock trees, the repairs, the hold buffers and the ECO. The die is
 2,790,746.8 um2, within the specification's goal of 2,790,747 um2.
@@ -627,7 +627,7 @@ figures take the clock at the port register as ideal. The insertion delay of
 the clock tree at those registers adds to the input margin and is taken from
 the output margin.
 
-The following table gives the margins as built in run ``closure2``, from
+The following table gives the margins as built in run ``closure_clean``, from
 sign-off in mode ``func`` with the parasitics at maximum RC at slow, nominal
 at typical and minimum at fast. The port register skew is the largest
 distance of a port register's clock from the mean register arrival (sign-off
@@ -658,9 +658,9 @@ The specification's limit is 3% of the 1.2 V supply, that is 36 mV, on each of
 the activity of the sustained workload. The drop in the chip's grid above those
 pins is outside this figure.
 
-As built in run ``closure2``, the worst static drop is 0.10 % (1.21 mV) on ``VDD`` and
-0.21 % (2.51 mV) on ``VSS``, with the activity of the sustained workload. The workload
-draws 53.8 mW at typ_1p20V_25C, 23.3 mW of it in the SRAMs and
+As built in run ``closure_clean``, the worst static drop is 0.10 % (1.21 mV)
+on ``VDD`` and 0.21 % (2.51 mV) on ``VSS``, with the activity of the sustained
+workload. The workload draws 53.8 mW at typ_1p20V_25C, 23.3 mW of it in the SRAMs and
 15.8 mW in the clock trees.
 
 11.4 Latency

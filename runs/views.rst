@@ -9,24 +9,26 @@ Reading of the Hand-off Views
 1. Reading
 ==========
 
-The hand-off views of run ``closure2`` (``make handoff``) were read once as the chip will read
-them (``make view-check``). For each corner a fresh OpenROAD session read the
-kit's technology and cell LEF, the block's LEF, the block's Liberty model and
-the cell library of that corner, linked a one-instance wrapper that passes
-every port through, and read the block's ``func`` SDC. The budgets of that SDC
-refer to register clock pins inside the block, which the wrapper does not
-have, so the check moves each one onto the block's clock pin with the model's
-insertion delay (midway between its minimum and maximum tree delay) and leaves
-the ten exceptions on inner pins to the model. A second session per corner
-timed the flat block (the final database, that corner's parasitics, the same
-SDC, propagated clocks), and the port slacks and clock-to-output times of the
-two were compared. Clock ports are not compared, and the reset pins' hold is
-timed on neither side.
+The hand-off views of run ``closure2`` (``make handoff``) were read as the
+chip will read them (``make view-check``), and again on run ``closure_clean``,
+the sign-off of release 1.0, whose database is identical. For each corner a
+fresh OpenROAD session read the kit's technology and cell LEF, the block's
+LEF, the block's Liberty model and the cell library of that corner, linked a
+one-instance wrapper that passes every port through, and read the block's
+``func`` SDC. The budgets of that SDC refer to register clock pins inside the
+block, which the wrapper does not have, so the check moves each one onto the
+block's clock pin with the model's insertion delay (midway between its minimum
+and maximum tree delay) and leaves the ten exceptions on inner pins to the
+model. A second session per corner timed the flat block (the final database,
+that corner's parasitics, the same SDC, propagated clocks), and the port
+slacks and clock-to-output times of the two were compared. Clock ports are not
+compared, and the reset pins' hold is timed on neither side.
 
 The following table gives, for each group of ports, the worst figure of the
 views and of the flat block at slow_1p08V_125C, and the difference (views
 minus flat) at each corner, from ``build/flow/view_check.txt`` of run
-``closure2``. A positive slack difference means the views are optimistic.
+``closure2``. The file of run ``closure_clean`` is identical with it. A
+positive slack difference means the views are optimistic.
 
 ==========  =====  ========================  =========  =========  =========  =========  =========
 Ports       Count  Figure                    Views,     Flat,      Slow       Typical    Fast

@@ -12,10 +12,28 @@ SRAMs.
 
 ![Combiner layout](doc/layout_final.png)
 
-The picture shows the final database of run `closure2` with the signal
+The picture shows the final database of run `closure_clean` with the signal
 routing hidden: the five skew banks at the west, the three schedule macros at
 the east, the placed cells between and around them, the TopMetal1 supply
 straps (vertical) and the Metal5 straps over the SRAMs (horizontal).
+
+## Release
+
+Release 1.0 is the design of commit 456252f. Run `closure_clean` built that
+commit from a clean checkout on an empty build folder, and on that build both
+`make signoff SIGNOFF_ARGS=--record` and `signoff run signoff/combiner.toml
+--release`, with its own output folder, ended in SIGNOFF PASS. The design is
+signed off only if both verdicts are SIGNOFF PASS.
+
+| Release | Commit | Run | `make signoff` | `signoff run --release` |
+|---|---|---|---|---|
+| 1.0 | 456252f | `closure_clean` | SIGNOFF PASS, 28 checks passed, every project check passing | SIGNOFF PASS, 29 checks passed, nothing open |
+
+The commits after 456252f change only documents and run records. Among them,
+commit 21464a1 put in fixes for items C1 and E1 of the design review and
+commit 60621a6 took them out again (see Open below), so the RTL,
+constraints, flow, scripts and sign-off configuration of this commit equal
+those of 456252f.
 
 ## Status
 
@@ -26,22 +44,13 @@ derived in the Combiner Specification, section 11.1. From now on an RTL change
 needs a reason from a report, a review or a failing test, named in this file
 and in the run record. No RTL change has been made since.
 
-The figures below come from run `closure2`, the sign-off of commit 1974673
-(the RTL of 68f1748, the flow of 1522a51) by `make signoff
-SIGNOFF_ARGS=--record`, on the database that that run rebuilt from the ECO
-rounds on, over the stages of run `closure`, a clean rebuild of commit
-83c53ee (run record "Closure of the Frozen Design").
-
-The design is signed off only if both `make signoff` and `signoff run
-signoff/combiner.toml --release` end in SIGNOFF PASS. On the build of run
-`closure2` both did: `make signoff` with 28 checks passed and every project
-check passing, and `--release`, with its own output folder, with 29 checks
-passed and nothing open. That build reused the stages of run `closure` up to
-detailed routing, so the same two runs from an empty build folder of this
-commit are still to be done before release 1.0 is declared.
-
-The following table gives the targets against the measured results. Every
-row is from run `closure2` (commit 1974673) unless it says otherwise.
+The figures below come from run `closure_clean`, the build of commit 456252f
+from an empty folder by `make signoff SIGNOFF_ARGS=--record`. Its database is
+identical with that of the earlier run `closure2` (run record "Closure of the
+Frozen Design", section 7), so the flow repeats exactly at its pinned 8
+threads. The following table gives the targets against the measured results.
+Every row is from run `closure_clean` (commit 456252f) unless it says
+otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -60,7 +69,7 @@ row is from run `closure2` (commit 1974673) unless it says otherwise.
 | Clock slew | 150 ps at typical (sign-off bar) | 134.2 ps worst of 3,971 register clock pins | sign-off clocks |
 | Power | none given | 53.8 mW on the workload (23.3 mW in the SRAMs) | sign-off power |
 | Coverage and mutants | 90 % of lines and branches; mutant bars 85 % and 70 % | 100 % of lines, 99.3 % of branches; 93.3 % and 95 % of mutants caught | sign-off coverage and mutants |
-| DRC | no marker, kit's decks | 0 markers with the main decks; extra decks: 0 markers on the GDS of run `closure`, not run on the final GDS | sign-off drc, `make extra-decks` |
+| DRC | no marker, kit's decks | 0 markers with the main decks; extra decks: @@DECKS_README@@ | sign-off drc, `make extra-decks` |
 | LVS | clean | clean, SRAMs as black boxes | sign-off lvs |
 | Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.126 ns or more, crossbar slack 1.411 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
 
@@ -91,8 +100,9 @@ Closed:
   density, the clock report (insertion delay and skew at registers and SRAM
   clock pins, clock slew at typical) and the bank path report. Flat timing
   across a hierarchy does not apply, since the block is one flat level.
-- The bank path report (`doc/bank_paths.rst`, generated from run `closure2`).
-- In the sign-off of run `closure2`: lock (in CI), design, size, bench,
+- The bank path report (`doc/bank_paths.rst`, generated from run
+  `closure_clean`).
+- In the sign-off of run `closure_clean`: lock (in CI), design, size, bench,
   coverage, mutants, structure, crossings, equivalence, RTL match, gate-level
   simulation, placement, macros, grid, routing, antenna, power, IR drop, DRC
   (the kit's main decks), LVS, corners, parasitics, slack (setup and hold in
@@ -103,19 +113,21 @@ Closed:
 
 Open:
 
-- Release 1.0 is not declared. Both sign-off verdicts come from one build,
-  but that build reused the stages of run `closure` up to detailed routing,
-  and the release check asks for a clean checkout of the release commit on
-  an empty build folder, followed by `make signoff` and `signoff run
-  signoff/combiner.toml --release`.
-- The kit's extra DRC decks are not part of the sign-off run, because they
-  run over two hours on one thread. They ran on the GDS of run `closure`
-  with 0 markers in 862 rules, but that GDS's ECO rounds differ from the
-  final database's, and they have not run on the final GDS.
-- Items C1 and E1 of the design review: schedule macro 0's clock net runs
+- Items C1 and E1 of the design review. Schedule macro 0's clock net runs
   round schedule macro 1, which the SRAM clock buffer's reach does not see,
   and the ECO's second round leaves hold endpoints between 0.05 and 0.08 ns
-  alone. Neither failed a check in run `closure2`.
+  alone. Neither failed a check in run `closure_clean`. Their fixes (commit
+  21464a1) were built from an empty folder in run `review_fix`, which ended
+  in SIGNOFF PASS and cut schedule macro 0's clock slew from 218.6 to
+  89.5 ps. That build's sign-off margins came out thinner, though (port skew
+  0.470 against 0.383 ns, setup +0.062 against +0.154 ns, hold at fast
+  +0.068 against +0.072 ns), so release 1.0 keeps the flow without them.
+- The latest port register, `u_fifo.head_data[39]`, hangs on a branch of
+  the FIFO head's clock tree that runs round schedule macro 1, because the
+  clock tree stage's clusters do not see the macros. Its skew was 0.500,
+  0.383 and 0.470 ns in runs `closure`, `closure_clean` and `review_fix`,
+  against the 0.5 ns bar. A fix belongs in the clock tree stage and needs a
+  closure of its own.
 - `signoff/pending` is empty.
 
 ## Tools
@@ -150,7 +162,7 @@ current density). `make signoff SIGNOFF_ARGS=--record` also writes the run's
 figures to `runs/signoff.csv`. Every stage writes its database to
 `build/flow/` and reruns only when the content of its inputs changes.
 `make extra-decks` runs the kit's extra DRC decks on the final GDS (over two
-hours on one thread), `make bank_paths RUN=<run> COMMIT=<commit>` writes the
+hours, one thread per deck), `make bank_paths RUN=<run> COMMIT=<commit>` writes the
 bank path report `doc/bank_paths.rst` from the bank report, `make
 view-check` reads the hand-off views as chip integration will, and `make
 layout-image-release` draws the picture above.
