@@ -10,8 +10,9 @@ Reading of the Hand-off Views
 ==========
 
 The hand-off views of run ``closure2`` (``make handoff``) were read as the
-chip will read them (``make view-check``), and again on run ``closure_clean``,
-the sign-off of release 1.0, whose database is identical. For each corner a
+chip will read them (``make view-check``), and again on runs
+``closure_clean`` and ``release_check``, the builds of release 1.0, whose
+figures are identical. For each corner a
 fresh OpenROAD session read the kit's technology and cell LEF, the block's
 LEF, the block's Liberty model and the cell library of that corner, linked a
 one-instance wrapper that passes every port through, and read the block's
@@ -27,7 +28,9 @@ compared, and the reset pins' hold is timed on neither side.
 The following table gives, for each group of ports, the worst figure of the
 views and of the flat block at slow_1p08V_125C, and the difference (views
 minus flat) at each corner, from ``build/flow/view_check.txt`` of run
-``closure2``. The file of run ``closure_clean`` is identical with it. A
+``closure2``. The file of run ``closure_clean`` is identical with it, and
+that of run ``release_check`` gives the same figures and the same count of
+1,330 figures at 211 ports over 20 ps. A
 positive slack difference means the views are optimistic.
 
 ==========  =====  ========================  =========  =========  =========  =========  =========
