@@ -15,10 +15,11 @@ function, ports and registers are given in the Combiner Specification and the
 Combiner Interface, which this document cites by section and does not repeat.
 
 Measured figures below come from run ``closure_clean``, a build of commit
-456252f from a clean checkout on an empty build folder, and name it. Its ``make
-signoff`` and ``signoff run --release`` both ended in SIGNOFF PASS, and it is
-the sign-off of release 1.0. Its database is identical with that of the
-earlier run ``closure2``.
+456252f from a clean checkout on an empty build folder, and name it. Its
+database is identical with that of the earlier run ``closure2``. Run
+``release_check`` built the same commit again on another machine with the
+same recorded figures, and its ``make signoff`` and ``signoff run --release``
+are the sign-off of release 1.0 (both SIGNOFF PASS).
 
 2. Instances and Configuration Ring
 ===================================
@@ -530,7 +531,8 @@ record "Reading of the Hand-off Views".
 11. Open Items and Estimates
 ============================
 
-The following table lists what is open or estimated at run ``closure_clean``.
+The following table lists what is open or estimated at runs ``closure_clean``
+and ``release_check``.
 
 ====  ==================================================================  ==================================================
 No.   Item                                                                State
@@ -550,6 +552,8 @@ O6    Schedule macro 0's clock net runs round schedule macro 1 for        open, 
 O7    The latest port register, ``u_fifo.head_data[39]``, sits on a       open; 0.383 ns against the 0.5 ns bar in this
       clock branch that runs round schedule macro 1, and its skew moved   build
       between 0.383 and 0.500 ns over three builds of the frozen RTL
+O8    The block carries no metal fill, and the kit's density rules were   to be filled and checked at chip level
+      not run on it
 E1    Maximum and minimum RC scaled from the nominal extraction           estimate
 E2    Hold at the fast corner uses SRAM views at fast_1p32V_m55C          estimate
       (Combiner Specification, section 6.1)

@@ -9,7 +9,7 @@ Closure of the Frozen Design
 1. Runs
 =======
 
-The closure was made in the four runs below, each on 8 threads. The RTL is
+The closure was made in the five runs below, each on 8 threads. The RTL is
 that of RTL freeze (commit 68f1748), unchanged.
 
 ==================  ==========  ===========================================================  ==================
@@ -20,12 +20,15 @@ Run                 Commit      Build                                           
 ``closure2``        1974673     ``make signoff SIGNOFF_ARGS=--record`` on a copy of the      SIGNOFF PASS
                                 build folder of ``closure``: only the ECO rounds and the
                                 stages after them had changed inputs and were rebuilt
-``closure_clean``   456252f     ``make signoff SIGNOFF_ARGS=--record`` from a clean          SIGNOFF PASS, and
-                                checkout on an empty build folder, 109 minutes, then         SIGNOFF PASS from
-                                ``--release`` and the extra DRC decks on the same build      ``--release``
-``review_fix``      21464a1     as ``closure_clean``, with the fixes of design review        SIGNOFF PASS, and
-                                items C1 and E1 (section 8)                                  SIGNOFF PASS from
-                                                                                             ``--release``
+``closure_clean``   456252f     ``make signoff SIGNOFF_ARGS=--record`` from a clean          SIGNOFF PASS
+                                checkout on an empty build folder, 109 minutes; the
+                                machine was shut down during ``--release``
+``review_fix``      21464a1     as ``closure_clean``, with the fixes of design review        SIGNOFF PASS
+                                items C1 and E1 (section 8); the machine was shut down
+                                during ``--release``
+``release_check``   456252f     as ``closure_clean``, on another machine, 102 minutes,       SIGNOFF PASS, and
+                                then ``--release`` and the extra DRC decks on the same       SIGNOFF PASS from
+                                build (section 7)                                            ``--release``
 ==================  ==========  ===========================================================  ==================
 
 Three changes to the back end went into ``closure``, each traced below to a
@@ -39,8 +42,10 @@ failed only on the row of ``signoff/pending`` under which nothing failed any
 more. That run was stopped, commit 1974673 emptied the list, and the sign-off
 was run again on the same database. Run ``closure_clean`` then rebuilt commit
 456252f, whose flow and RTL equal those of 1974673, from an empty folder and
-reproduced the database of ``closure2`` exactly (section 7). Its figures are
-those of release 1.0. Run ``review_fix`` tried the fixes of the two faults
+reproduced the database of ``closure2`` exactly (section 7). Run
+``release_check`` built the same commit once more on another machine, with
+the same figures, and carried the release check. These figures are those of
+release 1.0. Run ``review_fix`` tried the fixes of the two faults
 that the design review of these changes found, and was not taken (section 8).
 
 2. Clock Slew at the SRAM Clock Buffers
@@ -321,17 +326,44 @@ The run ended as ``closure2`` did, with every project check passing:
    SIGNOFF PASS combiner: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    PASS: 636044 items within their DC current limits
 
+``make view-check`` on this build gave the same comparison as on
+``closure2`` (run record "Reading of the Hand-off Views"). The machine was
+shut down while ``--release`` and the extra DRC decks ran on this build, and
+neither finished. Its files were lost with the machine.
+
+Run ``release_check`` built commit 456252f again, from a clean checkout on an
+empty build folder of another machine, by the same command in 102 minutes on
+8 threads. Detailed routing took 20 minutes and the two ECO rounds 19 and 16.
+Its ``runs/signoff.csv`` is identical with that of ``closure_clean``, its
+clock report gives the same figures, its bank path report equals that of
+``closure2`` apart from the run's name, and its layout picture is identical
+byte for byte. It ended with every project check passing:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 197 s
+   PASS  clocks       16 of 16 items passed, 320 s
+   PASS  lvs          11 of 11 items passed, 1163 s
+   PASS  drc          3 of 3 items passed, 1302 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS combiner: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS: 636044 items within their DC current limits
+
 ``signoff run signoff/combiner.toml --release`` on the same build, with its
 own output folder, ended:
 
 .. code-block:: text
 
-@@RELEASE_A@@
+   PASS  lvs          11 of 11 items passed, 1242 s
+   PASS  drc          3 of 3 items passed, 1391 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS combiner: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The lock check was not applicable in either run, because the run's checkout
-had no locked limits beside it. CI compares them. ``make view-check`` on this
-build gave the same comparison as on ``closure2`` (run record "Reading of the
-Hand-off Views").
+The lock check was not applicable in these runs, because the run's checkout
+had no locked limits beside it. CI compares them.
 
 8. Trial of the Review Fixes
 ============================
@@ -358,8 +390,9 @@ The ECO repairs hold whenever it reads less than its repair margin of
 
 Schedule macro 0 now hangs on a parent in the spine with no macro between,
 and schedule macro 1 took the parent that this freed. The run ended in
-SIGNOFF PASS with every project check passing, and ``--release`` on its
-build @@RELEASE_B@@. The following table compares it with ``closure_clean``
+SIGNOFF PASS with every project check passing. Its ``--release`` check
+was cut off when the machine was shut down, and it was not run again, since
+the build was not taken for the release. The following table compares it with ``closure_clean``
 (sign-off figures, and the project's clock report for the last three rows).
 
 =============================================  ====================  ====================
@@ -399,8 +432,7 @@ that stage and needs a closure of its own.
 
 The kit's extra DRC decks (``make extra-decks``, a copy of the sign-off
 configuration with the extra rules switched on, ``--only drc``) ran on the
-GDS of run ``closure_clean``, which is the GDS of ``closure2`` apart from its
-date records:
+GDS of run ``release_check``:
 
 .. code-block:: text
 
@@ -414,12 +446,14 @@ sign-off runs on every build, found 0 markers on every GDS.
 ===========
 
 The following table compares the sign-off runs (setup at slow with maximum
-RC, clock slew at typical, skew at slow). Runs ``closure2`` and
-``closure_clean`` share one column, since their databases are identical.
+RC, clock slew at typical, skew at slow). Runs ``closure2``,
+``closure_clean`` and ``release_check`` share one column, since their
+figures are identical.
 
 ==========================  ==================  ==================  ====================  ==================
 Figure                      ``freeze_eco2``     ``closure``         ``closure2``,         ``review_fix``
-                                                                    ``closure_clean``
+                                                                    ``closure_clean``,
+                                                                    ``release_check``
 ==========================  ==================  ==================  ====================  ==================
 Setup WNS                   +0.188 ns           -0.293 ns           +0.154 ns             +0.062 ns
 Hold WNS, slow              +0.121 ns           +0.150 ns           +0.150 ns             +0.143 ns
@@ -438,6 +472,10 @@ Verdict                     SIGNOFF OPEN        SIGNOFF FAIL        SIGNOFF PASS
 
 Items C1 and E1 of the design review are open in release 1.0 (section 8).
 Hold at the fast corner was judged with the SRAM views at fast_1p32V_m55C,
-the only fast views the kit gives. The flow was shown to repeat exactly at 8
-threads on one machine only. @@DECKS_B_TEXT@@ The hand-off views were read
+the only fast views the kit gives. The flow was shown to repeat at 8
+threads on two machines of one kind. The database files of the first were
+lost with it, so the second was compared with the first by its recorded
+figures, clock report, bank report and layout picture only. The ``--release``
+check of run ``review_fix`` did not finish. @@DECKS_B_TEXT@@The kit's metal density rules were not run, as the drc check
+notes, because the block carries no metal fill. The hand-off views were read
 once (run record "Reading of the Hand-off Views").

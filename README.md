@@ -12,22 +12,22 @@ SRAMs.
 
 ![Combiner layout](doc/layout_final.png)
 
-The picture shows the final database of run `closure_clean` with the signal
+The picture shows the final database of run `release_check` with the signal
 routing hidden: the five skew banks at the west, the three schedule macros at
 the east, the placed cells between and around them, the TopMetal1 supply
 straps (vertical) and the Metal5 straps over the SRAMs (horizontal).
 
 ## Release
 
-Release 1.0 is the design of commit 456252f. Run `closure_clean` built that
-commit from a clean checkout on an empty build folder, and on that build both
-`make signoff SIGNOFF_ARGS=--record` and `signoff run signoff/combiner.toml
---release`, with its own output folder, ended in SIGNOFF PASS. The design is
-signed off only if both verdicts are SIGNOFF PASS.
+Release 1.0 is the design of commit 456252f. Run `release_check` built that
+commit from a clean checkout on an empty build folder, and on that build
+`make signoff SIGNOFF_ARGS=--record` and then `signoff run
+signoff/combiner.toml --release`, with its own output folder, were run. The
+design is signed off only if both verdicts are SIGNOFF PASS.
 
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
-| 1.0 | 456252f | `closure_clean` | SIGNOFF PASS, 28 checks passed, every project check passing | SIGNOFF PASS, 29 checks passed, nothing open |
+| 1.0 | 456252f | `release_check` | SIGNOFF PASS, 28 checks passed, every project check passing | SIGNOFF PASS, 29 checks passed, nothing open |
 
 The commits after 456252f change only documents and run records. Among them,
 commit 21464a1 put in fixes for items C1 and E1 of the design review and
@@ -46,11 +46,12 @@ and in the run record. No RTL change has been made since.
 
 The figures below come from run `closure_clean`, the build of commit 456252f
 from an empty folder by `make signoff SIGNOFF_ARGS=--record`. Its database is
-identical with that of the earlier run `closure2` (run record "Closure of the
-Frozen Design", section 7), so the flow repeats exactly at its pinned 8
-threads. The following table gives the targets against the measured results.
-Every row is from run `closure_clean` (commit 456252f) unless it says
-otherwise.
+identical with that of the earlier run `closure2`, and run `release_check`
+built the same commit on another machine with the same recorded figures
+(run record "Closure of the Frozen Design", section 7), so the flow repeats
+at its pinned 8 threads. The following table gives the targets against the
+measured results. Every row is from runs `closure_clean` and
+`release_check` (commit 456252f) unless it says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -101,7 +102,7 @@ Closed:
   clock pins, clock slew at typical) and the bank path report. Flat timing
   across a hierarchy does not apply, since the block is one flat level.
 - The bank path report (`doc/bank_paths.rst`, generated from run
-  `closure_clean`).
+  `release_check`).
 - In the sign-off of run `closure_clean`: lock (in CI), design, size, bench,
   coverage, mutants, structure, crossings, equivalence, RTL match, gate-level
   simulation, placement, macros, grid, routing, antenna, power, IR drop, DRC
@@ -128,6 +129,9 @@ Open:
   0.383 and 0.470 ns in runs `closure`, `closure_clean` and `review_fix`,
   against the 0.5 ns bar. A fix belongs in the clock tree stage and needs a
   closure of its own.
+- The block carries no metal fill, and the kit's density rules were not
+  run on it. Fill and its check are left to the chip (Combiner Integration
+  Notes, section 11).
 - `signoff/pending` is empty.
 
 ## Tools
