@@ -392,8 +392,9 @@ Schedule macro 0 now hangs on a parent in the spine with no macro between,
 and schedule macro 1 took the parent that this freed. The run ended in
 SIGNOFF PASS with every project check passing. Its ``--release`` check
 was cut off when the machine was shut down, and it was not run again, since
-the build was not taken for the release. The following table compares it with ``closure_clean``
-(sign-off figures, and the project's clock report for the last three rows).
+the build was not taken for the release. The following table compares it
+with ``closure_clean`` (sign-off figures, and the project's clock report for
+the last three rows).
 
 =============================================  ====================  ====================
 Figure                                         ``closure_clean``     ``review_fix``

@@ -22,8 +22,9 @@ straps (vertical) and the Metal5 straps over the SRAMs (horizontal).
 Release 1.0 is the design of commit 456252f. Run `release_check` built that
 commit from a clean checkout on an empty build folder, and on that build
 `make signoff SIGNOFF_ARGS=--record` and then `signoff run
-signoff/combiner.toml --release`, with its own output folder, were run. The
-design is signed off only if both verdicts are SIGNOFF PASS.
+signoff/combiner.toml --release`, with its own output folder, both ended in
+SIGNOFF PASS. The design is signed off only if both verdicts are SIGNOFF
+PASS.
 
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
