@@ -437,10 +437,15 @@ GDS of run ``release_check``:
 
 .. code-block:: text
 
-@@DECKS_A@@
+   PASS  drc          3 of 3 items passed, 8785 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules
+   drc_violations: 0
 
-@@DECKS_A_TEXT@@ They had run once before on the GDS of
-run ``closure``, with 0 markers in 862 rules in 8,116 s. The main decks, which
+The extra decks found 0 markers in 862 rules, in 2 hours 26 minutes on one
+thread per deck beside the ``--release`` check. They had run once before on
+the GDS of run ``closure``, with 0 markers in 862 rules in 8,116 s. The main decks, which
 sign-off runs on every build, found 0 markers on every GDS.
 
 10. Figures
@@ -477,6 +482,6 @@ the only fast views the kit gives. The flow was shown to repeat at 8
 threads on two machines of one kind. The database files of the first were
 lost with it, so the second was compared with the first by its recorded
 figures, clock report, bank report and layout picture only. The ``--release``
-check of run ``review_fix`` did not finish. @@DECKS_B_TEXT@@The kit's metal density rules were not run, as the drc check
-notes, because the block carries no metal fill. The hand-off views were read
-once (run record "Reading of the Hand-off Views").
+check of run ``review_fix`` did not finish. The kit's metal density rules
+were not run, as the drc check notes, because the block carries no metal
+fill. The hand-off views were read once (run record "Reading of the Hand-off Views").

@@ -21,4 +21,4 @@ closure,83c53ee,5,full sign-off (drc main decks),-0.293,-0.331,0.057,0,0,502905,
 closure2,1974673,5,full sign-off (drc main decks),0.154,0.000,0.072,0,0,502905,659110,52.8,closure
 closure_clean,456252f,5,full sign-off (drc main decks),0.154,0.000,0.072,0,0,502905,659110,52.8,closure
 review_fix,21464a1,5,full sign-off (drc main decks),0.062,0.000,0.068,0,0,502905,658947,52.8,closure
-release_check,456252f,5,full sign-off (drc main decks),0.154,0.000,0.072,0,0,502905,659110,52.8,closure
+release_check,456252f,5,full sign-off and release check (drc main and extra decks),0.154,0.000,0.072,0,0,502905,659110,52.8,closure

@@ -71,7 +71,7 @@ measured results. Every row is from runs `closure_clean` and
 | Clock slew | 150 ps at typical (sign-off bar) | 134.2 ps worst of 3,971 register clock pins | sign-off clocks |
 | Power | none given | 53.8 mW on the workload (23.3 mW in the SRAMs) | sign-off power |
 | Coverage and mutants | 90 % of lines and branches; mutant bars 85 % and 70 % | 100 % of lines, 99.3 % of branches; 93.3 % and 95 % of mutants caught | sign-off coverage and mutants |
-| DRC | no marker, kit's decks | 0 markers with the main decks; extra decks: @@DECKS_README@@ | sign-off drc, `make extra-decks` |
+| DRC | no marker, kit's decks | 0 markers with the main decks, 0 markers in 862 rules with the extra decks (run `release_check`) | sign-off drc, `make extra-decks` |
 | LVS | clean | clean, SRAMs as black boxes | sign-off lvs |
 | Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.126 ns or more, crossbar slack 1.411 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
 
