@@ -110,46 +110,55 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each Liberty view is written in a session of its own corner, from constraints
-# without the input driving cell, which write_timing_model would count into
-# every arc. The SDC of each mode is written from the built tree, and must
-# source nothing and read no variable.
+# A timing model for each corner and mode, each written in a session of its
+# own from the mode's hand-off constraints. The SDC of each mode is written
+# from the built tree, and must source nothing and read no variable.
 .PHONY: handoff-sdc-bad
 
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
-MODEL_SDC    := $(BUILD)/views/combiner_func.sdc
-VIEWS_RUN     = $(FLOW_ENV) VIEW=$(1) $(2) $(OPENROAD) flow/views.tcl > $(BUILD)/views_$(1).log 2>&1 || \
-                { grep -E "^(Error|\[ERROR)" $(BUILD)/views_$(1).log ; exit 1 ; }
+VIEW_WORK    := $(BUILD)/views
+MODEL_NAMES  := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner)_$(mode)))
+FINAL_TIMING := $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final_max.spef $(BUILD)/final_min.spef
+corner_of     = $(word 1,$(subst _, ,$(1)))
+mode_of       = $(word 2,$(subst _, ,$(1)))
+VIEWS_RUN     = $(FLOW_ENV) VIEW=$(1) $(3) $(OPENROAD) flow/views.tcl > $(BUILD)/views_$(2).log 2>&1 || \
+                { grep -E "^(Error|\[ERROR)" $(BUILD)/views_$(2).log ; exit 1 ; }
 
 views handoff: $(HANDOFF)/combiner.gds $(HANDOFF)/combiner.lef $(HANDOFF)/combiner.v $(HANDOFF)/combiner_lvs.v \
                $(foreach corner,max nom min,$(HANDOFF)/combiner_$(corner).spef) \
                $(foreach mode,$(VIEW_MODES),$(HANDOFF)/combiner_$(mode).sdc) \
-               $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/combiner_$(corner).lib)
+               $(foreach name,$(MODEL_NAMES),$(HANDOFF)/combiner_$(name).lib)
 
 $(BUILD)/final_max.spef $(BUILD)/final_min.spef: $(BUILD)/final.spef
 
-$(MODEL_SDC): constraints/combiner_func.sdc constraints/combiner_clocks.sdc constraints/combiner_interfaces.sdc
-	@mkdir -p $(dir $@)
-	cp constraints/combiner_func.sdc constraints/combiner_clocks.sdc $(dir $@)
-	sed '/set_driving_cell/d' constraints/combiner_interfaces.sdc > $(dir $@)combiner_interfaces.sdc
+$(VIEW_WORK)/slews_%.txt: $(FINAL_TIMING) $(HANDOFF)/combiner_func.sdc flow/views.tcl flow/settings.tcl
+	@mkdir -p $(VIEW_WORK)
+	$(call VIEWS_RUN,slews,slews_$*,VIEW_CORNER=$*)
 
-$(HANDOFF)/combiner_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final_max.spef $(BUILD)/final_min.spef \
-                           $(MODEL_SDC) flow/views.tcl flow/settings.tcl
-	@mkdir -p $(HANDOFF)
-	$(call VIEWS_RUN,$*,VIEW_SDC=$(MODEL_SDC))
+# The session writes write_timing_model's own model and the check figures of
+# the flat block, which scripts/write_model.py joins.
+$(VIEW_WORK)/combiner_%_raw.lib: $(FINAL_TIMING) $(foreach mode,$(VIEW_MODES),$(HANDOFF)/combiner_$(mode).sdc) \
+                                 $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/slews_$(corner).txt) \
+                                 flow/views.tcl flow/settings.tcl
+	$(call VIEWS_RUN,model,model_$*,VIEW_CORNER=$(call corner_of,$*) VIEW_MODE=$(call mode_of,$*))
 
-$(HANDOFF)/combiner_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final_max.spef $(BUILD)/final_min.spef \
+$(HANDOFF)/combiner_%.lib: $(VIEW_WORK)/combiner_%_raw.lib scripts/write_model.py
+	python3 scripts/write_model.py $< $(VIEW_WORK)/checks_$*.txt --library combiner_$* --out $@.tmp \
+	  > $(BUILD)/views_write_$*.log || { cat $(BUILD)/views_write_$*.log ; exit 1 ; }
+	mv $@.tmp $@
+
+$(HANDOFF)/combiner_%.sdc: $(FINAL_TIMING) \
                            constraints/combiner_%.sdc constraints/combiner_clocks.sdc constraints/combiner_interfaces.sdc \
                            flow/views.tcl flow/settings.tcl scripts/check_standalone_sdc.tcl
 	@mkdir -p $(HANDOFF)
-	$(call VIEWS_RUN,$*,)
+	$(call VIEWS_RUN,$*,$*,)
 	tclsh scripts/check_standalone_sdc.tcl $@.tmp
 	mv $@.tmp $@
 
 $(HANDOFF)/combiner.lef $(HANDOFF)/combiner.v $(HANDOFF)/combiner_lvs.v &: $(BUILD)/final.odb flow/views.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF)
-	$(call VIEWS_RUN,physical,)
+	$(call VIEWS_RUN,physical,physical,)
 
 $(HANDOFF)/combiner.gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
@@ -172,24 +181,25 @@ handoff-sdc-bad:
 	grep -q "combiner_func.sdc:19: calls expr" $(BUILD)/handoff_sdc_bad.log
 	@echo "handoff-sdc-bad: the check failed on the committed constraints as it must"
 
-# Reading of the views as chip integration will: each corner's views in a
+# Reading of the views as chip integration will: each model in a
 # one-instance wrapper and the flat block, each in a session of its own, and
-# their port timing compared. Not part of sign-off. CHECK_VIEWS names another
-# set of views.
+# their port timing compared. Yosys reads each model as a second reader. The
+# check fails on an optimistic difference over 20 ps. CHECK_VIEWS names
+# another set of views.
 .PHONY: view-check view-check-bad
 
 CHECK_VIEWS  ?= $(HANDOFF)
 VIEW_CHECK   := $(BUILD)/view_check
-CHECK_RUN     = $(FLOW_ENV) CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_VIEWS=$(abspath $(3)) CHECK_OUT=$(abspath $(4)) \
-                $(OPENROAD) scripts/view_check.tcl > $(4:.txt=.log) 2>&1
-HANDOFF_VIEWS = $(HANDOFF)/combiner.lef $(HANDOFF)/combiner_func.sdc \
-                $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/combiner_$(corner).lib) \
+CHECK_RUN     = $(FLOW_ENV) CHECK_SIDE=$(1) CHECK_CORNER=$(call corner_of,$(2)) CHECK_MODE=$(call mode_of,$(2)) \
+                CHECK_VIEWS=$(abspath $(3)) CHECK_OUT=$(abspath $(4)) $(OPENROAD) scripts/view_check.tcl > $(4:.txt=.log) 2>&1
+HANDOFF_VIEWS = $(HANDOFF)/combiner.lef $(foreach mode,$(VIEW_MODES),$(HANDOFF)/combiner_$(mode).sdc) \
+                $(foreach name,$(MODEL_NAMES),$(HANDOFF)/combiner_$(name).lib) \
                 $(foreach corner,max nom min,$(HANDOFF)/combiner_$(corner).spef)
 
 view-check: $(BUILD)/view_check.txt
 
-$(BUILD)/view_check.txt: $(foreach side,view flat,$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/$(side)_$(corner).txt)) \
-                         scripts/view_compare.py
+$(BUILD)/view_check.txt: $(foreach side,view flat,$(foreach name,$(MODEL_NAMES),$(VIEW_CHECK)/$(side)_$(name).txt)) \
+                         $(foreach name,$(MODEL_NAMES),$(VIEW_CHECK)/yosys_$(name).json) scripts/view_compare.py
 	python3 scripts/view_compare.py $(VIEW_CHECK) --views $(CHECK_VIEWS) --out $@.tmp
 	mv $@.tmp $@
 
@@ -201,24 +211,59 @@ $(VIEW_CHECK)/flat_%.txt: $(BUILD)/final.odb $(HANDOFF_VIEWS) scripts/view_check
 	@mkdir -p $(VIEW_CHECK)
 	$(call CHECK_RUN,flat,$*,$(CHECK_VIEWS),$@) || { grep -E "^(Error|\[ERROR)" $(@:.txt=.log) ; exit 1 ; }
 
-# The check must fail on the fast model given as the slow view, and on flat
-# figures that lack one port.
+$(VIEW_CHECK)/yosys_%.json: $(CHECK_VIEWS)/combiner_%.lib
+	@mkdir -p $(VIEW_CHECK)
+	yosys -q -l $(VIEW_CHECK)/yosys_$*.log -p "read_liberty -lib $<; write_json $@.tmp"
+	mv $@.tmp $@
+
+# The check must fail on a slow model written without the derates, on the
+# fast model given as the slow one, and on flat figures that lack one port.
 VIEW_CHECK_BAD := $(BUILD)/view_check_bad
 
-view-check-bad: $(HANDOFF_VIEWS) $(VIEW_CHECK)/view_fast.txt $(VIEW_CHECK)/flat_fast.txt
+view-check-bad: $(HANDOFF_VIEWS) $(VIEW_CHECK)/flat_slow_func.txt $(VIEW_CHECK)/view_fast_func.txt \
+                $(VIEW_CHECK)/flat_fast_func.txt $(VIEW_CHECK)/yosys_fast_func.json
 	rm -rf $(VIEW_CHECK_BAD)
-	mkdir -p $(VIEW_CHECK_BAD)/views $(VIEW_CHECK_BAD)/figures
+	mkdir -p $(VIEW_CHECK_BAD)/views $(VIEW_CHECK_BAD)/nominal $(VIEW_CHECK_BAD)/figures
 	for file in $(HANDOFF_VIEWS) ; do ln -s $(abspath $$file) $(VIEW_CHECK_BAD)/views/ ; done
-	rm $(VIEW_CHECK_BAD)/views/combiner_slow.lib
-	cp $(HANDOFF)/combiner_fast.lib $(VIEW_CHECK_BAD)/views/combiner_slow.lib
-	$(call CHECK_RUN,view,slow,$(VIEW_CHECK_BAD)/views,$(VIEW_CHECK_BAD)/view_slow.txt) && exit 1 || test $$? -eq 1
-	grep -q "slow: .*combiner_slow.lib has nom_voltage 1.32, the corner's cell library 1.08" $(VIEW_CHECK_BAD)/view_slow.log
-	cp $(VIEW_CHECK)/view_fast.txt $(VIEW_CHECK_BAD)/figures/
-	grep -v "^port dn_q\[3\] " $(VIEW_CHECK)/flat_fast.txt > $(VIEW_CHECK_BAD)/figures/flat_fast.txt
-	python3 scripts/view_compare.py $(VIEW_CHECK_BAD)/figures --views $(HANDOFF) --corners fast \
+	rm $(VIEW_CHECK_BAD)/views/combiner_slow_func.lib
+	python3 scripts/write_model.py $(VIEW_WORK)/combiner_slow_func_raw.lib $(VIEW_WORK)/checks_slow_func.txt --nominal \
+	  --library combiner_slow_func --out $(VIEW_CHECK_BAD)/views/combiner_slow_func.lib
+	$(call CHECK_RUN,view,slow_func,$(VIEW_CHECK_BAD)/views,$(VIEW_CHECK_BAD)/nominal/view_slow_func.txt)
+	cp $(VIEW_CHECK)/flat_slow_func.txt $(VIEW_CHECK_BAD)/nominal/
+	yosys -q -p "read_liberty -lib $(VIEW_CHECK_BAD)/views/combiner_slow_func.lib; write_json $(VIEW_CHECK_BAD)/nominal/yosys_slow_func.json"
+	python3 scripts/view_compare.py $(VIEW_CHECK_BAD)/nominal --views $(VIEW_CHECK_BAD)/views --corners slow --modes func \
+	  --out $(VIEW_CHECK_BAD)/nominal.txt > $(VIEW_CHECK_BAD)/nominal.log && exit 1 || test $$? -eq 1
+	grep -q "^VIEW CHECK FAIL: .* optimistic" $(VIEW_CHECK_BAD)/nominal.log
+	grep -q "^FAIL slow func dn_i\[0\] setup slack: +0\.[0-9]* (optimistic)" $(VIEW_CHECK_BAD)/nominal.log
+	rm $(VIEW_CHECK_BAD)/views/combiner_slow_func.lib
+	cp $(HANDOFF)/combiner_fast_func.lib $(VIEW_CHECK_BAD)/views/combiner_slow_func.lib
+	$(call CHECK_RUN,view,slow_func,$(VIEW_CHECK_BAD)/views,$(VIEW_CHECK_BAD)/view_slow_func.txt) && exit 1 || test $$? -eq 1
+	grep -q "slow: .*combiner_slow_func.lib has nom_voltage 1.32, the corner's cell library 1.08" \
+	  $(VIEW_CHECK_BAD)/view_slow_func.log
+	cp $(VIEW_CHECK)/view_fast_func.txt $(VIEW_CHECK)/yosys_fast_func.json $(VIEW_CHECK_BAD)/figures/
+	grep -v "^port dn_q\[3\] " $(VIEW_CHECK)/flat_fast_func.txt > $(VIEW_CHECK_BAD)/figures/flat_fast_func.txt
+	python3 scripts/view_compare.py $(VIEW_CHECK_BAD)/figures --views $(HANDOFF) --corners fast --modes func \
 	  --out $(VIEW_CHECK_BAD)/view_check.txt > $(VIEW_CHECK_BAD)/compare.log && exit 1 || test $$? -eq 1
-	grep -q "^ERROR fast: ports missing from the flat block: \['dn_q\[3\]'\]" $(VIEW_CHECK_BAD)/compare.log
-	@echo "view-check-bad: the check failed on the wrong corner and on the missing port as it must"
+	grep -q "^ERROR fast func: ports missing from the flat block: \['dn_q\[3\]'\]" $(VIEW_CHECK_BAD)/compare.log
+	@echo "view-check-bad: the check failed on the model without derates, the wrong corner and the missing port as it must"
+
+# Abstract against layout: outline, pins and obstructions of the LEF against
+# the GDS. The check must fail on a pin moved by 1 um.
+.PHONY: lef-gds lef-gds-bad
+
+lef-gds: $(BUILD)/lef_gds.txt
+
+$(BUILD)/lef_gds.txt: $(HANDOFF)/combiner.lef $(HANDOFF)/combiner.gds scripts/check_lef_gds.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_lef_gds.py $(HANDOFF)/combiner.lef $(HANDOFF)/combiner.gds \
+	  --threads $(THREADS) > $@.tmp || { cat $@.tmp ; exit 1 ; }
+	mv $@.tmp $@
+	@tail -1 $@
+
+lef-gds-bad: $(HANDOFF)/combiner.lef $(HANDOFF)/combiner.gds scripts/check_lef_gds.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_lef_gds.py $(HANDOFF)/combiner.lef $(HANDOFF)/combiner.gds \
+	  --threads $(THREADS) --move-pin 'dn_q[3]' -1 0 > $(BUILD)/lef_gds_bad.log 2>&1 && exit 1 || test $$? -eq 1
+	grep -q "^DIFF pin dn_q\[3\]: LEF Metal3 .* matches no GDS pin shape" $(BUILD)/lef_gds_bad.log
+	@echo "lef-gds-bad: the check failed on the moved pin dn_q[3] as it must"
 
 # ------------------------------------------------------------------------------
 # Own reports and simulations
@@ -290,7 +335,8 @@ SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/final.gds handoff
 	@status=0 ; \
-	for check in check-floorplan clock_report bank_report scan_shift four_state scan_shift-bad four_state-bad ; do \
+	for check in check-floorplan clock_report bank_report scan_shift four_state scan_shift-bad four_state-bad \
+	             view-check view-check-bad lef-gds lef-gds-bad ; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check" ; status=1 ; } ; \
 	done ; \
 	signoff run signoff/combiner.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1 ; \
