@@ -19,7 +19,9 @@ Measured figures below come from run ``closure_clean``, a build of commit
 database is identical with that of the earlier run ``closure2``. Run
 ``release_check`` built the same commit again on another machine with the
 same recorded figures, and its ``make signoff`` and ``signoff run --release``
-are the sign-off of release 1.0 (both SIGNOFF PASS).
+are the sign-off of release 1.0 (both SIGNOFF PASS). Release 1.1 (commit
+03e2436, run ``release_1_1``) has the same layout, netlist and figures, and
+new timing models (section 10).
 
 2. Instances and Configuration Ring
 ===================================
@@ -262,8 +264,8 @@ Any difference between the edge at a neighbour's register and the block's mean
 comes out of the budget of that interface. The distance of the port registers
 from the mean was part of the block's sign-off (at most 0.5 ns for
 ``core_clk`` and 1.2 ns for ``ring_clk``) and needs no allowance from the chip.
-The Liberty views also carry the minimum and maximum tree path at each clock
-pin for their corner (section 10).
+The timing models carry the early and late arrival at the reference register
+of each clock as its minimum and maximum tree path (section 10.1).
 
 6. Port Budgets
 ===============
@@ -465,68 +467,108 @@ It first rebuilds every stage whose inputs have changed, and ``make signoff``
 builds the views as well. None of them is kept in the repository. The
 following table gives each view.
 
-==============================  =========================  ========================================  ============================================
-View                            File                       Corner or mode                            Contents
-==============================  =========================  ========================================  ============================================
-Layout                          ``combiner.gds``                                                     every cell, with the kit's standard-cell and
-                                                                                                     SRAM layouts merged in
-Abstract                        ``combiner.lef``                                                     outline, signal pins, ``VDD`` and ``VSS``
-                                                                                                     straps, obstructions
-Timing model                    ``combiner_slow.lib``      slow_1p08V_125C, maximum RC               mode ``func``, clock trees propagated
-Timing model                    ``combiner_typ.lib``       typ_1p20V_25C, nominal RC                 as above
-Timing model                    ``combiner_fast.lib``      fast_1p32V_m40C (SRAMs at                 as above
-                                                           fast_1p32V_m55C), minimum RC
-Netlist for LVS                 ``combiner_lvs.v``                                                   every instance with its supply pins, filler
-                                                                                                     and antenna cells included
-Netlist for simulation and STA  ``combiner.v``                                                       no supply pins and no filler, with tie cells
-                                                                                                     and antenna cells
-Parasitics                      ``combiner_max.spef``      maximum RC                                every routed net
-Parasitics                      ``combiner_nom.spef``      nominal RC                                every routed net
-Parasitics                      ``combiner_min.spef``      minimum RC                                every routed net
-Constraints                     ``combiner_func.sdc``      mode ``func``                             clocks, budgets and exceptions, resolved
-Constraints                     ``combiner_shift.sdc``     mode ``shift``                            as above
-==============================  =========================  ========================================  ============================================
+==============================  ===============================  ========================================  ============================================
+View                            File                             Corner or mode                            Contents
+==============================  ===============================  ========================================  ============================================
+Layout                          ``combiner.gds``                                                           every cell, with the kit's standard-cell and
+                                                                                                           SRAM layouts merged in
+Abstract                        ``combiner.lef``                                                           outline, signal pins, ``VDD`` and ``VSS``
+                                                                                                           straps, obstructions
+Timing model                    ``combiner_slow_func.lib``       slow_1p08V_125C, maximum RC, ``func``     library ``combiner_slow_func``, cell
+                                                                                                           ``combiner``
+Timing model                    ``combiner_slow_shift.lib``      slow_1p08V_125C, maximum RC, ``shift``    as above
+Timing model                    ``combiner_typ_func.lib``,       typ_1p20V_25C, nominal RC                 as above
+                                ``combiner_typ_shift.lib``
+Timing model                    ``combiner_fast_func.lib``,      fast_1p32V_m40C (SRAMs at                 as above
+                                ``combiner_fast_shift.lib``      fast_1p32V_m55C), minimum RC
+Netlist for LVS                 ``combiner_lvs.v``                                                         every instance with its supply pins, filler
+                                                                                                           and antenna cells included
+Netlist for simulation and STA  ``combiner.v``                                                             no supply pins and no filler, with tie cells
+                                                                                                           and antenna cells
+Parasitics                      ``combiner_max.spef``            maximum RC                                every routed net
+Parasitics                      ``combiner_nom.spef``            nominal RC                                every routed net
+Parasitics                      ``combiner_min.spef``            minimum RC                                every routed net
+Constraints                     ``combiner_func.sdc``            mode ``func``                             clocks, budgets and exceptions, resolved
+Constraints                     ``combiner_shift.sdc``           mode ``shift``                            as above
+==============================  ===============================  ========================================  ============================================
 
-Each timing model is written in a session of its own corner, from the
-constraints of mode ``func`` without the input driver. It carries the latency
-of the block's own clock trees, with zero source latency. Each SDC is written
-from the built clock tree with every budget resolved to a number, and the
-build checks that it sources no file and reads no variable. Its budgets still
-refer to register clock pins inside the block, so it is read with the netlist
-and the parasitics. The antenna cells stay in the simulation netlist because
-the parasitics annotate their pins.
+Each SDC is written from the built clock tree with every budget resolved to a
+number, and the build checks that it sources no file and reads no variable.
+Its budgets refer to register clock pins inside the block, so it serves with
+the netlist and the parasitics. The antenna cells stay in the simulation
+netlist because the parasitics annotate their pins. The kit's extraction rules
+are nominal only. Maximum and minimum RC are the nominal extraction with its
+capacitance scaled by 1.12 and 0.88, as in sign-off.
 
-The kit's extraction rules are nominal only. Maximum and minimum RC are the
-nominal extraction with its capacitance scaled by 1.12 and 0.88, as in
-sign-off.
+10.1 Timing models
+------------------
 
-The timing models were read once as the chip will read them (``make
-view-check``): the LEF, each corner's model and the ``func`` SDC around a
-one-instance wrapper, with the port slacks and clock-to-output times compared
-with the flat timing of the block at that corner. The differences come from
-four causes, and the chip must allow for them.
+Each model is written in a session of its own corner and mode from the mode's
+hand-off SDC, and its figures agree with the flat block at every port within
+20 ps (section 10.2). The chip uses a model as follows.
 
-* The models are written with the on-chip variation set aside, so at the
-  wrapper the 5 % derate reaches only the models' delay arcs. At
-  slow_1p08V_125C the input slacks read up to 0.37 ns better and the output
-  slacks up to 0.25 ns worse than the flat block (run ``closure_clean``). The
-  differences are about half to three quarters of that at typical and a
-  quarter to a half at fast.
-* The models carry the minimum and maximum tree delay of each clock, while the
-  budgets count from the mean register arrival. For ``ring_clk`` the two
-  differ by 0.16 ns at slow.
-* The flat block's clock pins are driven by ``sg13g2_buf_4``, which slows the
-  first tree buffer. The models' clock-to-output is up to 0.09 ns earlier on
-  ``ring_out_*`` and 0.03 ns on ``dn_*`` at slow.
-* The reset pins are bounded to 7.52 ns from pin to every register without
-  clock latency. The models express the bound as a setup arc less the
-  insertion delay, which reads up to 1.74 ns of slack that the bound does
-  not allow. The chip must time ``core_rst_n`` and ``ring_rst_n`` to the
-  bound of section 6.4, not to the models' arcs.
+* Derates. The chip applies to the block instance the block's own on-chip
+  variation on cell delays, ``set_timing_derate -early 0.95 -late 1.05
+  -cell_delay``, as it would to its own cells. This reaches the models'
+  clock-to-output arcs, which are nominal. The check arcs and the insertion
+  delays already hold the block's derates, so check arcs must not be derated
+  (``-cell_check`` stays at 1).
+* Clock reference. ``min_clock_tree_path`` and ``max_clock_tree_path`` at
+  ``core_clk`` and ``ring_clk`` give the early and late clock arrival at the
+  block's reference register, the register nearest the mean arrival to which
+  every budget of section 6 refers, not the earliest and latest register. A
+  delay that the chip gives at a block pin, counted from the clock edge at the
+  block's clock pin plus ``max_clock_tree_path`` for a maximum and plus
+  ``min_clock_tree_path`` for a minimum, means what the block's budget means.
+  For example, an uplink sample at slow may reach its pin 3.0 ns after the
+  clock edge at ``core_clk`` plus 2.051 ns (run ``release_1_1``). A chip tree
+  that balances the block to that insertion delay puts the block's
+  reference register level with the chip's own registers.
+* Clock pins. Every clock figure of a model counts from the arrival at the
+  nearest cell on the clock pin's wire. The chip's driver and the pin's
+  capacitance come in front of it. ``ring_clk`` carries 0.204 pF of wire
+  before its first buffers, and that is its pin capacitance; with
+  ``sg13g2_buf_4`` driving it the slew at the pin is 0.334 ns at slow.
+* Data pins. The check arcs are scalar, measured at the slew that
+  ``sg13g2_buf_4`` gives at each pin.
+* Reset pins. ``core_rst_n`` and ``ring_rst_n`` have a ``recovery_rising`` arc
+  to each clock whose value is the delay from the pin to the worst register
+  plus its check, without clock latency. It serves with the bound of section
+  6.4, ``set_max_delay 7.52 -ignore_clock_latency`` from the reset pins, and
+  then gives the block's own reset slack. Timed against the clock without that
+  bound, it is pessimistic by the insertion delay.
+* Supplies. ``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and
+  ``primary_ground``) with a ``voltage_map`` of the corner's supply (1.08,
+  1.20 or 1.32 V, and 0 V), and every signal pin names them as its related
+  power and ground pins.
+* Modes. The ``shift`` models time the scan shift at 25 MHz with
+  ``test_mode`` and ``scan_en`` at 1. They hold no arc from either control,
+  which are constant in each mode.
 
-For the chip's sign-off the netlist with its parasitics and the SDC of each
-mode should therefore be used. The figures of the reading are in the run
-record "Reading of the Hand-off Views".
+10.2 Agreement with the flat block
+----------------------------------
+
+``make view-check`` reads the LEF, each model and the SDC of its mode around a
+one-instance wrapper, with the budgets moved onto the block's clock pin as
+section 10.1 says, and compares every port's setup and hold slack and
+clock-to-output time with the flat block's at that corner and mode. It fails
+on an optimistic difference over 20 ps. Yosys reads each model as a second
+reader. In run ``release_1_1`` no figure differs by more than 15 ps at any
+corner or mode. The largest difference is on the outputs of the ring clock,
+which leave up to 15 ps later in the models than in the flat block at slow,
+because the wrapper's driver sees the ring clock pin's whole wire capacitance
+while the flat block's driver sees part of it behind the wire's resistance.
+The slacks of the ring ports move with it and agree within 2 ps. The netlist
+and parasitics are needed only where the chip wants the block's inner paths,
+for example in a flat timing run across both instances. The figures are in the
+run record "Reading of the Hand-off Views".
+
+``make lef-gds`` compares the abstract with the GDS: outline, every pin's
+layer and shapes against the GDS pin shapes and labels, and the obstructions
+against every drawn shape of Metal1 to TopMetal1. It found 0 differences in
+run ``release_1_1``. The abstract's obstructions cover the whole outline on
+every layer from Metal1 to TopMetal1, so the chip routes over the block on
+TopMetal2 only (section 3.3).
 
 11. Open Items and Estimates
 ============================
@@ -543,8 +585,9 @@ O2    Supply current at typ_1p20V_25C on one workload only, no dynamic    open
 O3    Ring position of each polarization                                  to be set by chip integration
 O4    Scan capture (``test_mode`` 1, ``scan_en`` 0) not timed at          open
       sign-off, no test patterns, no SRAM BIST access
-O5    The timing models differ from the flat block by up to 0.37 ns at    use the netlist and parasitics for sign-off
-      the ports and read the reset bound wrongly (section 10)
+O5    The timing models' clock-to-output on ``ring_out_*`` and            within the 20 ps of the view check; closed for
+      ``scan_out[7]`` is up to 15 ps later than the flat block's, on      every other figure (section 10.2)
+      the optimistic side for the chip's hold checks of those outputs
 O6    Schedule macro 0's clock net runs round schedule macro 1 for        open, design review item C1; a fix was built and
       about 1,430 um, and the ECO's hold repair leaves endpoints between  not taken (run record "Closure of the Frozen
       0.05 and 0.08 ns alone in its second round                          Design", section 8)

@@ -143,6 +143,8 @@ $(VIEW_WORK)/combiner_%_raw.lib: $(FINAL_TIMING) $(foreach mode,$(VIEW_MODES),$(
                                  flow/views.tcl flow/settings.tcl
 	$(call VIEWS_RUN,model,model_$*,VIEW_CORNER=$(call corner_of,$*) VIEW_MODE=$(call mode_of,$*))
 
+.SECONDARY: $(foreach name,$(MODEL_NAMES),$(VIEW_WORK)/combiner_$(name)_raw.lib)
+
 $(HANDOFF)/combiner_%.lib: $(VIEW_WORK)/combiner_%_raw.lib scripts/write_model.py
 	python3 scripts/write_model.py $< $(VIEW_WORK)/checks_$*.txt --library combiner_$* --out $@.tmp \
 	  > $(BUILD)/views_write_$*.log || { cat $(BUILD)/views_write_$*.log ; exit 1 ; }
@@ -220,7 +222,7 @@ $(VIEW_CHECK)/yosys_%.json: $(CHECK_VIEWS)/combiner_%.lib
 # fast model given as the slow one, and on flat figures that lack one port.
 VIEW_CHECK_BAD := $(BUILD)/view_check_bad
 
-view-check-bad: $(HANDOFF_VIEWS) $(VIEW_CHECK)/flat_slow_func.txt $(VIEW_CHECK)/view_fast_func.txt \
+view-check-bad: $(HANDOFF_VIEWS) $(VIEW_WORK)/combiner_slow_func_raw.lib $(VIEW_CHECK)/flat_slow_func.txt $(VIEW_CHECK)/view_fast_func.txt \
                 $(VIEW_CHECK)/flat_fast_func.txt $(VIEW_CHECK)/yosys_fast_func.json
 	rm -rf $(VIEW_CHECK_BAD)
 	mkdir -p $(VIEW_CHECK_BAD)/views $(VIEW_CHECK_BAD)/nominal $(VIEW_CHECK_BAD)/figures

@@ -22,3 +22,4 @@ closure2,1974673,5,full sign-off (drc main decks),0.154,0.000,0.072,0,0,502905,6
 closure_clean,456252f,5,full sign-off (drc main decks),0.154,0.000,0.072,0,0,502905,659110,52.8,closure
 review_fix,21464a1,5,full sign-off (drc main decks),0.062,0.000,0.068,0,0,502905,658947,52.8,closure
 release_check,456252f,5,full sign-off and release check (drc main and extra decks),0.154,0.000,0.072,0,0,502905,659110,52.8,closure
+release_1_1,03e2436,5,full sign-off and release check (drc main decks; view check and abstract against layout),0.154,0.000,0.072,0,0,502905,659110,52.8,views

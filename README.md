@@ -19,22 +19,32 @@ straps (vertical) and the Metal5 straps over the SRAMs (horizontal).
 
 ## Release
 
-Release 1.0 is the design of commit 456252f. Run `release_check` built that
-commit from a clean checkout on an empty build folder, and on that build
-`make signoff SIGNOFF_ARGS=--record` and then `signoff run
-signoff/combiner.toml --release`, with its own output folder, both ended in
-SIGNOFF PASS. The design is signed off only if both verdicts are SIGNOFF
-PASS.
+Release 1.1 is the design of commit 03e2436. It keeps the layout of release
+1.0 and gives chip integration timing models that agree with the block at its
+ports: one for each corner and mode, with the block's derates in their checks,
+their insertion delays at the register that the port budgets count from, and
+`VDD` and `VSS` as supply pins (run record "Reading of the Hand-off Views").
+Run `release_1_1` built commit 03e2436 from a clean checkout on an empty
+build folder. Its final DEF, netlist and hand-off LEF and SDC are identical
+with those of release 1.0 (run `release_check`), and its GDS and parasitics
+differ only in their date stamps. On that build `make signoff
+SIGNOFF_ARGS=--record`, which now runs the view check and the abstract
+against the layout as well, and then `signoff run signoff/combiner.toml
+--release`, with its own output folder, both ended in SIGNOFF PASS. The
+recorded figures (`runs/signoff.csv`) are unchanged. A design is signed off
+only if both verdicts are SIGNOFF PASS.
 
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 456252f | `release_check` | SIGNOFF PASS, 28 checks passed, every project check passing | SIGNOFF PASS, 29 checks passed, nothing open |
+| 1.1 | 03e2436 | `release_1_1` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 20 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
 
-The commits after 456252f change only documents and run records. Among them,
-commit 21464a1 put in fixes for items C1 and E1 of the design review and
-commit 60621a6 took them out again (see Open below), so the RTL,
-constraints, flow, scripts and sign-off configuration of this commit equal
-those of 456252f.
+Commit 03e2436 changes, against 456252f, only the writing and checking of
+the hand-off views (`flow/views.tcl`, `flow/backend.mk` and four scripts).
+The commits after it change documents and run records, and make keeps the
+view check's intermediate models (`flow/backend.mk`). Among the commits
+between the two releases, 21464a1 put in fixes for items C1 and E1 of the
+design review and 60621a6 took them out again (see Open below).
 
 ## Status
 
@@ -50,9 +60,10 @@ from an empty folder by `make signoff SIGNOFF_ARGS=--record`. Its database is
 identical with that of the earlier run `closure2`, and run `release_check`
 built the same commit on another machine with the same recorded figures
 (run record "Closure of the Frozen Design", section 7), so the flow repeats
-at its pinned 8 threads. The following table gives the targets against the
-measured results. Every row is from runs `closure_clean` and
-`release_check` (commit 456252f) unless it says otherwise.
+at its pinned 8 threads. Run `release_1_1` (commit 03e2436) rebuilt the same
+database once more, with the same recorded figures. The following table
+gives the targets against the measured results. Every row is from runs
+`closure_clean`, `release_check` and `release_1_1` unless it says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -104,6 +115,11 @@ Closed:
   across a hierarchy does not apply, since the block is one flat level.
 - The bank path report (`doc/bank_paths.rst`, generated from run
   `release_check`).
+- Hand-off timing models for each corner and mode that agree with the flat
+  block within 15 ps at every port (`make view-check`, run `release_1_1`),
+  read by OpenROAD and Yosys, with `VDD` and `VSS` as supply pins, and an
+  abstract that matches the GDS (`make lef-gds`, 0 differences). Each check
+  is also seen to fail on its planted fault.
 - In the sign-off of run `closure_clean`: lock (in CI), design, size, bench,
   coverage, mutants, structure, crossings, equivalence, RTL match, gate-level
   simulation, placement, macros, grid, routing, antenna, power, IR drop, DRC
@@ -133,6 +149,12 @@ Open:
 - The block carries no metal fill, and the kit's density rules were not
   run on it. Fill and its check are left to the chip (Combiner Integration
   Notes, section 11).
+- The timing models give the outputs of the ring clock (`ring_out_*`,
+  `scan_out[7]`) up to 15 ps later than the flat block, within the view
+  check's 20 ps but on the optimistic side for the chip's hold checks of
+  those outputs. The ring clock pin drives 0.204 pF of wire before its first
+  buffers, which the chip's driver sees as one lumped load (Combiner
+  Integration Notes, section 10.2).
 - `signoff/pending` is empty.
 
 ## Tools
@@ -162,8 +184,8 @@ Other targets are `make synth`, `make place`, `make check-floorplan`,
 `groute`, `droute`, `eco`, `eco2`, `finish` and `gds`, `make reports` and
 `make signoff`, which rebuilds everything to GDS and runs the full `signoff`
 with the project's own checks (floorplan, clock and bank path reports, scan
-shift and four-state simulations with their planted faults, and supply
-current density). `make signoff SIGNOFF_ARGS=--record` also writes the run's
+shift and four-state simulations, the view check and the abstract against the
+layout, each of these with its planted fault, and supply current density). `make signoff SIGNOFF_ARGS=--record` also writes the run's
 figures to `runs/signoff.csv`. Every stage writes its database to
 `build/flow/` and reruns only when the content of its inputs changes.
 `make extra-decks` runs the kit's extra DRC decks on the final GDS (over two
@@ -182,15 +204,19 @@ too. None of them is committed.
 |---|---|---|
 | Layout | `combiner.gds` | |
 | Abstract | `combiner.lef` | |
-| Timing models | `combiner_slow.lib`, `combiner_typ.lib`, `combiner_fast.lib` | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C |
+| Timing models | `combiner_<corner>_<mode>.lib`, for example `combiner_slow_func.lib` | slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each in modes `func` and `shift` |
 | Netlist for LVS, with supply pins and physical cells | `combiner_lvs.v` | |
 | Netlist for simulation and STA | `combiner.v` | |
 | Parasitics | `combiner_max.spef`, `combiner_nom.spef`, `combiner_min.spef` | maximum, nominal and minimum RC |
 | Constraints, standalone | `combiner_func.sdc`, `combiner_shift.sdc` | modes `func` and `shift` |
 
-The Combiner Integration Notes say how to use them, and the
-run record "Reading of the Hand-off Views" compares the timing models with
-the flat block.
+The Combiner Integration Notes, section 10, say how to use them. `make
+view-check` reads each timing model around a one-instance wrapper and fails
+when a port's setup or hold slack or clock-to-output time is more than 20 ps
+on the optimistic side of the flat block's, and Yosys reads each model as a
+second reader. `make lef-gds` compares the abstract with the GDS. Both run in
+`make signoff`, each with its planted fault, and the run record "Reading of
+the Hand-off Views" gives their figures before and after release 1.1.
 
 ## Layout of the Repository
 
@@ -201,7 +227,7 @@ the flat block.
 | `tb/`, `tests/` | testbench, generated cases, the `TERMS` test |
 | `constraints/` | SDC by mode and interface |
 | `flow/` | synthesis settings and the OpenROAD stage scripts |
-| `scripts/` | own checks and reports: floorplan, current density, clock and bank reports, gate-level simulations, view check |
+| `scripts/` | own checks and reports: floorplan, current density, clock and bank reports, gate-level simulations, timing model writer, view check, abstract against layout |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `runs/` | runs table and run records |
 | `doc/` | specification, interface, design review, integration notes, bank path report |
