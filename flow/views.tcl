@@ -171,6 +171,13 @@ if {$view eq "model"} {
         set capture [expr {[$path_end target_clk_delay] * 1e9}]
         set margin  [expr {[$path_end margin] * 1e9}]
         if {[$path_end target_clk] eq "NULL"} {
+          # An antenna diode's pin ends a path but clocks nothing.
+          set endpoint_cell [get_cells -of_objects [get_property $path_end endpoint]]
+          set outputs [lmap pin [get_pins -of_objects $endpoint_cell] {expr {[get_property $pin direction] eq "output"}}]
+          if {1 ni $outputs} {
+            puts "bound from $name to antenna diode pin [get_full_name [get_property $path_end endpoint]] left out"
+            continue
+          }
           lappend lines [format "unclocked %s %s %s %.5f" $name [get_full_name [get_property $path_end endpoint]] \
                            $from_edge [expr {$data + $margin}]]
           continue

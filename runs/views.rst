@@ -84,7 +84,11 @@ and mode, and ``scripts/write_model.py``, which joins what
   multiplexer, where case analysis cuts the path, so it has no clock and a
   model cannot hold it. These bounds lie 0.13 ns (fast) to 0.34 ns (slow)
   below the clocked bounds of the same pin, and the writer fails if one ever
-  becomes the worst of its pin.
+  becomes the worst of its pin. A bound that ends on an antenna diode's pin,
+  which clocks nothing, is left out and named in the session's log. The
+  writer stopped on five of them (up to 2.300 ns from ``core_rst_n`` in mode
+  ``shift`` at slow) in the first build of the channel clock trees (run
+  ``clock_trial``), before that rule was added. Release 1.1 has none.
 * Supply pins. The models listed ``VDD`` and ``VSS`` as signal inputs. They
   are now ``pg_pin`` groups (``primary_power``, ``primary_ground``) with a
   ``voltage_map`` of the corner's supply, and every signal pin names them as
