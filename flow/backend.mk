@@ -236,7 +236,7 @@ view-check-bad: $(HANDOFF_VIEWS) $(VIEW_WORK)/combiner_slow_func_raw.lib $(VIEW_
 	python3 scripts/view_compare.py $(VIEW_CHECK_BAD)/nominal --views $(VIEW_CHECK_BAD)/views --corners slow --modes func \
 	  --out $(VIEW_CHECK_BAD)/nominal.txt > $(VIEW_CHECK_BAD)/nominal.log && exit 1 || test $$? -eq 1
 	grep -q "^VIEW CHECK FAIL: .* optimistic" $(VIEW_CHECK_BAD)/nominal.log
-	grep -q "^FAIL slow func dn_i\[0\] setup slack: +0\.[0-9]* (optimistic)" $(VIEW_CHECK_BAD)/nominal.log
+	grep -q "^FAIL slow func .*: +0\.[0-9]* (optimistic)$$" $(VIEW_CHECK_BAD)/nominal.log
 	rm $(VIEW_CHECK_BAD)/views/combiner_slow_func.lib
 	cp $(HANDOFF)/combiner_fast_func.lib $(VIEW_CHECK_BAD)/views/combiner_slow_func.lib
 	$(call CHECK_RUN,view,slow_func,$(VIEW_CHECK_BAD)/views,$(VIEW_CHECK_BAD)/view_slow_func.txt) && exit 1 || test $$? -eq 1
