@@ -2,8 +2,8 @@
 # backend.mk: clock tree, routing, views and sign-off
 # ==============================================================================
 
-.PHONY: cts groute droute eco eco2 finish gds views handoff clock_report bank_report bank_paths extra-decks \
-        scan_shift four_state scan_shift-bad four_state-bad reports signoff
+.PHONY: cts groute droute eco eco2 finish gds views handoff clock_report clock_report-bad bank_report bank_paths \
+        extra-decks scan_shift four_state scan_shift-bad four_state-bad reports signoff
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -275,12 +275,31 @@ REPORT_ENV := $(FLOW_ENV) REPORT_STAGE=final
 clock_report: $(BUILD)/clock_report.txt
 bank_report:  $(BUILD)/bank_report.txt
 
-# Arrivals at slow and fast, then arrivals and slew at typical in a session of its own.
+# Arrivals at slow and fast and the clock nets across a macro, then arrivals
+# and slew at typical in a session of its own. The first session fails when a
+# clock net crosses a macro, and its list and error are shown.
 $(BUILD)/clock_report.txt: $(BUILD)/final.odb $(BUILD)/final.spef scripts/clock_report.tcl scripts/clock_typical.tcl \
                            scripts/report_load.tcl
-	$(REPORT_ENV) REPORT_OUT=$@.arrivals $(OPENROAD) -log $(BUILD)/clock_report.log scripts/clock_report.tcl > /dev/null
+	rm -f $@.arrivals
+	$(REPORT_ENV) REPORT_OUT=$@.arrivals $(OPENROAD) -log $(BUILD)/clock_report.log scripts/clock_report.tcl \
+	  > $(BUILD)/clock_report.out 2>&1 || \
+	  { test -f $@.arrivals && sed -n '/^Clock nets across a macro/,$$p' $@.arrivals ; \
+	    grep -E "^(Error|\[ERROR)" $(BUILD)/clock_report.out ; exit 1 ; }
 	$(REPORT_ENV) REPORT_OUT=$@.typical $(OPENROAD) -log $(BUILD)/clock_typical.log scripts/clock_typical.tcl > /dev/null
 	{ cat $@.arrivals ; echo ; cat $@.typical ; } > $@
+
+# The check must fail on a bank capture register that the report's session
+# alone moves across a macro from its clock driver, and list that net.
+CLOCK_PLANT := u_bank4.read_sample[7]$$_DFF_PN0_
+
+clock_report-bad: $(BUILD)/final.odb $(BUILD)/final.spef scripts/clock_report.tcl scripts/report_load.tcl
+	$(REPORT_ENV) REPORT_OUT=$(BUILD)/clock_report_bad.txt CLOCK_PLANT='$(CLOCK_PLANT)' $(OPENROAD) \
+	  -log $(BUILD)/clock_report_bad.log scripts/clock_report.tcl > $(BUILD)/clock_report_bad.out 2>&1 && exit 1 \
+	  || test $$? -eq 1
+	net=$$(sed -n 's/^planted .* on net \([^ ]*\)$$/\1/p' $(BUILD)/clock_report_bad.out) ; \
+	  test -n "$$net" && grep -F "  $$net " $(BUILD)/clock_report_bad.txt
+	grep "clock nets route round a macro" $(BUILD)/clock_report_bad.out
+	@echo "clock_report-bad: the check failed on the planted register as it must"
 
 # The bank report is also written as bank_report.tsv, which the bank path
 # document is generated from.
@@ -337,8 +356,8 @@ SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/final.gds handoff
 	@status=0 ; \
-	for check in check-floorplan clock_report bank_report scan_shift four_state scan_shift-bad four_state-bad \
-	             view-check view-check-bad lef-gds lef-gds-bad ; do \
+	for check in check-floorplan clock_report clock_report-bad bank_report scan_shift four_state scan_shift-bad \
+	             four_state-bad view-check view-check-bad lef-gds lef-gds-bad ; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check" ; status=1 ; } ; \
 	done ; \
 	signoff run signoff/combiner.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1 ; \

@@ -56,19 +56,169 @@ foreach iterm $sram_pins {
 puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # ------------------------------------------------------------------------------
-# Clock gates beside their registers
+# Channels
+# ------------------------------------------------------------------------------
+# Only Metal5 crosses an SRAM, and it runs east to west, so a clock wire from
+# one channel of a macro column to another must leave the column at the spine
+# and come back. The tree builder sees no macros: it put branch buffers of the
+# FIFO trees under schedule macro 1 for leaves above it, and leaf buffers of
+# the bank channels behind banks 1 and 2 (run closure_clean). Each channel
+# therefore gets its own trees below buffers at its spine end, and no tree
+# that the builder makes holds sinks of two channels or of a channel and the
+# spine. A channel is a gap between keep-outs (macro plus halo) of one column.
+set halo       [expr {round($macro_halo * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core       [$block getCoreArea]
+
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+# Columns of macros whose keep-outs overlap in x
+set columns {}
+foreach keepout [lsort -integer -index 1 $keepouts] {
+  lassign $keepout name x0 y0 x1 y1
+  set last [lindex $columns end]
+  if {[llength $columns] && $x0 < [lindex $last 1]} {
+    lset columns end [list [lindex $last 0] [expr {max([lindex $last 1], $x1)}] [concat [lindex $last 2] [list $keepout]]]
+  } else {
+    lappend columns [list $x0 $x1 [list $keepout]]
+  }
+}
+
+set channels {}
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach column $columns {
+  lassign $column x0 x1 members
+  set opens_east [expr {($x0 + $x1) / 2 < $core_middle}]
+  set low   [$core yMin]
+  set below "the core edge"
+  foreach keepout [lsort -integer -index 2 $members] {
+    lassign $keepout name box_x0 box_y0 box_x1 box_y1
+    if {$box_y0 - $low >= 2 * $row_height} {
+      lappend channels [list "$below to $name" $x0 $low $x1 $box_y0 $opens_east]
+    }
+    set low   [expr {max($low, $box_y1)}]
+    set below $name
+  }
+  if {[$core yMax] - $low >= 2 * $row_height} {
+    lappend channels [list "$below to the core edge" $x0 $low $x1 [$core yMax] $opens_east]
+  }
+}
+foreach channel $channels {
+  lassign $channel name x0 y0 x1 y1 opens_east
+  puts [format "channel %-54s x %7.1f to %7.1f, y %7.1f to %7.1f, spine end %s" $name \
+    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+    [expr {$opens_east ? "east" : "west"}]]
+}
+if {[llength $channels] == 0} { error "no channels between the macros" }
+
+# Index of the channel that holds a point, or spine
+proc channel_of {x y} {
+  set found spine
+  set nearest 0
+  set index 0
+  foreach channel $::channels {
+    lassign $channel name x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1} {
+      set distance [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+      if {$found eq "spine" || $distance < $nearest} {
+        set found   $index
+        set nearest $distance
+      }
+    }
+    incr index
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# A load lies across a macro from its driver when both lie within the x span
+# of the macro's keep-out, one below it and the other above it.
+proc across {driver load} {
+  lassign $driver driver_x driver_y
+  lassign $load load_x load_y
+  foreach keepout $::keepouts {
+    lassign $keepout name x0 y0 x1 y1
+    if {$driver_x < $x0 || $driver_x > $x1 || $load_x < $x0 || $load_x > $x1} continue
+    if {($driver_y < $y0 && $load_y > $y1) || ($driver_y > $y1 && $load_y < $y0)} { return 1 }
+  }
+  return 0
+}
+
+proc in_keepout {x y} {
+  foreach keepout $::keepouts {
+    lassign $keepout name x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
+# The loads of a net that lie in more than one place move, channel by
+# channel, behind a buffer at the channel's spine end, level with their mean.
+# Loads in the spine stay on the net.
+set channel_buffer_count 0
+proc channel_buffers {net} {
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend groups [channel_of $x $y] [list $iterm $y]
+  }
+  if {[dict size $groups] < 2} return
+  set master [[ord::get_db] findMaster $::root_buffer]
+  dict for {channel loads} $groups {
+    if {$channel eq "spine"} continue
+    lassign [lindex $::channels $channel] name x0 y0 x1 y1 opens_east
+    set sum 0
+    foreach load $loads { set sum [expr {$sum + [lindex $load 1]}] }
+    set margin [expr {2 * $::row_height}]
+    set y [expr {int(min(max($sum / [llength $loads], $y0 + $margin), $y1 - $margin - [$master getHeight]))}]
+    set x [expr {$opens_east ? $x1 + $margin : $x0 - $margin - [$master getWidth]}]
+    set buffer_name "clock_channel_[incr ::channel_buffer_count]"
+    set buffer [odb::dbInst_create $::block $master $buffer_name]
+    set output [odb::dbNet_create $::block ${buffer_name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach load $loads {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%-24s %4d loads of %-36s channel %s, at %7.1f %7.1f" $buffer_name [llength $loads] \
+      [$net getName] $name [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates beside their loads
 # ------------------------------------------------------------------------------
 # The placer puts a clock gate next to its enable logic, which for the FIFO
 # head lies 870 um from the registers it clocks. The tree builder roots the
 # gated tree among the registers, so the gate, which comes in one drive
-# strength only, would drive that distance. Each gate is moved to the centre
-# of its registers, since its enable has over 1.6 ns to spare.
+# strength only, would drive that distance. Each gate's loads are first
+# gathered by channel, and the gate is then moved to the centre of its loads,
+# since its enable has over 1.6 ns to spare.
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  channel_buffers $net
   set sum_x 0
   set sum_y 0
   set count 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm getInst] eq $inst} continue
     lassign [$iterm getAvgXY] ok x y
     set sum_x [expr {$sum_x + $x}]
@@ -80,9 +230,16 @@ foreach inst [$block getInsts] {
   set x [expr {int($sum_x / $count)}]
   set y [expr {int($sum_y / $count)}]
   $inst setLocation $x $y
-  puts [format "clock gate %-44s %4d registers, moved %6.1f um" [$inst getName] $count \
+  puts [format "clock gate %-44s %4d loads, moved %6.1f um" [$inst getName] $count \
     [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]]
 }
+
+# Clock roots by channel, with the gates in their new places
+foreach clock {core_clk ring_clk} {
+  channel_buffers [[$block findBTerm $clock] getNet]
+}
+puts "channel buffers: $channel_buffer_count"
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
@@ -100,6 +257,97 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # ------------------------------------------------------------------------------
+# Tree buffers beside their loads
+# ------------------------------------------------------------------------------
+# The builder puts branch buffers on a grid of its own, which leaves the
+# channels, and moves a buffer that falls on a macro to the nearest edge of
+# the macro, whatever side its loads are on. A tree buffer whose sinks all lie
+# in one channel, or all in the spine, is moved to the centre of its loads
+# when it stands elsewhere or in a keep-out. Buffers are taken from the leaves
+# up, so that each follows its loads. The legalizer can push a buffer out of a
+# full channel as far again, so the step also runs after legalization.
+proc is_tree_buffer {inst} {
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]] || [string match clock_channel_* [$inst getName]]} {
+    return 0
+  }
+  expr {[[$inst findITerm X] getNet] ne "NULL"}
+}
+
+# Places of the sinks below a tree buffer, and its height above them
+proc sink_places {inst} {
+  if {[info exists ::sink_places($inst)]} { return $::sink_places($inst) }
+  set places {}
+  set height 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_tree_buffer $load]} {
+      set places [concat $places [sink_places $load]]
+      set height [expr {max($height, $::tree_height($load) + 1)}]
+    } elseif {[string match clock_channel_* [$load getName]]} {
+      lappend places spine
+    } elseif {![string match clkload* [$load getName]]} {
+      lappend places [channel_of {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  set ::tree_height($inst) $height
+  set ::sink_places($inst) [lsort -unique $places]
+}
+
+proc place_tree_buffers {} {
+  array unset ::sink_places
+  array unset ::tree_height
+  set buffers {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
+    sink_places [$driver getInst]
+    lappend buffers [$driver getInst]
+  }
+  set moves 0
+  foreach inst [lsort -command {apply {{a b} {expr {$::tree_height($a) - $::tree_height($b)}}}} $buffers] {
+    set places $::sink_places($inst)
+    set dummies {}
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
+      lassign [$iterm getAvgXY] ok load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      incr count
+    }
+    lassign [[$inst findITerm X] getAvgXY] ok x y
+    if {[llength $places] == 1 && $count > 0 && ([in_keepout $x $y] || [channel_of $x $y] ne $places)} {
+      set new_x [expr {int($sum_x / $count - [[$inst getMaster] getWidth] / 2)}]
+      set new_y [expr {int($sum_y / $count - [[$inst getMaster] getHeight] / 2)}]
+    } else {
+      lassign [$inst getLocation] new_x new_y
+    }
+
+    # The builder's dummy loads stay beside their driver.
+    foreach dummy $dummies {
+      $dummy setLocation $new_x $new_y
+    }
+    lassign [$inst getLocation] old_x old_y
+    if {$new_x == $old_x && $new_y == $old_y} continue
+    $inst setLocation $new_x $new_y
+    incr moves
+    puts [format "tree buffer %-44s moved %6.1f um to its %d loads in %s" [$inst getName] \
+      [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($::dbu)}] $count \
+      [expr {$places eq "spine" ? "the spine" : "channel [lindex $::channels $places 0]"}]]
+  }
+  puts "tree buffers moved: $moves"
+}
+place_tree_buffers
+
+# ------------------------------------------------------------------------------
 # Gated tree roots beside their gates
 # ------------------------------------------------------------------------------
 # The tree builder can leave the first buffer of a gated tree far from its gate
@@ -112,6 +360,7 @@ foreach inst [$block getInsts] {
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     set load [$iterm getInst]
     if {$load eq $inst || ![string match sg13g2_buf* [[$load getMaster] getName]]} continue
+    if {[string match clock_channel_* [$load getName]]} continue
     $load setLocation {*}[$inst getLocation]
     lappend gate_buffers [list $inst $load]
   }
@@ -152,136 +401,7 @@ insert_buffer -buffer_cell $root_buffer -net [get_nets core_clk] \
   -location [list $entry_x [expr {$core_top - 10.0}]] -buffer_name clock_entry_core -net_name core_clk_trunk
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins beside register leaves
-# ------------------------------------------------------------------------------
-# Each SRAM clock pin gets a buffer of its own, driven by the parent of a
-# register leaf, so it sits at the same depth of the tree as that leaf. A leaf
-# qualifies when its driver is a tree buffer with no clock gate between it and
-# the root and it drives registers only. A parent qualifies when its driver
-# lies on the pin side of the macro, since a wire behind the macro must go
-# round it. In run freeze_eco2 the buffer stood at the pin, and the 500 um of
-# wire that it added to its parent net slowed the edge at two registers on
-# that net to 141 and 151 ps at typical.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
-proc is_ungated {inst} {
-  while {1} {
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return 0 }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { return 0 }
-    set net [$input getNet]
-    if {[llength [$net getBTerms]] > 0} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}] }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} { return 0 }
-    set inst [$driver getInst]
-  }
-}
-
-proc leaf_entry {net} {
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} { return {} }
-  set inst [$driver getInst]
-  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { return {} }
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    set load [$iterm getInst]
-    if {![string match clkload* [$load getName]] && ![string match sg13g2_sdf* [[$load getMaster] getName]]} {
-      return {}
-    }
-  }
-  if {![is_ungated $inst]} { return {} }
-  list $inst {*}[$inst getLocation]
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set entry [leaf_entry $net]
-  if {[llength $entry]} { lappend leaves $entry }
-}
-puts "ungated register leaves: [llength $leaves]"
-
-# The tree builder leaves its buffers at their clusters' centres, some on a
-# macro's edge, so they are legalized before their sides are judged.
-detailed_placement
-
-# Each parent of a register leaf is a candidate, keyed by its driver.
-set parents {}
-foreach leaf $leaves {
-  set parent [[[lindex $leaf 0] findITerm A] getNet]
-  set driver [driver_of $parent]
-  if {$driver ne "NULL"} { dict set parents $parent [$driver getInst] }
-}
-puts "parents of register leaves: [dict size $parents]"
-
-# One buffer drives the clock pins of one macro, which lie 30 um apart, so
-# eight buffers take eight places on parent nets that the kit's fanout limit
-# leaves few of. The buffer stands beside the parent's driver, so the parent
-# net gains one buffer input and almost no wire, and the long run to the macro
-# hangs on the SRAM buffer alone. The parent whose driver lies nearest the
-# pins is taken, on the pin side of the macro.
-set graft_reach  650.0
-set graft_master sg13g2_buf_16
-set macro_pins {}
-foreach iterm $sram_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
-
-set grafts {}
-dict for {macro iterms} $macro_pins {
-  set pin_x 0
-  set pin_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok x y
-    set pin_x [expr {$pin_x + $x / [llength $iterms]}]
-    set pin_y [expr {$pin_y + $y / [llength $iterms]}]
-  }
-  set box [$macro getBBox]
-  set pins_down [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
-  set best ""
-  set best_distance 0
-  dict for {parent driver} $parents {
-    lassign [$driver getLocation] x y
-    if {($pins_down && $y > [$box yMin]) || (!$pins_down && $y < [$box yMax])} continue
-    if {[llength [$parent getITerms]] - 1 >= $fanout_limit} continue
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $parent
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { error "no register leaf parent for [$macro getName]" }
-  set driver [dict get $parents $best]
-  if {$best_distance > $graft_reach * $dbu} {
-    error [format "%s: nearest leaf parent driver %s lies %.1f um away, over %.1f um" \
-      [$macro getName] [$driver getName] [expr {$best_distance / double($dbu)}] $graft_reach]
-  }
-
-  set name "clock_sram_[$macro getName]"
-  regsub -all {[^A-Za-z0-9_]} $name _ name
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $graft_master] $name]
-  set net    [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend grafts [list $driver $buffer]
-  puts [format "%-28s %d clock pins from %-30s %7.1f um away" [$macro getName] [llength $iterms] \
-    [$driver getName] [expr {$best_distance / double($dbu)}]]
-}
-global_connect
-
-# ------------------------------------------------------------------------------
-# Clock fanout and spread
+# Clock fanout
 # ------------------------------------------------------------------------------
 # Each group of loads moves behind a buffer of its own at the group's centre.
 # The edit is made in the database, since get_pins takes the escaped brackets
@@ -340,14 +460,16 @@ proc bisect {loads limit} {
 }
 
 # The tree builder can leave a root driving more than 8 branches (16 on the
-# ring_clk register tree). Such a net's loads are split, west to east, into
-# groups of at most 8, so every load of that net sees the same one extra stage.
+# ring_clk register tree and on the bank 3 channel tree). Such a net's loads
+# are split, west to east, into groups of at most 7, so every load of that net
+# sees the same one extra stage and each group has a place left for an SRAM
+# clock buffer.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq "NULL"} continue
   set loads [net_loads $net]
   if {[llength $loads] <= $fanout_limit} continue
   set loads [lsort -integer -index 1 $loads]
-  set count [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+  set count [expr {int(ceil([llength $loads] / double($fanout_limit - 1)))}]
   set size  [expr {int(ceil([llength $loads] / double($count)))}]
   set groups {}
   for {set first 0} {$first < [llength $loads]} {incr first $size} {
@@ -357,6 +479,139 @@ foreach net [$block getNets] {
   split_loads $net $groups
 }
 
+# ------------------------------------------------------------------------------
+# SRAM clock pins beside register leaves
+# ------------------------------------------------------------------------------
+# Each SRAM clock pin gets a buffer of its own, driven by the parent of a
+# register leaf, so it sits at the same depth of the tree as that leaf. A leaf
+# qualifies when its driver is a tree buffer with no clock gate between it and
+# the root and it drives registers only. A parent qualifies when its driver
+# lies on the pin side of the macro, since a wire behind the macro must go
+# round it. In run freeze_eco2 the buffer stood at the pin, and the 500 um of
+# wire that it added to its parent net slowed the edge at two registers on
+# that net to 141 and 151 ps at typical.
+proc is_ungated {inst} {
+  while {1} {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return 0 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]] > 0} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+  }
+}
+
+proc leaf_entry {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return {} }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { return {} }
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set load [$iterm getInst]
+    if {![string match clkload* [$load getName]] && ![string match sg13g2_sdf* [[$load getMaster] getName]]} {
+      return {}
+    }
+  }
+  if {![is_ungated $inst]} { return {} }
+  list $inst {*}[$inst getLocation]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set entry [leaf_entry $net]
+  if {[llength $entry]} { lappend leaves $entry }
+}
+puts "ungated register leaves: [llength $leaves]"
+
+# The tree builder leaves its buffers at their clusters' centres, some on a
+# macro's edge, so they are legalized before their sides are judged.
+detailed_placement
+place_tree_buffers
+detailed_placement
+
+# Each parent of a register leaf is a candidate, keyed by its driver.
+set parents {}
+foreach leaf $leaves {
+  set parent [[[lindex $leaf 0] findITerm A] getNet]
+  set driver [driver_of $parent]
+  if {$driver ne "NULL"} { dict set parents $parent [$driver getInst] }
+}
+puts "parents of register leaves: [dict size $parents]"
+
+# One buffer drives the clock pins of one macro, which lie 30 um apart, so
+# eight buffers take eight places on parent nets that the kit's fanout limit
+# leaves few of. The buffer stands beside the parent's driver, so the parent
+# net gains one buffer input and almost no wire, and the long run to the macro
+# hangs on the SRAM buffer alone. The parent whose driver lies nearest the
+# pins is taken, on the pin side of the macro and not across another macro,
+# since the distance in x plus y does not see a route round a macro.
+set graft_reach  650.0
+set graft_master sg13g2_buf_16
+set macro_pins {}
+foreach iterm $sram_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+
+set grafts {}
+dict for {macro iterms} $macro_pins {
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set pin_x [expr {$pin_x + $x / [llength $iterms]}]
+    set pin_y [expr {$pin_y + $y / [llength $iterms]}]
+  }
+  set box [$macro getBBox]
+  set pins_down [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+  set best ""
+  set best_distance 0
+  set refused 0
+  dict for {parent driver} $parents {
+    lassign [$driver getLocation] x y
+    if {($pins_down && $y > [$box yMin]) || (!$pins_down && $y < [$box yMax])} continue
+    if {[llength [$parent getITerms]] - 1 >= $fanout_limit} continue
+    if {[across [list $x $y] [list $pin_x $pin_y]]} {
+      incr refused
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $parent
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no register leaf parent for [$macro getName]" }
+  set driver [dict get $parents $best]
+  if {$best_distance > $graft_reach * $dbu} {
+    error [format "%s: nearest leaf parent driver %s lies %.1f um away, over %.1f um" \
+      [$macro getName] [$driver getName] [expr {$best_distance / double($dbu)}] $graft_reach]
+  }
+
+  set name "clock_sram_[$macro getName]"
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $graft_master] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend grafts [list $driver $buffer]
+  puts [format "%-28s %d clock pins from %-30s %7.1f um away, %d parents across a macro" [$macro getName] \
+    [llength $iterms] [$driver getName] [expr {$best_distance / double($dbu)}] $refused]
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Leaf spread
+# ------------------------------------------------------------------------------
 # A leaf whose registers lie far apart has a slow edge at its far end (340 ps
 # at typical on FIFO entries in run route_channel, against 150 ps). Its
 # registers are split into compact groups, each with a buffer of its own.
@@ -377,82 +632,219 @@ foreach net [$block getNets] {
     [expr {($width + $height) / double($dbu)}] [llength $groups]]
   split_loads $net $groups
 }
+
+# ------------------------------------------------------------------------------
+# Lone registers into leaves
+# ------------------------------------------------------------------------------
+# Sink clustering leaves a register with no neighbour in reach on a branch net
+# of the tree. In the first trial of the channel trees two such registers
+# hung 275 and 344 um from a branch buffer of the spine tree, one with a
+# 151 ps edge at typical. A register more than half the leaf span from its
+# branch buffer joins the nearest leaf of its own tree and channel that has
+# room, within the leaf span, or gets a buffer of its own beside it.
+proc tree_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
+set register_leaves {}
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
+  set registers 0
+  set others    0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set load [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$load getMaster] getName]]} {
+      incr registers
+    } elseif {![string match clkload* [$load getName]]} {
+      incr others
+    }
+  }
+  if {$registers == 0} continue
+  if {$others == 0} {
+    lassign [$driver getAvgXY] ok x y
+    dict set register_leaves $net [list $x $y [expr {[llength [$net getITerms]] - 1}] [tree_root $net] [channel_of $x $y]]
+  } else {
+    lappend branches $net
+  }
+}
+
+set reach [expr {$leaf_span * $dbu}]
+foreach net $branches {
+  lassign [[driver_of $net] getAvgXY] ok driver_x driver_y
+  set root [tree_root $net]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq [driver_of $net] || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach / 2} continue
+    set place [channel_of $x $y]
+    set best ""
+    dict for {leaf entry} $register_leaves {
+      lassign $entry leaf_x leaf_y count leaf_root leaf_place
+      if {$count >= $fanout_limit || $leaf_root ne $root || $leaf_place ne $place} continue
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      split_loads $net [list [list [list $iterm $x $y]]]
+      puts [format "register %-48s %6.1f um from %s, given a buffer of its own" [[$iterm getInst] getName] \
+        [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$net getName]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set register_leaves $best [lreplace [dict get $register_leaves $best] 2 2 [expr {[lindex [dict get $register_leaves $best] 2] + 1}]]
+    puts [format "register %-48s %6.1f um from %s, joins %s %6.1f um away" [[$iterm getInst] getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$net getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+}
 global_connect
 
 detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Gated trees of core_clk balanced to its free registers
+# Channel and gated trees of core_clk balanced to its free registers
 # ------------------------------------------------------------------------------
 # The tree builder balances a gated tree against the free ones coarsely, and
 # the uplink sample gates hang on a shallow branch of the tree. In run
 # freeze_eco2 the registers of uplink 3 were clocked 0.48 ns before the mean
-# arrival, against the sign-off bar of 0.5 ns on port registers. A gate whose
-# registers are on average one buffer stage or more ahead of the free
-# registers gets that many buffers in front of its clock pin. One sg13g2_buf_8
-# stage was measured at 0.145 ns at the slow corner in a trial of this step.
+# arrival, against the sign-off bar of 0.5 ns on port registers. The channel
+# trees are balanced as coarsely, and in the first trial of this stage the
+# free registers of the channel between banks 2 and 3 came 0.18 ns early. A
+# channel buffer whose free registers, and then a gate whose registers, are on
+# average one buffer stage or more ahead of the free registers gets that many
+# buffers in front of it. One sg13g2_buf_8 stage was measured at 0.145 ns at
+# the slow corner in a trial of this step.
 set stage_delay  0.145
 set stage_master sg13g2_buf_8
 
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc clock_gate_of {net} {
+# Gates and channel buffers between a net and the clock root, nearest first
+proc balance_points {net} {
+  set points {}
   while {[llength [$net getBTerms]] == 0} {
     set driver [driver_of $net]
-    if {$driver eq "NULL"} { return "" }
+    if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return $inst }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { return "" }
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      lappend points $inst
+      set input [$inst findITerm CLK]
+    } else {
+      if {[string match clock_channel_* [$inst getName]]} { lappend points $inst }
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} break
     set net [$input getNet]
   }
-  return ""
+  return $points
 }
 
-set free_sum   0.0
-set free_count 0
-set gated      {}
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} continue
-  set arrival [get_property $pin arrival_max_rise]
-  set gate [clock_gate_of [$iterm getNet]]
-  if {$gate eq ""} {
-    set free_sum [expr {$free_sum + $arrival}]
-    incr free_count
-  } else {
-    dict lappend gated $gate $arrival
+# Mean arrival at slow of the free registers and of all registers, and the
+# arrivals below each balance point of one kind: the nearest gate of a gated
+# register, or the nearest channel buffer of a free one.
+proc balance_groups {kind} {
+  set ::clock_tree_built 1
+  read_sdc $::flow_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set free   {}
+  set all    {}
+  set groups {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set points  [balance_points [$iterm getNet]]
+    set gate ""
+    foreach point $points {
+      if {[string match sg13g2_slgcp* [[$point getMaster] getName]]} {
+        set gate $point
+        break
+      }
+    }
+    lappend all $arrival
+    if {$gate eq ""} { lappend free $arrival }
+    if {$kind eq "gate" && $gate ne ""} { dict lappend groups $gate $arrival }
+    if {$kind eq "channel" && $gate eq "" && [llength $points]} { dict lappend groups [lindex $points 0] $arrival }
+  }
+  list [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}] \
+       [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}] $groups
+}
+
+proc buffers_ahead {input stages} {
+  set inst [$input getInst]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net    [$input getNet]
+    set name   "clock_balance_[incr ::balance_count]"
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::stage_master] $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $input connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend ::balance_buffers [list $inst $buffer]
   }
 }
-set free_mean [expr {$free_sum / $free_count}]
-puts [format "core_clk free registers: %d, mean arrival at slow %.3f ns" $free_count $free_mean]
 
 set balance_buffers {}
 set balance_count   0
-dict for {gate arrivals} $gated {
-  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
-  set stages [expr {int(floor(($free_mean - $mean) / $stage_delay))}]
-  if {$stages <= 0} continue
-  puts [format "clock gate %-44s %4d registers at %.3f ns, buffers ahead: %d" [$gate getName] \
-    [llength $arrivals] $mean $stages]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set clock_pin [$gate findITerm CLK]
-    set input  [$clock_pin getNet]
-    set name   "clock_balance_[incr balance_count]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $stage_master] $name]
-    set net    [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $net
-    $clock_pin connect $net
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-    lappend balance_buffers [list $gate $buffer]
+foreach {kind input_pin} {channel A gate CLK} {
+  lassign [balance_groups $kind] free_mean register_mean groups
+  puts [format "core_clk free registers: mean arrival at slow %.3f ns, before the %s trees" $free_mean $kind]
+  dict for {point arrivals} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set stages [expr {int(floor(($free_mean - $mean) / $stage_delay))}]
+    if {$stages <= 0} continue
+    puts [format "%-7s %-44s %4d registers at %.3f ns, buffers ahead: %d" $kind [$point getName] \
+      [llength $arrivals] $mean $stages]
+    buffers_ahead [$point findITerm $input_pin] $stages
+  }
+}
+
+# SRAM clock pins to the register mean
+# An SRAM buffer with a long run to its pins ends late: schedule macro 0 came
+# 0.15 ns after the register mean in the first trial of the channel trees,
+# from 410 um away. A buffer over 0.1 ns late moves up one level, onto the
+# input of its parent's driver, beside which it stands. One that is early by
+# half a stage or more gets the nearest whole number of stages in front of it,
+# since banks 2 and 3 read 0.09 ns early here and 0.13 ns at global route.
+set sram_bar 0.1
+lassign [balance_groups gate] free_mean register_mean groups
+foreach graft $grafts {
+  lassign $graft driver buffer
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { set pin $iterm }
+  }
+  set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+  set offset  [expr {$arrival - $register_mean}]
+  set above   [[$driver findITerm A] getNet]
+  if {$offset > $sram_bar && [llength [$above getITerms]] - 1 < $fanout_limit} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $above
+    puts [format "%-28s clock %+.3f ns from the register mean, moved up to %s" [[$pin getInst] getName] $offset [$above getName]]
+  } elseif {$offset <= -$stage_delay / 2} {
+    set stages [expr {int(round(-$offset / $stage_delay))}]
+    buffers_ahead [$buffer findITerm A] $stages
+    puts [format "%-28s clock %+.3f ns from the register mean, buffers ahead: %d" [[$pin getInst] getName] $offset $stages]
+  } else {
+    puts [format "%-28s clock %+.3f ns from the register mean" [[$pin getInst] getName] $offset]
   }
 }
 global_connect
@@ -470,6 +862,49 @@ foreach pair [concat $gate_buffers $grafts $balance_buffers] {
     error [format "%s lies %.1f um from %s" [$buffer getName] $distance [$gate getName]]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Clock nets round a macro
+# ------------------------------------------------------------------------------
+# Every net from a clock pin back to its clock port is held to the rule of the
+# clock report, and the stage stops if a load lies across a macro from its
+# driver.
+proc clock_tree_nets {clock} {
+  set nets {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && ![dict exists $nets $net]} {
+      dict set nets $net 1
+      if {[llength [$net getBTerms]] > 0} break
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} { error "clock net [$net getName] has no driver" }
+      set inst  [$driver getInst]
+      set input [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set net   [[$inst findITerm $input] getNet]
+    }
+  }
+  dict keys $nets
+}
+
+set crossings 0
+foreach net [concat [clock_tree_nets core_clk] [clock_tree_nets ring_clk]] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    set point [lrange [$driver getAvgXY] 1 2]
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    if {[across $point [lrange [$iterm getAvgXY] 1 2]]} {
+      puts "clock net [$net getName]: [[$iterm getInst] getName] lies across a macro from its driver"
+      incr crossings
+    }
+  }
+}
+puts "clock loads across a macro: $crossings"
+if {$crossings > 0} { error "$crossings clock loads would need a route round a macro" }
 
 # ------------------------------------------------------------------------------
 # Propagated clocks and port budgets
