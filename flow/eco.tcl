@@ -30,7 +30,7 @@ proc violations {} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
   if {[sta::worst_slack_scene $slow max] < $::eco_setup_margin} { lappend found setup }
-  if {[sta::worst_slack_scene $slow min] < $::hold_margin || [sta::worst_slack_scene $fast min] < $::hold_margin} { lappend found hold }
+  if {[sta::worst_slack_scene $slow min] < $::eco_hold_margin || [sta::worst_slack_scene $fast min] < $::eco_hold_margin} { lappend found hold }
   if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} { lappend found electrical }
   return $found
 }

@@ -100,8 +100,9 @@ set cap_margin     20
 set hold_margin    0.05
 # Rerouting the nets of an ECO moves their slack by a few tens of ps.
 set eco_setup_margin 0.05
-# The ECO repairs hold when it reads less than hold_margin, to this margin. In
-# run freeze_eco2 it reached +0.050 ns at fast on its own estimate and sign-off
+# The ECO repairs hold to this margin whenever it reads less, so that no round
+# leaves an endpoint below it while other edits reroute its nets. In run
+# freeze_eco2 it reached +0.050 ns at fast on its own estimate and sign-off
 # read +0.030 ns once the new buffers were routed.
 set eco_hold_margin  0.08
 set scan_chains    8
