@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout_image.tcl: picture of a stage's database for doc/
+# layout_image.tcl: picture of a stage's database
 # ==============================================================================
 
 set stage $::env(IMAGE_STAGE)
@@ -40,6 +40,18 @@ switch $view {
       {{Shape Types/Pins}      false}
     }
   }
+  clock {
+    # Clock nets alone over the macros and the cells, for the clock run records.
+    set settings {
+      {Layers/Metal4           false}
+      {Layers/TopMetal1        false}
+      {Layers/TopMetal2        false}
+      {Nets/*                  false}
+      {Nets/Clock              true}
+      {Instances/Physical/*    false}
+      {Blockages/*             false}
+    }
+  }
   default {
     error "layout_image: unknown IMAGE_VIEW $view"
   }
@@ -49,4 +61,8 @@ set options {}
 foreach setting $settings {
   lappend options -display_option $setting
 }
-save_image -width 800 {*}$options $::env(PROJECT_ROOT)/doc/layout_$::env(IMAGE_NAME).png
+set folder doc
+if {[info exists ::env(IMAGE_FOLDER)]} {
+  set folder $::env(IMAGE_FOLDER)
+}
+save_image -width 800 {*}$options $::env(PROJECT_ROOT)/$folder/layout_$::env(IMAGE_NAME).png
