@@ -164,27 +164,49 @@ proc in_keepout {x y} {
   return 0
 }
 
-# The loads of a net that lie in more than one place move, channel by
-# channel, behind a buffer at the channel's spine end, level with their mean.
-# Loads in the spine stay on the net.
+# Place of a cell at the spine end of a channel, level with y where the
+# channel leaves room
+proc spine_end {channel y master} {
+  lassign [lindex $::channels $channel] name x0 y0 x1 y1 opens_east
+  set margin [expr {2 * $::row_height}]
+  set y [expr {int(min(max($y, $y0 + $margin), $y1 - $margin - [$master getHeight]))}]
+  set x [expr {$opens_east ? $x1 + $margin : $x0 - $margin - [$master getWidth]}]
+  list $x $y
+}
+
+# The loads of a net that lie in more than one place move, place by place,
+# behind a buffer of their own: a channel's at the channel's spine end, level
+# with their mean, and the spine's at their centre. Each sub-tree of the net
+# then hangs below one buffer, which the balance step can delay or move up.
+# Clock gates stay on a clock root net, at the top of the tree beside the
+# place buffers, since each drives a tree of its own.
 set channel_buffer_count 0
 proc channel_buffers {net} {
+  set root [llength [$net getBTerms]]
   set groups {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    if {$root && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [$iterm getAvgXY] ok x y
-    dict lappend groups [channel_of $x $y] [list $iterm $y]
+    dict lappend groups [channel_of $x $y] [list $iterm $x $y]
   }
   if {[dict size $groups] < 2} return
   set master [[ord::get_db] findMaster $::root_buffer]
   dict for {channel loads} $groups {
-    if {$channel eq "spine"} continue
-    lassign [lindex $::channels $channel] name x0 y0 x1 y1 opens_east
-    set sum 0
-    foreach load $loads { set sum [expr {$sum + [lindex $load 1]}] }
-    set margin [expr {2 * $::row_height}]
-    set y [expr {int(min(max($sum / [llength $loads], $y0 + $margin), $y1 - $margin - [$master getHeight]))}]
-    set x [expr {$opens_east ? $x1 + $margin : $x0 - $margin - [$master getWidth]}]
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    if {$channel eq "spine"} {
+      set name "the spine"
+      set x [expr {int($sum_x / [llength $loads])}]
+      set y [expr {int($sum_y / [llength $loads])}]
+    } else {
+      set name [lindex $::channels $channel 0]
+      lassign [spine_end $channel [expr {$sum_y / [llength $loads]}] $master] x y
+    }
     set buffer_name "clock_channel_[incr ::channel_buffer_count]"
     set buffer [odb::dbInst_create $::block $master $buffer_name]
     set output [odb::dbNet_create $::block ${buffer_name}_net]
@@ -197,8 +219,8 @@ proc channel_buffers {net} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%-24s %4d loads of %-36s channel %s, at %7.1f %7.1f" $buffer_name [llength $loads] \
-      [$net getName] $name [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    puts [format "%-24s %4d loads of %-36s %s, at %7.1f %7.1f" $buffer_name [llength $loads] \
+      [$net getName] [expr {$channel eq "spine" ? $name : "channel $name"}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
   }
 }
 
@@ -211,6 +233,11 @@ proc channel_buffers {net} {
 # strength only, would drive that distance. Each gate's loads are first
 # gathered by channel, and the gate is then moved to the centre of its loads,
 # since its enable has over 1.6 ns to spare.
+#
+# A gate whose loads all lie in one channel stands at the channel's spine end
+# instead, where a place buffer would. At the centre of its loads it hung
+# below the channel's tree, and the sample gates of uplinks 2 and 3 came
+# 0.7 ns after the register mean in the first trial of the sub-tree balance.
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -218,17 +245,24 @@ foreach inst [$block getInsts] {
   set sum_x 0
   set sum_y 0
   set count 0
+  set places {}
   foreach iterm [$net getITerms] {
     if {[$iterm getInst] eq $inst} continue
     lassign [$iterm getAvgXY] ok x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr count
+    lappend places [channel_of $x $y]
   }
   if {$count == 0} { error "clock gate [$inst getName] drives nothing" }
   lassign [$inst getLocation] old_x old_y
-  set x [expr {int($sum_x / $count)}]
-  set y [expr {int($sum_y / $count)}]
+  set places [lsort -unique $places]
+  if {[llength $places] == 1 && $places ne "spine"} {
+    lassign [spine_end $places [expr {$sum_y / $count}] [$inst getMaster]] x y
+  } else {
+    set x [expr {int($sum_x / $count)}]
+    set y [expr {int($sum_y / $count)}]
+  }
   $inst setLocation $x $y
   puts [format "clock gate %-44s %4d loads, moved %6.1f um" [$inst getName] $count \
     [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]]
@@ -246,7 +280,13 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Clock tree synthesis
 # ------------------------------------------------------------------------------
+# The builder's latency balancing is off. It treats clock gates and place
+# buffers as macros, gives the register sinks a tree of their own and pads
+# it to the macro side with delay buffers: 213 of them in the third trial of
+# the channel trees, with 0.51 ns more mean insertion delay at the slow
+# corner than release 1.0. The sub-trees are balanced once below, by stage.
 clock_tree_synthesis \
+  -no_insertion_delay \
   -sink_clustering_enable \
   -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \
@@ -714,75 +754,123 @@ foreach net $branches {
 }
 global_connect
 
+# ------------------------------------------------------------------------------
+# Leaf drivers beside their registers
+# ------------------------------------------------------------------------------
+# The builder and the legalizer can leave a leaf buffer far from the registers
+# it drives (27 over 100 um, up to 342 um, at global route in the third trial
+# of the channel trees), and the ECO then moves it after routing. A buffer
+# that drives registers only moves here to their centre when it stands more
+# than 100 um off, which is the rule of the ECO.
+set leaf_reach 100.0
+proc far_leaves {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    set sum_x  0
+    set sum_y  0
+    set count  0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set load [$iterm getInst]
+      if {[string match sg13g2_sdf* [[$load getMaster] getName]]} {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      } elseif {![string match clkload* [$load getName]]} {
+        incr others
+      }
+    }
+    if {$count == 0 || $others > 0} continue
+    set inst [$driver getInst]
+    set x [expr {int($sum_x / $count - [[$inst getMaster] getWidth] / 2)}]
+    set y [expr {int($sum_y / $count - [[$inst getMaster] getHeight] / 2)}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($::dbu)}]
+    if {$distance > $::leaf_reach} { lappend found [list $inst $x $y $distance] }
+  }
+  return $found
+}
+
+foreach leaf [far_leaves] {
+  lassign $leaf inst x y distance
+  $inst setLocation $x $y
+  puts [format "leaf driver %-44s moved %6.1f um to its registers" [$inst getName] $distance]
+}
 detailed_placement
+puts "leaf drivers over $leaf_reach um from their registers after legalization: [llength [far_leaves]]"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Channel and gated trees of core_clk balanced to its free registers
+# Sub-trees of core_clk balanced to the register mean
 # ------------------------------------------------------------------------------
-# The tree builder balances a gated tree against the free ones coarsely, and
-# the uplink sample gates hang on a shallow branch of the tree. In run
-# freeze_eco2 the registers of uplink 3 were clocked 0.48 ns before the mean
-# arrival, against the sign-off bar of 0.5 ns on port registers. The channel
-# trees are balanced as coarsely, and in the first trial of this stage the
-# free registers of the channel between banks 2 and 3 came 0.18 ns early. A
-# channel buffer whose free registers, and then a gate whose registers, are on
-# average one buffer stage or more ahead of the free registers gets that many
-# buffers in front of it. One sg13g2_buf_8 stage was measured at 0.145 ns at
-# the slow corner in a trial of this step.
-set stage_delay  0.145
-set stage_master sg13g2_buf_8
+# The registers below one gate in one place form a sub-tree, whose root is
+# the nearest gate or place buffer above them. In the third trial of the
+# channel trees the builder left such sub-trees from -0.12 to +0.23 ns off
+# the mean arrival, and the operand registers of term 0 launched late into
+# its partial products. Each sub-tree is taken to the mean arrival of all
+# registers at the slow corner, to the nearest whole buffer stage. An early
+# one gets buffers in front of its root. A late one has its root moved up,
+# one level of the tree above for each stage, or else the nearest root above
+# it that can move. The outer sub-trees are taken first and the inner ones
+# count the stages put in front of them, and the rounds repeat on new
+# arrivals. One sg13g2_buf_8 stage was measured at 0.145 ns at the slow
+# corner.
+set stage_delay    0.145
+set stage_master   sg13g2_buf_8
+set balance_bar    0.1
+set balance_rounds 8
 
-# Gates and channel buffers between a net and the clock root, nearest first
+proc clock_input {inst} {
+  expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}
+}
+
+# Gates and place buffers between a net and the clock root, nearest first
 proc balance_points {net} {
   set points {}
   while {[llength [$net getBTerms]] == 0} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match clock_channel_* [$inst getName]]} {
       lappend points $inst
-      set input [$inst findITerm CLK]
-    } else {
-      if {[string match clock_channel_* [$inst getName]]} { lappend points $inst }
-      set input [$inst findITerm A]
     }
+    set input [$inst findITerm [clock_input $inst]]
     if {$input eq "NULL"} break
     set net [$input getNet]
   }
   return $points
 }
 
-# Mean arrival at slow of the free registers and of all registers, and the
-# arrivals below each balance point of one kind: the nearest gate of a gated
-# register, or the nearest channel buffer of a free one.
-proc balance_groups {kind} {
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Mean arrival at slow of all registers, the arrivals below each sub-tree
+# root, and the roots above each one
+proc balance_groups {} {
   set ::clock_tree_built 1
   read_sdc $::flow_sdc
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set free   {}
   set all    {}
   set groups {}
+  set outer  {}
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     set arrival [get_property $pin arrival_max_rise]
-    set points  [balance_points [$iterm getNet]]
-    set gate ""
-    foreach point $points {
-      if {[string match sg13g2_slgcp* [[$point getMaster] getName]]} {
-        set gate $point
-        break
-      }
-    }
     lappend all $arrival
-    if {$gate eq ""} { lappend free $arrival }
-    if {$kind eq "gate" && $gate ne ""} { dict lappend groups $gate $arrival }
-    if {$kind eq "channel" && $gate eq "" && [llength $points]} { dict lappend groups [lindex $points 0] $arrival }
+    set points [balance_points [$iterm getNet]]
+    if {[llength $points] == 0} continue
+    dict lappend groups [lindex $points 0] $arrival
+    dict set outer [lindex $points 0] [lrange $points 1 end]
   }
-  list [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}] \
-       [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}] $groups
+  list [mean_of $all] $groups $outer
 }
 
 proc buffers_ahead {input stages} {
@@ -803,49 +891,143 @@ proc buffers_ahead {input stages} {
   }
 }
 
+# Moves an input pin up one level, onto the input net of its driver. A gate,
+# a place buffer and the clock entry are not passed, nor is a parent net that
+# is full, driven by a gate or driven from across a macro. A gate drives its
+# tree root beside it and nothing else. In the second trial of the sub-tree
+# balance two place buffers of the FIFO head gate moved onto its output,
+# 400 um away, and came 0.7 and 1.1 ns late. A driver left with no load but the builder's
+# dummies is removed with them.
+proc move_up {input} {
+  set net    [$input getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return 0 }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]] || [string match clock_channel_* [$inst getName]]} { return 0 }
+  set above [[$inst findITerm A] getNet]
+  if {$above eq "NULL" || [llength [$above getBTerms]] > 0} { return 0 }
+  if {[llength [$above getITerms]] - 1 >= $::fanout_limit} { return 0 }
+  set above_driver [driver_of $above]
+  if {$above_driver eq "NULL" || [string match sg13g2_slgcp* [[[$above_driver getInst] getMaster] getName]]} { return 0 }
+  if {[across [lrange [$above_driver getAvgXY] 1 2] [lrange [$input getAvgXY] 1 2]]} { return 0 }
+  $input disconnect
+  $input connect $above
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    if {![string match clkload* [[$iterm getInst] getName]]} { return 1 }
+    lappend loads [$iterm getInst]
+  }
+  foreach load $loads { odb::dbInst_destroy $load }
+  foreach list {balance_buffers gate_buffers grafts} {
+    set pairs [lsearch -all -inline -not -index 0 [set ::$list] $inst]
+    set ::$list [lsearch -all -inline -not -index 1 $pairs $inst]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return 1
+}
+
 set balance_buffers {}
 set balance_count   0
-foreach {kind input_pin} {channel A gate CLK} {
-  lassign [balance_groups $kind] free_mean register_mean groups
-  puts [format "core_clk free registers: mean arrival at slow %.3f ns, before the %s trees" $free_mean $kind]
-  dict for {point arrivals} $groups {
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-    set stages [expr {int(floor(($free_mean - $mean) / $stage_delay))}]
-    if {$stages <= 0} continue
-    puts [format "%-7s %-44s %4d registers at %.3f ns, buffers ahead: %d" $kind [$point getName] \
-      [llength $arrivals] $mean $stages]
-    buffers_ahead [$point findITerm $input_pin] $stages
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  lassign [balance_groups] register_mean groups outer
+  puts [format "balance round %d: core_clk register mean at slow %.3f ns, %d sub-trees" $round $register_mean [dict size $groups]]
+  set shifts  {}
+  set changes 0
+  set order [lsort -integer -index 0 [lmap point [dict keys $groups] { list [llength [dict get $outer $point]] $point }]]
+  foreach entry $order {
+    set point  [lindex $entry 1]
+    set offset [expr {[mean_of [dict get $groups $point]] - $register_mean}]
+    foreach above [dict get $outer $point] {
+      if {[dict exists $shifts $above]} { set offset [expr {$offset + [dict get $shifts $above]}] }
+    }
+    if {$offset <= -$stage_delay / 2} {
+      set stages [expr {int(round(-$offset / $stage_delay))}]
+      buffers_ahead [$point findITerm [clock_input $point]] $stages
+      dict set shifts $point [expr {$stages * $stage_delay}]
+      puts [format "  %-48s %+.3f ns, buffers ahead: %d" [$point getName] $offset $stages]
+      incr changes
+    } elseif {$offset >= $stage_delay / 2} {
+      # Nearest root that can move
+      set levels [expr {int(round($offset / $stage_delay))}]
+      set moved 0
+      foreach root [concat [list $point] [dict get $outer $point]] {
+        while {$moved < $levels && [move_up [$root findITerm [clock_input $root]]]} { incr moved }
+        if {$moved > 0} break
+      }
+      if {$moved > 0} {
+        dict set shifts $root [expr {-$moved * $stage_delay}]
+        puts [format "  %-48s %+.3f ns, %s moved up %d levels" [$point getName] $offset [$root getName] $moved]
+        incr changes
+      } else {
+        puts [format "  %-48s %+.3f ns, cannot move up" [$point getName] $offset]
+      }
+    }
   }
+  if {$changes == 0} break
+}
+
+lassign [balance_groups] register_mean groups outer
+set worst 0.0
+foreach point [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $groups]] {
+  set arrivals [dict get $groups $point]
+  set offset   [expr {[mean_of $arrivals] - $register_mean}]
+  puts [format "sub-tree %-48s %4d registers %+.3f ns from the register mean" [$point getName] [llength $arrivals] $offset]
+  if {abs($offset) > abs($worst)} { set worst $offset }
+}
+puts [format "core_clk register mean at slow %.3f ns, worst sub-tree %+.3f ns" $register_mean $worst]
+if {abs($worst) > $balance_bar} {
+  write_db $build/cts_failed.odb
+  error [format "a sub-tree of core_clk lies %+.3f ns from the register mean, over %.2f ns" $worst $balance_bar]
 }
 
 # SRAM clock pins to the register mean
 # An SRAM buffer with a long run to its pins ends late: schedule macro 0 came
 # 0.15 ns after the register mean in the first trial of the channel trees,
-# from 410 um away. A buffer over 0.1 ns late moves up one level, onto the
-# input of its parent's driver, beside which it stands. One that is early by
-# half a stage or more gets the nearest whole number of stages in front of it,
-# since banks 2 and 3 read 0.09 ns early here and 0.13 ns at global route.
-set sram_bar 0.1
-lassign [balance_groups gate] free_mean register_mean groups
-foreach graft $grafts {
-  lassign $graft driver buffer
+# from 410 um away. A buffer over 0.1 ns late moves up one level, beside
+# which it stands. One that is early by half a stage or more gets the nearest
+# whole number of stages in front of it. Each move changes the arrivals, so
+# the pins are timed again until none moves, and the stage stops if a pin is
+# still over 0.1 ns off.
+set sram_bar    0.1
+set sram_rounds 4
+proc sram_pin {buffer} {
   foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} { set pin $iterm }
+    if {![$iterm isOutputSignal]} { return $iterm }
   }
-  set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
-  set offset  [expr {$arrival - $register_mean}]
-  set above   [[$driver findITerm A] getNet]
-  if {$offset > $sram_bar && [llength [$above getITerms]] - 1 < $fanout_limit} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $above
-    puts [format "%-28s clock %+.3f ns from the register mean, moved up to %s" [[$pin getInst] getName] $offset [$above getName]]
-  } elseif {$offset <= -$stage_delay / 2} {
-    set stages [expr {int(round(-$offset / $stage_delay))}]
-    buffers_ahead [$buffer findITerm A] $stages
-    puts [format "%-28s clock %+.3f ns from the register mean, buffers ahead: %d" [[$pin getInst] getName] $offset $stages]
-  } else {
-    puts [format "%-28s clock %+.3f ns from the register mean" [[$pin getInst] getName] $offset]
+}
+
+for {set round 1} {$round <= $sram_rounds + 1} {incr round} {
+  lassign [balance_groups] register_mean groups outer
+  set moves 0
+  set worst 0.0
+  foreach graft $grafts {
+    set buffer  [lindex $graft 1]
+    set pin     [sram_pin $buffer]
+    set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+    set offset  [expr {$arrival - $register_mean}]
+    if {abs($offset) > abs($worst)} { set worst $offset }
+    set label [format "%-28s clock %+.3f ns from the register mean" [[$pin getInst] getName] $offset]
+    if {$round > $sram_rounds} {
+      puts $label
+    } elseif {$offset > $sram_bar && [move_up [$buffer findITerm A]]} {
+      puts "$label, moved up to [[[$buffer findITerm A] getNet] getName]"
+      incr moves
+    } elseif {$offset <= -$stage_delay / 2} {
+      set stages [expr {int(round(-$offset / $stage_delay))}]
+      buffers_ahead [$buffer findITerm A] $stages
+      puts "$label, buffers ahead: $stages"
+      incr moves
+    } else {
+      puts $label
+    }
   }
+  if {$moves == 0} break
+}
+if {abs($worst) > $sram_bar} {
+  write_db $build/cts_failed.odb
+  error [format "an SRAM clock pin lies %+.3f ns from the register mean, over %.2f ns" $worst $sram_bar]
 }
 global_connect
 detailed_placement
