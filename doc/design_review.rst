@@ -193,3 +193,73 @@ gated tree is pushed past the mean by more than the error of one stage, the
 balance buffers leave gated registers slightly early at the fast corner, the
 clock-gating checks at the uplink gates keep about 3 ns of setup and 0.7 ns
 of hold slack, and no gate on the critical multiplier path was balanced.
+
+7. Review of the Channel Clock Trees
+====================================
+
+The clock tree stage was rebuilt so that no clock net routes round a macro: a
+tree for each channel between the macros, fed from the channel's spine end,
+tree buffers kept beside their loads, SRAM clock parents refused across a
+macro, and a stop where a clock load is still across a macro. The ECO's hold
+trigger was raised to its repair margin at the same time. Both were reviewed
+by a reviewer who had no part in them, from the requirements, the
+specification, the flow scripts and the clock tree and global-route databases
+of the change's third trial. Delays marked as estimates come from the
+placement or global-route parasitics. The following table gives the seven
+faults found. The second attempt of the clock tree stage (commit 20bf353)
+takes up four of them, and it has been built only to global route (run record
+"Clock Trees Between the Macros", section 3).
+
+====  ==================================================  =========  ============================================  ==================================================
+No.   Failing case                                        Severity   Fix                                           Covered by
+====  ==================================================  =========  ============================================  ==================================================
+K1    The ECO's hold trigger of 0.08 ns reads the slack   moderate   Open. After the last reroute, extract and     shown by run ``clock_trial``: the ECO's last
+      only at the start of a round. If the second round              time hold again at both corners, and repair   estimate +0.080 ns, sign-off +0.032 ns at fast
+      runs for another reason with hold at 0.08 ns or                hold only if needed, or repair in the         (run ``review_fix`` read +0.068 ns with the
+      more, it repairs no hold, and its reroute can move             second round to a margin above the shift      same trigger)
+      hold by the 71 ps seen in run ``freeze_eco``,                  that rerouting has shown.
+      to +0.009 ns.
+K2    The balance only delays a gate's registers when     moderate   Second attempt: each of 44 sub-trees is       run ``clock_attempt2`` at global route:
+      they are a whole stage early and groups them by                balanced in both directions to the nearest    sub-trees -0.135 to +0.067 ns, setup -0.020 ns
+      gate only. Term 0's operand registers sit at                   stage, and the stage stops if one is more     (first attempt -0.043 ns); sign-off not run
+      +0.226 ns (spine) and its partial products at                  than 0.1 ns from the register mean.
+      -0.090 ns from the mean, so ``sample_q[2]`` to
+      ``partial_qq_low[16]`` gives -0.043 ns at global
+      route (estimate), where the old tree gave
+      +0.068 ns.
+K3    The builder takes the channel buffers and gates     moderate   Second attempt: the builder runs with         run ``clock_attempt2`` at global route: 59
+      as macro sinks and balances them against the                   ``-no_insertion_delay`` and adds no delay     balance cells (first attempt 222), mean
+      register trees with 213 delay buffers (45 before).             buffers; the script balances once.            arrival 2.068 ns at slow (2.714 ns)
+      The mean insertion at slow rose by 0.51 ns, and
+      the derate pessimism of the 400 worst setup paths
+      from 0.178 to 0.207 ns (estimates).
+K4    Tree buffers move only when they stand in another   minor      Second attempt: a leaf driver more than       run ``clock_trial``: the ECO moved 66 cells and
+      channel or a keep-out. 27 leaf drivers stand over              100 um from its registers moves to their      two clock nets crossed a macro again; run
+      100 um from their registers (up to 341.6 um), so               centre before legalization.                   ``clock_attempt2``: 2 drivers at 101.2 um left
+      the ECO moves them on the routed database.
+K5    The across test flags nothing when the load lies    minor      Open. For a load inside its own macro's       ``clock_report-bad`` with a second plant that
+      inside its own macro's halo, where SRAM clock pins             halo, require the driver on the pin side.     puts an SRAM clock buffer behind its macro
+      sit. A driver north of bank 3 feeding its south
+      pin would route about 920 um round the bank and
+      not be reported.
+K6    An SRAM pin is moved up one level once and never    minor      Second attempt: timed again after the moves   the clock tree stage's own error on this bar;
+      checked again. Schedule macro 0 came from +0.178               (up to four rounds), and the stage stops      run ``clock_attempt2``: -0.078 ns worst
+      to +0.075 ns (estimate); a larger offset, or a                 while any SRAM pin is more than 0.1 ns from
+      full parent net, would stay over 0.1 ns without                the register mean.
+      an error.
+K7    The ECO checks slew and capacitance but not         minor      Open. Add a fanout count to the ECO's check.  the sign-off electrical check
+      fanout. Global route leaves a net with 9 loads
+      in the trial (10 in the old flow). This predates
+      the change, and no fanout miss reached sign-off.
+====  ==================================================  =========  ============================================  ==================================================
+
+The review also worked through the following cases, and they held: no clock
+load of the 1,960 clock nets lies across a macro in the trial's clock tree and
+global-route databases, east-west passes over a macro are rightly not
+flagged, the touching keep-outs of banks 1 and 2 form one obstacle, no edge
+channel is made where the macros meet the core edge, a load outside a
+keep-out's x span always has a route round the macro's end, the ECO's leaf
+moves make no new crossing, no clock net has more than 8 loads, every SRAM
+clock pin is within -0.027 to +0.079 ns of the register mean at slow and
+every SRAM clock driver lies on the pin side (estimates), and the report's
+planted case is flagged.

@@ -1,0 +1,160 @@
+.. ==========================================================================
+.. clock_channels.rst : clock trees that route round no macro
+.. ==========================================================================
+
+======================================
+Clock Trees Between the Macros
+======================================
+
+1. Runs
+=======
+
+The clock tree stage of releases 1.0 and 1.1 builds its clusters without
+seeing the macros. Some clock nets therefore have their driver on one side of
+a schedule macro or of banks 1 and 2 and loads on the other, and their routes
+go round the macro's end. The project's clock report now lists such nets
+(``make clock_report``), and on the final database of run ``release_1_1`` it
+lists 76 of 1,722 clock nets, among them schedule macro 0's SRAM clock net
+(1,401.7 um routed against a half-perimeter of 419.0 um, design review item
+C1) and ``clknet_5_30_0_u_fifo.head_clk``, which clocks the latest port
+register ``u_fifo.head_data[39]`` (1,425.0 um against 401.7 um). The
+following table gives the runs made to remove them. The RTL, outline, macro
+places, pins and power grid are those of release 1.1.
+
+======================  ===========  ======================================================  =====================
+Run                     Commit       Build                                                   Result
+======================  ===========  ======================================================  =====================
+``clock_groute1`` to 3  2ff4fc0      clock tree and global route stages on the placed        0 clock nets across
+                        (steps)      database of ``release_1_1``, 6 threads, three trials    a macro at global
+                                                                                             route
+``clock_trial``         911e372      ``make signoff`` from a clean checkout on an empty      SIGNOFF FAIL
+                                     build folder, 8 threads (the first attempt)
+``clock_attempt2``      20bf353      clock tree and global route stages on the same placed   global route only
+                        (steps)      database, 6 threads, three trials (the second attempt)
+======================  ===========  ======================================================  =====================
+
+Commit 911e372 holds the flow of eb33300, which is the same change rebased.
+``clock_trial`` first stopped in the model writer on five bounds that end on
+antenna diodes. The writer was mended (commit c3e958e), and the sign-off part
+of the run was repeated on the same database with that fix.
+
+2. First Attempt
+================
+
+The first attempt builds a tree for each channel between the macros, fed by a
+buffer at the channel's spine end, keeps tree buffers beside their loads after
+the builder and after legalization, refuses an SRAM clock parent across a
+macro, and stops with an error where a clock load is still across a macro. The
+ECO's hold trigger was raised to its repair margin (design review item E1).
+The clock picture of run ``release_1_1`` shows its clock wires round the east
+end of schedule macro 1 and the west end of banks 1 and 2, and that of run
+``clock_trial`` shows them gone.
+
+.. image:: layout_clock_release_1_1.png
+
+.. image:: layout_clock_trial.png
+
+The following table compares the sign-off figures of the two builds. Both are
+full builds from an empty folder at 8 threads.
+
+==========================================================  ===============  ===============  ==============
+Figure                                                      ``release_1_1``  ``clock_trial``  Goal
+==========================================================  ===============  ===============  ==============
+Clock nets across a macro (clock report)                    76               2                0
+``core_clk`` port skew at slow                              0.383 ns         0.295 ns         0.35 ns
+Register clock slew at typical, worst                       134.2 ps         74.6 ps          150 ps
+SRAM clock pins from the register mean at slow              -0.082 to        -0.065 to        within 0.1 ns
+                                                            +0.095 ns        +0.088 ns
+Setup at slow, maximum RC                                   +0.154 ns        +0.094 ns        +0.15 ns
+Hold at slow                                                +0.150 ns        +0.222 ns        +0.10 ns
+Hold at fast                                                +0.072 ns        +0.032 ns        +0.07 ns
+Hold at fast, the ECO's own last estimate                   +0.080 ns        +0.080 ns        sign-off
+                                                                                              within 10 ps
+Leaves split by the ECO's leaf patch, rounds 1 and 2        4 and 0          0 and 2          0
+Mean clock arrival at slow, ``core_clk``                    2.074 ns         2.607 ns
+Delay and balance buffers in the final netlist              50               222
+Sign-off verdict                                            SIGNOFF PASS     SIGNOFF FAIL
+==========================================================  ===============  ===============  ==============
+
+The sign-off of ``clock_trial`` failed on two items:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_schedule.u_ram1.u_macro/A_DOUT[22] 142.7 fF (at most 64), u_schedule.u_ram1.u_macro/A_DOUT[21] 110.5 fF (at most 64)
+   FAIL  record       15 of 19 items passed
+   SIGNOFF FAIL combiner (not signed off): 27 passed; failed: electrical, record
+
+The record item fails because the figures differ from those recorded for
+release 1.1, as any build with new figures must until it is recorded. The
+electrical item and the project's clock report are misses. After the ECO two
+clock nets of a FIFO channel tree cross schedule macro 1 again
+(``clknet_3_2_0_clock_channel_22_net``, 709.4 um against 498.6 um), because
+the ECO moved 66 cells far from their loads, among them leaf drivers, and its
+leaf patch split two leaves in its second round. The two overloaded outputs of
+schedule macro 1 are read by capture registers that the ECO's first round
+found far from their pins (``weight_low_capture[36]`` 253.8 um). The cause of
+their longer wires in this build was not traced.
+
+The clock figures met their goals, but setup and hold at fast came out
+thinner than in release 1.1. The channel trees hung below the builder's
+balance of the channel buffers and gates as macro sinks, which added 213 delay
+buffers at the clock tree stage and 0.53 ns of mean insertion delay, so less
+clock path is shared by launch and capture and the 5 % derate costs more. The
+ECO's last estimate of hold at fast was +0.080 ns and sign-off read
++0.032 ns, so the ECO's reroute after its hold repair moved hold by 48 ps, as
+design review item K1 foresaw.
+
+3. Second Attempt
+=================
+
+The review of the first attempt (Design Review, section 7) found the balance
+and the builder's macro balancing at fault (items K2 and K3), leaf drivers far
+from their registers (K4) and SRAM pins never checked again (K6). The second
+attempt hangs every channel and spine group below a buffer of its own, puts a
+gate whose loads lie in one channel at that channel's spine end, runs the
+builder with ``-no_insertion_delay`` so that it adds no delay buffers, moves
+leaf drivers over 100 um from their registers before legalization, and
+balances each of 44 sub-trees against the register mean at slow in both
+directions, stopping if one stays more than 0.1 ns off. The following table
+gives the figures at global route, on the flow's own parasitic estimates,
+against those of release 1.1 and the first attempt at the same stage.
+
+==========================================================  ===============  ===============  ===============
+Figure at global route                                      ``release_1_1``  First attempt    Second attempt
+==========================================================  ===============  ===============  ===============
+Clock nets across a macro                                   75 of 1,718      0 of 1,960       0 of 1,794
+Delay and balance buffers                                   50               222              59
+Mean clock arrival at slow                                  2.175 ns         2.714 ns         2.068 ns
+``core_clk`` port skew at slow                              0.615 ns         0.132 ns         0.148 ns
+Register clock slew at typical, worst                       371.5 ps         84.4 ps          84.4 ps
+SRAM clock pins, worst offset from the mean at slow         -0.106 ns        +0.073 ns        -0.078 ns
+Sub-tree offsets from the mean at slow                                       -0.215 to        -0.135 to
+                                                                             +0.226 ns        +0.067 ns
+Leaf drivers over 100 um from their registers               112              27               2
+Setup at slow                                               -0.058 ns        -0.043 ns        -0.020 ns
+Hold at slow and fast                                       +0.086 and       +0.110 and       +0.174 and
+                                                            +0.049 ns        +0.045 ns        +0.044 ns
+Overflow                                                    0                0                0
+==========================================================  ===============  ===============  ===============
+
+Release 1.1 ended at +0.154 ns of setup at sign-off from -0.058 ns at global
+route. The worst paths of the second attempt are multiplier paths whose
+launch and capture clocks lie within 0.1 to 0.2 ns of each other, as in
+release 1.1. Two leaf drivers ended 101.2 um from their registers after
+legalization, so the ECO will still move them, and the uplink 4 sample
+registers drifted to -0.135 ns from the mean by global route, past the
+stage's own bar of 0.1 ns, which it checks on placement estimates.
+
+4. Not Checked
+==============
+
+The second attempt was not built past global route: its detailed routing,
+ECO rounds, extraction, sign-off and hand-off views were not run, so its
+setup and hold against the goals of +0.15 ns and +0.10 and +0.07 ns are not
+known, nor whether the ECO leaves it with no clock net across a macro. Design
+review items K1 (hold after the last reroute), K5 (the report's test for an
+SRAM pin inside its own macro's halo) and K7 (fanout in the ECO's check) are
+open, as are the two overloaded outputs of schedule macro 1 in run
+``clock_trial``. The kit's extra DRC decks, the review of the second attempt
+and a release check were not run. Release 1.1 stays the released design.
