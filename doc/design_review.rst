@@ -206,7 +206,7 @@ by a reviewer who had no part in them, from the requirements, the
 specification, the flow scripts and the clock tree and global-route databases
 of the change's third trial. Delays marked as estimates come from the
 placement or global-route parasitics. The following table gives the seven
-faults found. The second attempt of the clock tree stage (commit 20bf353)
+faults found. The second attempt of the clock tree stage (commit 45affcc)
 takes up four of them, and it has been built only to global route (run record
 "Clock Trees Between the Macros", section 3).
 

@@ -605,3 +605,8 @@ E3    Supply current and power rest on the activity of the testbench's    estima
 E4    Drop along a TopMetal1 strap between TopVia2 crossings              estimate (section 4.2)
 E5    Internal margins of the Combiner Specification, section 11.2        estimate
 ====  ==================================================================  ==================================================
+
+Items O6 and O7 hold for releases 1.0 and 1.1. A clock tree stage that routes
+round no macro is being built for a later release, and its first full build
+is not yet fit to replace the released one (run record "Clock Trees Between
+the Macros").

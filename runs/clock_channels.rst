@@ -24,17 +24,19 @@ places, pins and power grid are those of release 1.1.
 ======================  ===========  ======================================================  =====================
 Run                     Commit       Build                                                   Result
 ======================  ===========  ======================================================  =====================
-``clock_groute1`` to 3  2ff4fc0      clock tree and global route stages on the placed        0 clock nets across
+``clock_groute1`` to 3  4ba031e      clock tree and global route stages on the placed        0 clock nets across
                         (steps)      database of ``release_1_1``, 6 threads, three trials    a macro at global
                                                                                              route
-``clock_trial``         911e372      ``make signoff`` from a clean checkout on an empty      SIGNOFF FAIL
+``clock_trial``         40442dc      ``make signoff`` from a clean checkout on an empty      SIGNOFF FAIL
                                      build folder, 8 threads (the first attempt)
-``clock_attempt2``      20bf353      clock tree and global route stages on the same placed   global route only
+``clock_attempt2``      45affcc      clock tree and global route stages on the same placed   global route only
                         (steps)      database, 6 threads, three trials (the second attempt)
 ======================  ===========  ======================================================  =====================
 
-Commit 911e372 holds the flow of eb33300, which is the same change rebased.
-``clock_trial`` first stopped in the model writer on five bounds that end on
+``clock_trial`` built these flow files before they were placed on top of the
+last documents of release 1.1, so two make rules of the view check (commits
+4d6e19d and ba8b1a7) were older in it, and its ``view-check-bad`` failed on a
+grep that ba8b1a7 mended. ``clock_trial`` first stopped in the model writer on five bounds that end on
 antenna diodes. The writer was mended (commit c3e958e), and the sign-off part
 of the run was repeated on the same database with that fix.
 

@@ -39,6 +39,12 @@ only if both verdicts are SIGNOFF PASS.
 | 1.0 | 456252f | `release_check` | SIGNOFF PASS, 28 checks passed, every project check passing | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.1 | 03e2436 | `release_1_1` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 20 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
 
+The flow on branch main after commit ba8b1a7 is a candidate for release 1.2
+and is not signed off: its clock tree stage is being rebuilt so that no clock
+net routes round a macro (see Open below), and its last full build failed
+sign-off. Release 1.1 stays the released design, and every figure of the
+Status table below is from the released database.
+
 Commit 03e2436 changes, against 456252f, only the writing and checking of
 the hand-off views (`flow/views.tcl`, `flow/backend.mk` and four scripts).
 The commits after it change documents and run records, and make keeps the
@@ -155,7 +161,21 @@ Open:
   those outputs. The ring clock pin drives 0.204 pF of wire before its first
   buffers, which the chip's driver sees as one lumped load (Combiner
   Integration Notes, section 10.2).
-- `signoff/pending` is empty.
+- Clock nets routed round a macro: the clock report (`make clock_report`,
+  with its planted case in `make clock_report-bad`) lists 76 on the database
+  of release 1.1. The clock tree stage now builds a tree for each channel
+  between the macros. Its first attempt, built from an empty folder in run
+  `clock_trial`, left 2 such nets after the ECO, met the clock goals (port
+  skew 0.295 ns, clock slew 74.6 ps) but came out with thinner setup
+  (+0.094 ns) and hold at fast (+0.032 ns) than release 1.1, and failed
+  sign-off on two overloaded outputs of schedule macro 1. The second attempt,
+  which the flow now holds, was built to global route only (0 crossings,
+  setup -0.020 ns against -0.058 ns for release 1.1 at that stage). Design
+  review items K1, K5 and K7 are open (run record "Clock Trees Between the
+  Macros", Design Review, section 7).
+- `signoff/pending` lists the two misses of run `clock_trial`: the
+  capacitance of the two outputs of schedule macro 1 (142.7 and 110.5 fF
+  against 64 fF) and the clock report's 2 nets.
 
 ## Tools
 
@@ -184,8 +204,9 @@ Other targets are `make synth`, `make place`, `make check-floorplan`,
 `groute`, `droute`, `eco`, `eco2`, `finish` and `gds`, `make reports` and
 `make signoff`, which rebuilds everything to GDS and runs the full `signoff`
 with the project's own checks (floorplan, clock and bank path reports, scan
-shift and four-state simulations, the view check and the abstract against the
-layout, each of these with its planted fault, and supply current density). `make signoff SIGNOFF_ARGS=--record` also writes the run's
+shift and four-state simulations, the view check, the abstract against the
+layout and the clock nets across a macro, each of these with its planted
+fault, and supply current density). `make signoff SIGNOFF_ARGS=--record` also writes the run's
 figures to `runs/signoff.csv`. Every stage writes its database to
 `build/flow/` and reruns only when the content of its inputs changes.
 `make extra-decks` runs the kit's extra DRC decks on the final GDS (over two
