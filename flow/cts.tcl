@@ -180,6 +180,22 @@ proc spine_end {channel y master} {
 # then hangs below one buffer, which the balance step can delay or move up.
 # Clock gates stay on a clock root net, at the top of the tree beside the
 # place buffers, since each drives a tree of its own.
+# A buffer of its own in front of loads (iterm, x, y) of a clock net
+proc load_buffer {master name net loads x y} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach load $loads {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set channel_buffer_count 0
 proc channel_buffers {net} {
   set root [llength [$net getBTerms]]
@@ -208,17 +224,7 @@ proc channel_buffers {net} {
       lassign [spine_end $channel [expr {$sum_y / [llength $loads]}] $master] x y
     }
     set buffer_name "clock_channel_[incr ::channel_buffer_count]"
-    set buffer [odb::dbInst_create $::block $master $buffer_name]
-    set output [odb::dbNet_create $::block ${buffer_name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach load $loads {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $output
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [load_buffer $master $buffer_name $net $loads $x $y]
     puts [format "%-24s %4d loads of %-36s %s, at %7.1f %7.1f" $buffer_name [llength $loads] \
       [$net getName] [expr {$channel eq "spine" ? $name : "channel $name"}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
   }
@@ -455,18 +461,8 @@ proc split_loads {net groups} {
       set sum_x [expr {$sum_x + [lindex $load 1]}]
       set sum_y [expr {$sum_y + [lindex $load 2]}]
     }
-    set name   "clock_split_[incr ::split_count]"
-    set buffer [odb::dbInst_create $::block $master $name]
-    set output [odb::dbNet_create $::block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach load $group {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $output
-    }
-    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
-    $buffer setPlacementStatus PLACED
+    load_buffer $master "clock_split_[incr ::split_count]" $net $group \
+      [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
   }
 }
 set split_count 0
