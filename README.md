@@ -47,9 +47,10 @@ Status table below is from the released database.
 
 Commit 03e2436 changes, against 456252f, only the writing and checking of
 the hand-off views (`flow/views.tcl`, `flow/backend.mk` and four scripts).
-The commits after it change documents and run records, and make keeps the
-view check's intermediate models (`flow/backend.mk`). Among the commits
-between the two releases, 21464a1 put in fixes for items C1 and E1 of the
+From 03e2436 to ba8b1a7 the commits change documents and run records, two
+make rules of the view check, and the model writer, which now leaves out
+bounds that end on an antenna diode (commit c3e958e; release 1.1 has none, so
+its models are unchanged). Among the commits between the two releases, 21464a1 put in fixes for items C1 and E1 of the
 design review and 60621a6 took them out again (see Open below).
 
 ## Status
