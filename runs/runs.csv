@@ -23,3 +23,5 @@ closure_clean,456252f,5,full sign-off (drc main decks),0.154,0.000,0.072,0,0,502
 review_fix,21464a1,5,full sign-off (drc main decks),0.062,0.000,0.068,0,0,502905,658947,52.8,closure
 release_check,456252f,5,full sign-off and release check (drc main and extra decks),0.154,0.000,0.072,0,0,502905,659110,52.8,closure
 release_1_1,03e2436,5,full sign-off and release check (drc main decks; view check and abstract against layout),0.154,0.000,0.072,0,0,502905,659110,52.8,views
+clock_trial,40442dc,5,full sign-off (drc main decks) SIGNOFF FAIL,0.094,0.000,0.032,0,0,502905,674062,53.4,clock_channels
+clock_attempt2,45affcc,5,global route,-0.020,-0.025,0.044,0,,502905,,,clock_channels
