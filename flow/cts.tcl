@@ -22,6 +22,27 @@ set tree_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fanout_limit      8
 
 # ------------------------------------------------------------------------------
+# Capture registers at their SRAM pins
+# ------------------------------------------------------------------------------
+# The tree is built round the registers' places, so capture registers that the
+# placer left far from their SRAM pins, or behind their macro, move to the pin
+# side now. The ECO moved them after routing in release 1.1 and in run
+# clock_trial, where the move put two of them across schedule macro 1 from
+# their clock leaf and the leaf patch then sent a clock net round the macro.
+source $::env(PROJECT_ROOT)/flow/capture.tcl
+set capture_count 0
+foreach move [capture_moves $block] {
+  lassign $move inst x y
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  incr capture_count
+  puts [format "capture register %-44s moved %6.1f um" [$inst getName] \
+    [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]]
+}
+puts "capture registers moved to their SRAM pins: $capture_count"
+if {$capture_count > 0} { detailed_placement }
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
@@ -144,14 +165,27 @@ proc driver_of {net} {
 }
 
 # A load lies across a macro from its driver when both lie within the x span
-# of the macro's keep-out, one below it and the other above it.
+# of the macro's keep-out, one below it and the other above it. A point inside
+# the keep-out and over the macro itself, such as an SRAM's own clock pin,
+# takes the side of the macro's nearer edge, as in the clock report; a point in
+# the keep-out beside the macro's ends takes no side.
+proc keepout_side {keepout x y} {
+  lassign $keepout name x0 y0 x1 y1
+  if {$y < $y0} { return below }
+  if {$y > $y1} { return above }
+  if {$x < $x0 + $::halo || $x > $x1 - $::halo} { return none }
+  expr {$y - ($y0 + $::halo) < ($y1 - $::halo) - $y ? "below" : "above"}
+}
+
 proc across {driver load} {
   lassign $driver driver_x driver_y
   lassign $load load_x load_y
   foreach keepout $::keepouts {
     lassign $keepout name x0 y0 x1 y1
     if {$driver_x < $x0 || $driver_x > $x1 || $load_x < $x0 || $load_x > $x1} continue
-    if {($driver_y < $y0 && $load_y > $y1) || ($driver_y > $y1 && $load_y < $y0)} { return 1 }
+    set driver_side [keepout_side $keepout $driver_x $driver_y]
+    set load_side   [keepout_side $keepout $load_x $load_y]
+    if {$driver_side ne "none" && $load_side ne "none" && $driver_side ne $load_side} { return 1 }
   }
   return 0
 }
