@@ -2,7 +2,7 @@
 # backend.mk: clock tree, routing, views and sign-off
 # ==============================================================================
 
-.PHONY: cts groute droute eco eco2 finish gds views handoff clock_report clock_report-bad bank_report bank_paths \
+.PHONY: cts groute droute eco eco2 eco3 finish final_timing gds views handoff clock_report clock_report-bad bank_report bank_paths \
         extra-decks scan_shift four_state scan_shift-bad four_state-bad reports signoff
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,20 +24,22 @@ UPSTREAM_groute = cts
 UPSTREAM_droute = groute
 UPSTREAM_eco    = droute
 UPSTREAM_eco2   = eco
-UPSTREAM_finish = eco2
+UPSTREAM_eco3   = eco2
+UPSTREAM_finish = eco3
 
-SCRIPTS_cts    = flow/cts.tcl
+SCRIPTS_cts    = flow/cts.tcl flow/capture.tcl
 SCRIPTS_groute = flow/groute.tcl
 SCRIPTS_droute = flow/droute.tcl
-SCRIPTS_eco    = flow/eco.tcl flow/extract.tcl
-SCRIPTS_eco2   = flow/eco.tcl flow/extract.tcl
+SCRIPTS_eco    = flow/eco.tcl flow/capture.tcl flow/extract.tcl
+SCRIPTS_eco2   = flow/eco.tcl flow/capture.tcl flow/extract.tcl
+SCRIPTS_eco3   = flow/eco.tcl flow/capture.tcl flow/extract.tcl
 SCRIPTS_finish = flow/finish.tcl
 
 define backend_stamp
 $(BUILD)/stamps/$(1): FORCE $(BUILD)/stamps/$(UPSTREAM_$(1))
 	$$(call stamp,$(1),$$(BACKEND_COMMON) $$(SCRIPTS_$(1)) $$(BUILD)/stamps/$$(UPSTREAM_$(1)),)
 endef
-$(foreach stage,cts groute droute eco eco2 finish,$(eval $(call backend_stamp,$(stage))))
+$(foreach stage,cts groute droute eco eco2 eco3 finish,$(eval $(call backend_stamp,$(stage))))
 
 # Run one OpenROAD stage script, keep its log and its run time in seconds.
 define run_stage
@@ -53,6 +55,7 @@ groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 eco:    $(BUILD)/eco.odb
 eco2:   $(BUILD)/eco2.odb
+eco3:   $(BUILD)/eco3.odb
 finish: $(BUILD)/final.odb
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts | $(BUILD)/place.odb
@@ -76,13 +79,36 @@ $(BUILD)/eco.spef: $(BUILD)/eco.odb flow/extract.tcl
 $(BUILD)/eco2.odb: $(BUILD)/stamps/eco2 $(BUILD)/eco.spef | $(BUILD)/eco.odb
 	$(call run_stage,eco2,flow/eco.tcl,ECO_FROM=eco ECO_TO=eco2)
 
-$(BUILD)/final.odb: $(BUILD)/stamps/finish | $(BUILD)/eco2.odb
+# A third round reads the extraction of the second, whose reroute can move
+# hold by tens of ps on nets it did not repair (design review item K1). A round
+# that finds nothing left passes its database on unchanged.
+$(BUILD)/eco2.spef: $(BUILD)/eco2.odb flow/extract.tcl
+	$(FLOW_ENV) EXTRACT_STAGE=eco2 $(OPENROAD) -log $(BUILD)/eco2_extract.log flow/extract.tcl > /dev/null
+
+$(BUILD)/eco3.odb: $(BUILD)/stamps/eco3 $(BUILD)/eco2.spef | $(BUILD)/eco2.odb
+	$(call run_stage,eco3,flow/eco.tcl,ECO_FROM=eco2 ECO_TO=eco3)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/finish | $(BUILD)/eco3.odb
 	$(call run_stage,finish,flow/finish.tcl)
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc: $(BUILD)/final.odb
 
 $(BUILD)/final.spef: $(BUILD)/final.odb flow/extract.tcl
 	$(FLOW_ENV) EXTRACT_STAGE=final $(OPENROAD) -log $(BUILD)/final_extract.log flow/extract.tcl > /dev/null
+
+# The flow's last reading of setup and hold, on the final database and its own
+# extraction at maximum and minimum RC, as the ECO reads them, under each
+# sign-off mode's constraints in a session of its own. The run record sets it
+# beside sign-off's.
+final_timing: $(BUILD)/final.figures
+
+$(BUILD)/final_%.figures: $(BUILD)/final.odb $(BUILD)/final.spef flow/final_timing.tcl flow/figures.tcl $(STAGE_COMMON)
+	$(FLOW_ENV) FINAL_MODE=$* $(OPENROAD) -log $(BUILD)/final_timing_$*.log flow/final_timing.tcl > /dev/null 2>&1 || \
+	  { grep -E "^(Error|\[ERROR)" $(BUILD)/final_timing_$*.log ; exit 1 ; }
+
+$(BUILD)/final.figures: $(BUILD)/final_func.figures $(BUILD)/final_shift.figures
+	cat $^ > $@
+	@cat $@
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -289,17 +315,24 @@ $(BUILD)/clock_report.txt: $(BUILD)/final.odb $(BUILD)/final.spef scripts/clock_
 	{ cat $@.arrivals ; echo ; cat $@.typical ; } > $@
 
 # The check must fail on a bank capture register that the report's session
-# alone moves across a macro from its clock driver, and list that net.
-CLOCK_PLANT := u_bank4.read_sample[7]$$_DFF_PN0_
+# alone moves across a macro from its clock driver, and on the driver of bank
+# 3's clock pin moved to the bank's far side, where the pin lies inside the
+# bank's own halo (design review item K5). Each time it lists that net.
+CLOCK_PLANT       := u_bank4.read_sample[7]$$_DFF_PN0_
+CLOCK_PLANT_MACRO := u_bank3.u_ram.u_macro
+define clock_bad_run
+	$(REPORT_ENV) REPORT_OUT=$(BUILD)/clock_report_bad_$(1).txt CLOCK_PLANT='$(2)' $(OPENROAD) \
+	  -log $(BUILD)/clock_report_bad_$(1).log scripts/clock_report.tcl > $(BUILD)/clock_report_bad_$(1).out 2>&1 && exit 1 \
+	  || test $$? -eq 1
+	net=$$(sed -n 's/^planted .* on net \([^ ]*\)$$/\1/p' $(BUILD)/clock_report_bad_$(1).out) ; \
+	  test -n "$$net" && grep -F "  $$net " $(BUILD)/clock_report_bad_$(1).txt
+	grep "clock nets route round a macro" $(BUILD)/clock_report_bad_$(1).out
+endef
 
 clock_report-bad: $(BUILD)/final.odb $(BUILD)/final.spef scripts/clock_report.tcl scripts/report_load.tcl
-	$(REPORT_ENV) REPORT_OUT=$(BUILD)/clock_report_bad.txt CLOCK_PLANT='$(CLOCK_PLANT)' $(OPENROAD) \
-	  -log $(BUILD)/clock_report_bad.log scripts/clock_report.tcl > $(BUILD)/clock_report_bad.out 2>&1 && exit 1 \
-	  || test $$? -eq 1
-	net=$$(sed -n 's/^planted .* on net \([^ ]*\)$$/\1/p' $(BUILD)/clock_report_bad.out) ; \
-	  test -n "$$net" && grep -F "  $$net " $(BUILD)/clock_report_bad.txt
-	grep "clock nets route round a macro" $(BUILD)/clock_report_bad.out
-	@echo "clock_report-bad: the check failed on the planted register as it must"
+	$(call clock_bad_run,register,$(CLOCK_PLANT))
+	$(call clock_bad_run,macro,$(CLOCK_PLANT_MACRO))
+	@echo "clock_report-bad: the check failed on the planted register and the planted macro clock driver as it must"
 
 # The bank report is also written as bank_report.tsv, which the bank path
 # document is generated from.
@@ -356,7 +389,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/final.gds handoff
 	@status=0 ; \
-	for check in check-floorplan clock_report clock_report-bad bank_report scan_shift four_state scan_shift-bad \
+	for check in final_timing check-floorplan clock_report clock_report-bad bank_report scan_shift four_state scan_shift-bad \
 	             four_state-bad view-check view-check-bad lef-gds lef-gds-bad ; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check" ; status=1 ; } ; \
 	done ; \

@@ -1,13 +1,18 @@
 # ==============================================================================
 # eco.tcl: timing and slew fixes on the routed database
 # ==============================================================================
+# Slew, capacitance and fanout are counted as sign-off's electrical check
+# counts them (design review item K7: a net with 9 loads against the limit of
+# 8 was left by global route and not seen here).
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/figures.tcl
 set ::clock_tree_built 1
-# The ECO runs twice. The second round reads the extraction of the first,
-# because the first round's repairs read the parasitics from before its own
-# reroute (hold -0.020 ns left at one SRAM pin in run freeze_eco).
+# The ECO runs three times. Each round reads the extraction of the one before,
+# because a round's repairs read the parasitics from before its own reroute
+# (hold -0.020 ns left at one SRAM pin in run freeze_eco), and the reroute can
+# move hold by tens of ps on nets it did not repair (+0.080 ns on the second
+# round's estimate, +0.032 ns at sign-off in run clock_trial).
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
 read_stage $from
@@ -31,7 +36,8 @@ proc violations {} {
   set fast [sta::find_scene fast]
   if {[sta::worst_slack_scene $slow max] < $::eco_setup_margin} { lappend found setup }
   if {[sta::worst_slack_scene $slow min] < $::eco_hold_margin || [sta::worst_slack_scene $fast min] < $::eco_hold_margin} { lappend found hold }
-  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} { lappend found electrical }
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 ||
+      [sta::max_fanout_violation_count] > 0} { lappend found electrical }
   return $found
 }
 
@@ -46,42 +52,10 @@ stage_figures ${to}_start
 # ------------------------------------------------------------------------------
 set dbu [$block getDefUnits]
 
-# Capture registers at their SRAM pins
-# The placer can pull a capture register towards its consumers (260 um from
-# schedule macro 1 in run freeze_grid), and the SRAM output then drives more
-# than its 64 fF. Putting all 298 at their pins before repair crowded the
-# mouth of the schedule channel until global routing overflowed (runs
-# freeze_capture and freeze_leaf), so only those over 150 um from their pins
-# move.
-proc capture_moves {} {
-  set reach  [expr {150.0 * $::dbu}]
-  set offset [expr {($::macro_halo + 2.0) * $::dbu}]
-  set moves {}
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      set loads {}
-      foreach load [[$iterm getNet] getITerms] {
-        if {$load ne $iterm} { lappend loads $load }
-      }
-      if {[llength $loads] != 1} continue
-      set register [[lindex $loads 0] getInst]
-      if {![string match sg13g2_sdf* [[$register getMaster] getName]]} continue
-      lassign [$iterm getAvgXY] ok pin_x pin_y
-      lassign [[lindex $loads 0] getAvgXY] ok load_x load_y
-      if {abs($pin_x - $load_x) + abs($pin_y - $load_y) <= $reach} continue
-      if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
-        set y [expr {[$box yMin] - $offset}]
-      } else {
-        set y [expr {[$box yMax] + $offset}]
-      }
-      lappend moves [list $register [expr {int($pin_x)}] [expr {int($y)}]]
-    }
-  }
-  return $moves
-}
+# Capture registers at their SRAM pins: the clock tree stage moves them before
+# the tree is built, and the ECO moves any that repair or legalization has
+# pulled away again.
+source $::env(PROJECT_ROOT)/flow/capture.tcl
 
 # Leaf drivers at their registers
 # The tree builder can leave a leaf driver far from its registers: a FIFO
@@ -164,7 +138,7 @@ proc leaf_moves {} {
 }
 
 set left [violations]
-set moves [concat [capture_moves] [leaf_moves]]
+set moves [concat [capture_moves $block] [leaf_moves]]
 puts "cells far from their loads: [llength $moves], leaves split across a macro: [llength $leaf_splits]"
 if {[llength $moves] || [llength $leaf_splits]} { lappend left placement }
 
