@@ -112,7 +112,11 @@ foreach clock {core_clk ring_clk} {
 # Only Metal5 crosses an SRAM, and it runs east to west. A load lies across a
 # macro from its net's driver when both lie within the x span of the macro's
 # halo box, one below the box and the other above it, so that its route must
-# go round an end of the macro.
+# go round an end of the macro. A point inside the box and over the macro
+# itself, such as an SRAM's own clock pin, takes the side of the macro's
+# nearer edge: a driver north of a bank that feeds the bank's pin on its south
+# edge routes round the bank (design review item K5). A point in the halo
+# beside the macro's ends takes no side.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -152,12 +156,24 @@ proc pin_point {iterm} {
   list $x $y
 }
 
-proc is_across {box driver load} {
+# Side of a point against a macro's halo box: below, above or none
+proc box_side {box macro point} {
+  lassign $box x0 y0 x1 y1
+  lassign $point x y
+  if {$y < $y0} { return below }
+  if {$y > $y1} { return above }
+  if {$x < [$macro xMin] || $x > [$macro xMax]} { return none }
+  expr {$y - [$macro yMin] < [$macro yMax] - $y ? "below" : "above"}
+}
+
+proc is_across {box macro driver load} {
   lassign $box x0 y0 x1 y1
   lassign $driver driver_x driver_y
   lassign $load load_x load_y
   if {$driver_x < $x0 || $driver_x > $x1 || $load_x < $x0 || $load_x > $x1} { return 0 }
-  expr {($driver_y < $y0 && $load_y > $y1) || ($driver_y > $y1 && $load_y < $y0)}
+  set driver_side [box_side $box $macro $driver]
+  set load_side   [box_side $box $macro $load]
+  expr {$driver_side ne "none" && $load_side ne "none" && $driver_side ne $load_side}
 }
 
 # Length in um of the detailed route, or of the global route guides, each
@@ -202,34 +218,55 @@ if {[dict size $boxes] == 0} { error "no macros in the database" }
 set nets [dict merge [clock_nets core_clk] [clock_nets ring_clk]]
 
 # CLOCK_PLANT names a register that this session alone moves across the macro
-# nearest its clock driver, to show the check failing.
+# nearest its clock driver, or a macro whose clock pin's driver this session
+# alone moves to the far side of that macro, to show the check failing.
 if {[info exists ::env(CLOCK_PLANT)] && $::env(CLOCK_PLANT) ne ""} {
   set inst [$block findInst [string map {[ \\[ ] \\]} $::env(CLOCK_PLANT)]]
-  if {$inst eq "NULL"} { error "no register $::env(CLOCK_PLANT) to plant" }
-  set net [[$inst findITerm CLK] getNet]
-  lassign [pin_point [net_driver $net]] driver_x driver_y
-  set core   [$block getCoreArea]
-  set target ""
-  dict for {macro box} $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$driver_x < $x0 + $dbu || $driver_x > $x1 - 20 * $dbu} continue
-    if {$driver_y < $y0} {
-      set distance [expr {$y0 - $driver_y}]
+  if {$inst eq "NULL"} { error "no instance $::env(CLOCK_PLANT) to plant" }
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "macro $::env(CLOCK_PLANT) has no connected A_CLK" }
+    set net    [$pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { error "clock net [$net getName] of $::env(CLOCK_PLANT) has no driver" }
+    set buffer [$driver getInst]
+    lassign [pin_point $pin] pin_x pin_y
+    lassign [dict get $boxes $inst] x0 y0 x1 y1
+    set macro_box [$inst getBBox]
+    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
       set y [expr {$y1 + $dbu}]
-    } elseif {$driver_y > $y1} {
-      set distance [expr {$driver_y - $y1}]
-      set y [expr {$y0 - $dbu - [[$inst getMaster] getHeight]}]
     } else {
-      continue
+      set y [expr {$y0 - $dbu - [[$buffer getMaster] getHeight]}]
     }
-    if {$y < [$core yMin] || $y + [[$inst getMaster] getHeight] > [$core yMax]} continue
-    if {$target eq "" || $distance < [lindex $target 0]} { set target [list $distance $macro $y] }
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($y)}]
+    puts [format "planted %s at %.1f %.1f behind %s on net %s" [$buffer getName] [expr {$pin_x / double($dbu)}] \
+      [expr {$y / double($dbu)}] [$inst getName] [$net getName]]
+  } else {
+    set net [[$inst findITerm CLK] getNet]
+    lassign [pin_point [net_driver $net]] driver_x driver_y
+    set core   [$block getCoreArea]
+    set target ""
+    dict for {macro box} $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$driver_x < $x0 + $dbu || $driver_x > $x1 - 20 * $dbu} continue
+      if {$driver_y < $y0} {
+        set distance [expr {$y0 - $driver_y}]
+        set y [expr {$y1 + $dbu}]
+      } elseif {$driver_y > $y1} {
+        set distance [expr {$driver_y - $y1}]
+        set y [expr {$y0 - $dbu - [[$inst getMaster] getHeight]}]
+      } else {
+        continue
+      }
+      if {$y < [$core yMin] || $y + [[$inst getMaster] getHeight] > [$core yMax]} continue
+      if {$target eq "" || $distance < [lindex $target 0]} { set target [list $distance $macro $y] }
+    }
+    if {$target eq ""} { error "no macro to plant $::env(CLOCK_PLANT) across" }
+    lassign $target distance macro y
+    $inst setLocation $driver_x $y
+    puts [format "planted %s at %.1f %.1f across %s on net %s" [$inst getName] [expr {$driver_x / double($dbu)}] \
+      [expr {$y / double($dbu)}] [$macro getName] [$net getName]]
   }
-  if {$target eq ""} { error "no macro to plant $::env(CLOCK_PLANT) across" }
-  lassign $target distance macro y
-  $inst setLocation $driver_x $y
-  puts [format "planted %s at %.1f %.1f across %s on net %s" [$inst getName] [expr {$driver_x / double($dbu)}] \
-    [expr {$y / double($dbu)}] [$macro getName] [$net getName]]
 }
 
 set source "not known before routing"
@@ -268,7 +305,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   dict for {macro box} $boxes {
     set across 0
     foreach load $loads {
-      if {[is_across $box $driver_point $load]} { incr across }
+      if {[is_across $box [$macro getBBox] $driver_point $load]} { incr across }
     }
     if {$across == 0} continue
     dict set crossing $net 1
