@@ -836,7 +836,7 @@ puts "leaf drivers over $leaf_reach um from their registers after legalization: 
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Sub-trees of core_clk balanced to the register mean
+# Sub-trees of each clock balanced to its register mean
 # ------------------------------------------------------------------------------
 # The registers below one gate in one place form a sub-tree, whose root is
 # the nearest gate or place buffer above them. In the third trial of the
@@ -850,6 +850,13 @@ estimate_parasitics -placement
 # count the stages put in front of them, and the rounds repeat on new
 # arrivals. One sg13g2_buf_8 stage was measured at 0.145 ns at the slow
 # corner.
+#
+# ring_clk is balanced the same way. Left alone in the full build of the
+# second attempt (run clock_attempt2_full), its 74 free registers, which hold
+# the ring outputs, came at 0.963 to 1.146 ns at slow and its 935 gated ones
+# (FIFO entries and ring entries) at 1.131 to 2.362 ns, so the port skew of
+# ring_clk rose from 0.101 ns in release 1.1 to 0.917 ns against its 1.2 ns
+# bar.
 set stage_delay    0.145
 set stage_master   sg13g2_buf_8
 set balance_bar    0.1
@@ -880,9 +887,9 @@ proc mean_of {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Mean arrival at slow of all registers, the arrivals below each sub-tree
-# root, and the roots above each one
-proc balance_groups {} {
+# Mean arrival at slow of all registers of a clock, the arrivals below each
+# sub-tree root, and the roots above each one
+proc balance_groups {clock} {
   set ::clock_tree_built 1
   read_sdc $::flow_sdc
   set_propagated_clock [all_clocks]
@@ -890,7 +897,7 @@ proc balance_groups {} {
   set all    {}
   set groups {}
   set outer  {}
-  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     set arrival [get_property $pin arrival_max_rise]
@@ -960,56 +967,60 @@ proc move_up {input} {
 
 set balance_buffers {}
 set balance_count   0
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-  lassign [balance_groups] register_mean groups outer
-  puts [format "balance round %d: core_clk register mean at slow %.3f ns, %d sub-trees" $round $register_mean [dict size $groups]]
-  set shifts  {}
-  set changes 0
-  set order [lsort -integer -index 0 [lmap point [dict keys $groups] { list [llength [dict get $outer $point]] $point }]]
-  foreach entry $order {
-    set point  [lindex $entry 1]
-    set offset [expr {[mean_of [dict get $groups $point]] - $register_mean}]
-    foreach above [dict get $outer $point] {
-      if {[dict exists $shifts $above]} { set offset [expr {$offset + [dict get $shifts $above]}] }
-    }
-    if {$offset <= -$stage_delay / 2} {
-      set stages [expr {int(round(-$offset / $stage_delay))}]
-      buffers_ahead [$point findITerm [clock_input $point]] $stages
-      dict set shifts $point [expr {$stages * $stage_delay}]
-      puts [format "  %-48s %+.3f ns, buffers ahead: %d" [$point getName] $offset $stages]
-      incr changes
-    } elseif {$offset >= $stage_delay / 2} {
-      # Nearest root that can move
-      set levels [expr {int(round($offset / $stage_delay))}]
-      set moved 0
-      foreach root [concat [list $point] [dict get $outer $point]] {
-        while {$moved < $levels && [move_up [$root findITerm [clock_input $root]]]} { incr moved }
-        if {$moved > 0} break
+foreach clock {core_clk ring_clk} {
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    lassign [balance_groups $clock] register_mean groups outer
+    puts [format "balance round %d: %s register mean at slow %.3f ns, %d sub-trees" $round $clock $register_mean [dict size $groups]]
+    set shifts  {}
+    set changes 0
+    set order [lsort -integer -index 0 [lmap point [dict keys $groups] { list [llength [dict get $outer $point]] $point }]]
+    foreach entry $order {
+      set point  [lindex $entry 1]
+      set offset [expr {[mean_of [dict get $groups $point]] - $register_mean}]
+      foreach above [dict get $outer $point] {
+        if {[dict exists $shifts $above]} { set offset [expr {$offset + [dict get $shifts $above]}] }
       }
-      if {$moved > 0} {
-        dict set shifts $root [expr {-$moved * $stage_delay}]
-        puts [format "  %-48s %+.3f ns, %s moved up %d levels" [$point getName] $offset [$root getName] $moved]
+      if {$offset <= -$stage_delay / 2} {
+        set stages [expr {int(round(-$offset / $stage_delay))}]
+        buffers_ahead [$point findITerm [clock_input $point]] $stages
+        dict set shifts $point [expr {$stages * $stage_delay}]
+        puts [format "  %-48s %+.3f ns, buffers ahead: %d" [$point getName] $offset $stages]
         incr changes
-      } else {
-        puts [format "  %-48s %+.3f ns, cannot move up" [$point getName] $offset]
+      } elseif {$offset >= $stage_delay / 2} {
+        # Nearest root that can move
+        set levels [expr {int(round($offset / $stage_delay))}]
+        set moved 0
+        foreach root [concat [list $point] [dict get $outer $point]] {
+          while {$moved < $levels && [move_up [$root findITerm [clock_input $root]]]} { incr moved }
+          if {$moved > 0} break
+        }
+        if {$moved > 0} {
+          dict set shifts $root [expr {-$moved * $stage_delay}]
+          puts [format "  %-48s %+.3f ns, %s moved up %d levels" [$point getName] $offset [$root getName] $moved]
+          incr changes
+        } else {
+          puts [format "  %-48s %+.3f ns, cannot move up" [$point getName] $offset]
+        }
       }
     }
+    if {$changes == 0} break
   }
-  if {$changes == 0} break
 }
 
-lassign [balance_groups] register_mean groups outer
-set worst 0.0
-foreach point [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $groups]] {
-  set arrivals [dict get $groups $point]
-  set offset   [expr {[mean_of $arrivals] - $register_mean}]
-  puts [format "sub-tree %-48s %4d registers %+.3f ns from the register mean" [$point getName] [llength $arrivals] $offset]
-  if {abs($offset) > abs($worst)} { set worst $offset }
-}
-puts [format "core_clk register mean at slow %.3f ns, worst sub-tree %+.3f ns" $register_mean $worst]
-if {abs($worst) > $balance_bar} {
-  write_db $build/cts_failed.odb
-  error [format "a sub-tree of core_clk lies %+.3f ns from the register mean, over %.2f ns" $worst $balance_bar]
+foreach clock {core_clk ring_clk} {
+  lassign [balance_groups $clock] register_mean groups outer
+  set worst 0.0
+  foreach point [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $groups]] {
+    set arrivals [dict get $groups $point]
+    set offset   [expr {[mean_of $arrivals] - $register_mean}]
+    puts [format "sub-tree %-48s %4d registers %+.3f ns from the %s register mean" [$point getName] [llength $arrivals] $offset $clock]
+    if {abs($offset) > abs($worst)} { set worst $offset }
+  }
+  puts [format "%s register mean at slow %.3f ns, worst sub-tree %+.3f ns" $clock $register_mean $worst]
+  if {abs($worst) > $balance_bar} {
+    write_db $build/cts_failed.odb
+    error [format "a sub-tree of %s lies %+.3f ns from the register mean, over %.2f ns" $clock $worst $balance_bar]
+  }
 }
 
 # SRAM clock pins to the register mean
@@ -1029,7 +1040,7 @@ proc sram_pin {buffer} {
 }
 
 for {set round 1} {$round <= $sram_rounds + 1} {incr round} {
-  lassign [balance_groups] register_mean groups outer
+  lassign [balance_groups core_clk] register_mean groups outer
   set moves 0
   set worst 0.0
   foreach graft $grafts {
