@@ -30,11 +30,20 @@ set block [ord::get_db_block]
 # Setup, hold, slew and capacitance are mended here. New buffers and resized
 # cells are legalized with every other cell locked, and only their nets are
 # routed again.
+# Setup is judged and repaired with scan_en and test_mode held at 0, as
+# sign-off times it in mode func. The flow's constraints leave both free, and
+# in run release12 the ECO chased -1.3 to -1.5 ns on scan enable paths that
+# sign-off holds constant, until its third round stopped on RSZ-0074 in a
+# scan enable buffer. Hold stays judged with both free, so shift paths count.
+set test_ports [get_ports {scan_en test_mode}]
+
 proc violations {} {
   set found {}
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
+  set_case_analysis 0 $::test_ports
   if {[sta::worst_slack_scene $slow max] < $::eco_setup_margin} { lappend found setup }
+  unset_case_analysis $::test_ports
   if {[sta::worst_slack_scene $slow min] < $::eco_hold_margin || [sta::worst_slack_scene $fast min] < $::eco_hold_margin} { lappend found hold }
   if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 ||
       [sta::max_fanout_violation_count] > 0} { lappend found electrical }
@@ -190,7 +199,11 @@ foreach split $leaf_splits {
 }
 global_connect
 if {"electrical" in $left} { repair_design -slew_margin $slew_margin -cap_margin $cap_margin }
-if {"setup" in $left} { repair_timing -setup -setup_margin $eco_setup_margin -verbose }
+if {"setup" in $left} {
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  unset_case_analysis $test_ports
+}
 if {"hold" in $left} { repair_timing -hold -hold_margin $eco_hold_margin -verbose }
 
 set unlocked {}
