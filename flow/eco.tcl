@@ -199,6 +199,50 @@ foreach split $leaf_splits {
 }
 global_connect
 if {"electrical" in $left} { repair_design -slew_margin $slew_margin -cap_margin $cap_margin }
+
+# Drivers still over a slew limit
+# repair_design reads no parasitics on the nets it would change (EST-0027), and
+# in run clock_attempt3 it left u_schedule.u_ram1's A_MEN at 0.96 ns against
+# 0.60 ns through three rounds, driven by an sg13g2_buf_2 behind the macro.
+# A buffer or inverter that drives a pin still over its limit in mode func
+# takes the next size up, up to three times.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+set drive_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set_case_analysis 0 $test_ports
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set index  [lsearch -exact $drive_sizes $master]
+    if {$index < 0 || [string match *_16 $master]} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $drive_sizes [expr {$index + 1}]]]
+    puts "slew: $name $master to [lindex $drive_sizes [expr {$index + 1}]]"
+    incr resized
+  }
+  if {$resized == 0} break
+}
+unset_case_analysis $test_ports
 if {"setup" in $left} {
   set_case_analysis 0 $test_ports
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
