@@ -206,9 +206,9 @@ if {"electrical" in $left} { repair_design -slew_margin $slew_margin -cap_margin
 # 0.60 ns through three rounds, driven by an sg13g2_buf_2 behind the macro.
 # A buffer or inverter that drives a pin still over its limit in mode func
 # takes the next size up, up to three times.
-proc slew_violators {} {
+proc violators {check} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -$check -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text \n] {
@@ -222,7 +222,7 @@ set drive_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_
 set_case_analysis 0 $test_ports
 for {set pass 1} {$pass <= 3} {incr pass} {
   set drivers {}
-  foreach name [slew_violators] {
+  foreach name [violators max_slew] {
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 0} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -243,6 +243,28 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$resized == 0} break
 }
 unset_case_analysis $test_ports
+
+# Loads of macro outputs over their capacitance limit
+# An SRAM output can drive a repair buffer far off, which the capture move
+# does not follow: u_schedule.u_ram2's A_DOUT[30] carried 67.4 fF against
+# 64 fF in run clock_attempt3, to an sg13g2_buf_4 210 um away. The single
+# load of such an output moves beside the pin, clear of the halo.
+set pin_offset [expr {($macro_halo + 2.0) * $dbu}]
+foreach name [violators max_capacitance] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+  set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+  if {[llength $loads] != 1} continue
+  set load [[lindex $loads 0] getInst]
+  set box  [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $pin_offset : [$box yMax] + $pin_offset}]
+  $load setLocation [expr {int($pin_x)}] [expr {int($y)}]
+  puts [format "capacitance: %s moved beside %s" [$load getName] $name]
+}
+
 if {"setup" in $left} {
   set_case_analysis 0 $test_ports
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
