@@ -207,17 +207,17 @@ specification, the flow scripts and the clock tree and global-route databases
 of the change's third trial. Delays marked as estimates come from the
 placement or global-route parasitics. The following table gives the seven
 faults found. The second attempt of the clock tree stage (commit 45affcc)
-takes up four of them, and it has been built only to global route (run record
-"Clock Trees Between the Macros", section 3).
+takes up four of them, and the third attempt the other three (run record
+"Clock Trees Between the Macros", sections 3 to 5).
 
 ====  ==================================================  =========  ============================================  ==================================================
 No.   Failing case                                        Severity   Fix                                           Covered by
 ====  ==================================================  =========  ============================================  ==================================================
-K1    The ECO's hold trigger of 0.08 ns reads the slack   moderate   Open. After the last reroute, extract and     shown by run ``clock_trial``: the ECO's last
-      only at the start of a round. If the second round              time hold again at both corners, and repair   estimate +0.080 ns, sign-off +0.032 ns at fast
-      runs for another reason with hold at 0.08 ns or                hold only if needed, or repair in the         (run ``review_fix`` read +0.068 ns with the
-      more, it repairs no hold, and its reroute can move             second round to a margin above the shift      same trigger)
-      hold by the 71 ps seen in run ``freeze_eco``,                  that rerouting has shown.
+K1    The ECO's hold trigger of 0.08 ns reads the slack   moderate   Commit 6c2b5c5: a third round reads the       run ``clock_trial`` showed it (the ECO's last
+      only at the start of a round. If the second round              second round's extraction and repairs only    estimate +0.080 ns, sign-off +0.032 ns at
+      runs for another reason with hold at 0.08 ns or                what is left, and ``make final_timing``       fast); run ``release_1_2`` covers the fix
+      more, it repairs no hold, and its reroute can move             reads the final extraction under each         (Clock Trees Between the Macros, section 6)
+      hold by the 71 ps seen in run ``freeze_eco``,                  sign-off mode.
       to +0.009 ns.
 K2    The balance only delays a gate's registers when     moderate   Second attempt: each of 44 sub-trees is       run ``clock_attempt2`` at global route:
       they are a whole stage early and groups them by                balanced in both directions to the nearest    sub-trees -0.135 to +0.067 ns, setup -0.020 ns
@@ -237,9 +237,9 @@ K4    Tree buffers move only when they stand in another   minor      Second atte
       channel or a keep-out. 27 leaf drivers stand over              100 um from its registers moves to their      two clock nets crossed a macro again; run
       100 um from their registers (up to 341.6 um), so               centre before legalization.                   ``clock_attempt2``: 2 drivers at 101.2 um left
       the ECO moves them on the routed database.
-K5    The across test flags nothing when the load lies    minor      Open. For a load inside its own macro's       ``clock_report-bad`` with a second plant that
-      inside its own macro's halo, where SRAM clock pins             halo, require the driver on the pin side.     puts an SRAM clock buffer behind its macro
-      sit. A driver north of bank 3 feeding its south
+K5    The across test flags nothing when the load lies    minor      Commit 7cd5d50 (report) and d002258 (tree     ``clock_report-bad`` with a second plant that
+      inside its own macro's halo, where SRAM clock pins             stage): a point over the macro takes the      puts bank 3's clock buffer behind the bank
+      sit. A driver north of bank 3 feeding its south                side of its nearer edge.
       pin would route about 920 um round the bank and
       not be reported.
 K6    An SRAM pin is moved up one level once and never    minor      Second attempt: timed again after the moves   the clock tree stage's own error on this bar;
@@ -247,8 +247,8 @@ K6    An SRAM pin is moved up one level once and never    minor      Second atte
       to +0.075 ns (estimate); a larger offset, or a                 while any SRAM pin is more than 0.1 ns from
       full parent net, would stay over 0.1 ns without                the register mean.
       an error.
-K7    The ECO checks slew and capacitance but not         minor      Open. Add a fanout count to the ECO's check.  the sign-off electrical check
-      fanout. Global route leaves a net with 9 loads
+K7    The ECO checks slew and capacitance but not         minor      Commit 6c2b5c5: the ECO counts fanout         the sign-off electrical check
+      fanout. Global route leaves a net with 9 loads                 violations too (see item L2).
       in the trial (10 in the old flow). This predates
       the change, and no fanout miss reached sign-off.
 ====  ==================================================  =========  ============================================  ==================================================
@@ -263,3 +263,71 @@ moves make no new crossing, no clock net has more than 8 loads, every SRAM
 clock pin is within -0.027 to +0.079 ns of the register mean at slow and
 every SRAM clock driver lies on the pin side (estimates), and the report's
 planted case is flagged.
+
+8. Review of the Third Attempt
+==============================
+
+The third attempt of the channel clock trees moves far capture registers to
+their SRAM pins before the tree is built, balances ``ring_clk`` as well as
+``core_clk``, gives the ECO a third round and a fanout check, and reads the
+final database under the sign-off modes (items K1, K5 and K7 above). It was
+reviewed at commit f3ca8a8 by a reviewer who had no part in it, from the
+requirements, the specification, section 7 above, the run record "Clock Trees
+Between the Macros", the flow scripts, and the logs and databases of runs
+``clock_attempt2_full``, ``clock_attempt3`` and ``ring_balance``. The
+reviewer ran OpenROAD read-only on those databases, so its arrival and slack
+figures rest on placement parasitics and are estimates. The clock report,
+shift-mode timing and sign-off were not run for the review. The following
+table gives the seven faults found.
+
+====  ==================================================  =========  ============================================  ==================================================
+No.   Failing case                                        Severity   Fix                                           Covered by
+====  ==================================================  =========  ============================================  ==================================================
+L1    The ECO counts scan enable paths as setup misses,   major      Commit efbfc19: setup is judged and           the third round rerun on the second round's
+      which sign-off never times (``scan_en`` is held                repaired with ``scan_en`` and ``test_mode``   database of ``clock_attempt3``: no setup miss
+      in both modes). Every round of run                             held at 0. Hold is still judged with both     under mode ``func``, no stop; run
+      ``clock_attempt3`` saw -1.3 to -1.5 ns on SCE                  free, so shift paths keep their repair.       ``release_1_2``
+      pins, and its third round stopped on RSZ-0074 in
+      a scan enable buffer.
+L2    The ECO repairs without parasitics on the nets it   major      Commit 4e5d8d6: a buffer or inverter that     the rerun of the third round on the second
+      changes (EST-0027). Its fanout repair split a net              still drives a pin over its slew limit in     round's database of ``clock_attempt3`` (A_MEN
+      of 12 loads with an ``sg13g2_buf_1`` that drove                mode ``func`` takes the next size up. The     0.96 ns to within its limit once extracted);
+      9 loads and 0.321 pF at 2.02 ns of slew once                   repair itself still runs without parasitics   sign-off's electrical check of ``release_1_2``
+      extracted. A_MEN of schedule macro 1 stayed at                 (open: estimate them from the global route
+      0.96 ns against 0.60 ns through three rounds.                  before each repair).
+L3    The capture move sees only an SRAM output whose     moderate   Commit ecaf956: in the ECO, the single load   the same rerun, one round on (the three outputs
+      one load is a register. 84 outputs of schedule                 of a macro output over its capacitance        within 64 fF once extracted); sign-off's
+      macros 0 and 2 drive a repair buffer up to                     limit moves beside the pin. The tree stage    capacitance check of ``release_1_2``
+      247.8 um away, and three of them read 65.7 to                  still does not follow buffers (open).
+      67.4 fF against 64 fF in the flow's extraction.
+L4    The tree stage and the ECO move capture registers   moderate   Open. A shorter reach at the tree stage,      the clock report and the ECO's leaf patch count
+      at the same reach of 150 um, so legalization                   and leaf moves worked out after the           of ``release_1_2``
+      pushes some over it (162.0 um) and the ECO moves               capture moves.
+      them again after routing (three in
+      ``clock_attempt3``), without looking at their
+      clock leaves again.
+L5    A late sub-tree moves up a gate that balanced       moderate   Open. Move a shared root only by the least    the stage's own bar of 0.1 ns; sign-off's port
+      siblings share, and they then need buffers in                  lateness of the sub-trees below it.           skew and clock slew of ``release_1_2``
+      later rounds. The stage ends with 117 balance
+      buffers against 59 in the second attempt, after
+      5 and 6 of its 8 rounds.
+L6    The bar of 0.1 ns also applies to ``ring_clk``,     minor      Open. ``ring_clk`` met it at -0.058 ns in     the stage's error
+      whose port skew bar is 1.2 ns, so it can stop a                run ``ring_balance``.
+      build that meets every ``ring_clk`` limit. The
+      balance put up to 10 stages ahead of one point,
+      and ring input hold at fast fell from +0.523 to
+      +0.319 ns (estimates).
+L7    The figures that an ECO round writes at its end     minor      The run record takes the figures read at      ``make final_timing``
+      are read with no parasitics on the rerouted nets               the start of each round, on an extraction,
+      (setup +0.069 ns, and -1.468 ns on the next                    and the flow's last reading on the final
+      extraction).                                                   extraction.
+====  ==================================================  =========  ============================================  ==================================================
+
+The review also worked through the following cases, and they held: no clock
+load lies across a macro in the tree database of ``ring_balance`` or in the
+tree and ECO databases of ``clock_attempt3``, the side rules of the tree stage
+and the clock report agree at every point, the planted bank 3 case is caught
+by the new rule only, the 36 capture moves at the tree stage left no clock load
+across a macro, every sub-tree and SRAM clock pin met the stage's bars, and
+``make final_timing`` gave the sign-off figures of release 1.1 exactly
+(+0.154 ns of setup, +0.150 and +0.072 ns of hold).

@@ -148,15 +148,142 @@ legalization, so the ECO will still move them, and the uplink 4 sample
 registers drifted to -0.135 ns from the mean by global route, past the
 stage's own bar of 0.1 ns, which it checks on placement estimates.
 
-4. Not Checked
-==============
+4. Second Attempt, Full Build
+=============================
 
-The second attempt was not built past global route: its detailed routing,
-ECO rounds, extraction, sign-off and hand-off views were not run, so its
-setup and hold against the goals of +0.15 ns and +0.10 and +0.07 ns are not
-known, nor whether the ECO leaves it with no clock net across a macro. Design
-review items K1 (hold after the last reroute), K5 (the report's test for an
-SRAM pin inside its own macro's halo) and K7 (fanout in the ECO's check) are
-open, as are the two overloaded outputs of schedule macro 1 in run
-``clock_trial``. The kit's extra DRC decks, the review of the second attempt
-and a release check were not run. Release 1.1 stays the released design.
+Run ``clock_attempt2_full`` built commit a0cb6cd, which holds the second
+attempt, by ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout on an
+empty build folder at 8 threads. Its clock figures met every goal and its
+setup and hold beat release 1.1's, but sign-off gave SIGNOFF OPEN on the
+electrical check, and the clock report listed two nets across schedule
+macro 1:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_schedule.u_ram1.u_macro/A_DOUT[21] 163.4 fF (at most 64), u_schedule.u_ram1.u_macro/A_DOUT[22] 134.5 fF (at most 64)
+   clock nets across a macro: 2 of 1796
+
+The two outputs are those of run ``clock_trial``. Their capture registers,
+``weight_low_capture[21]`` and ``[22]``, stood above schedule macro 1 and
+less than 150 um from their pins on its bottom edge, so the ECO's capture move
+passed them by, and their wires went round the macro's end. The ECO's first
+round moved 39 other capture registers to their pins, two of them across the
+macro from their clock leaves, and its second round split those leaves, which
+put ``clknet_3_2_0_clock_channel_37_net`` round the macro (794.5 um routed
+against 498.6 um). The ring clock came out unbalanced. Its 74 free registers,
+which hold the ring outputs, arrived at 0.963 to 1.146 ns at slow and its 935
+gated ones at 1.131 to 2.362 ns, so the port skew of ``ring_clk`` rose from
+0.101 ns in release 1.1 to 0.917 ns, within its bar of 1.2 ns but margin given
+away.
+
+5. Third Attempt
+================
+
+The third attempt takes the causes above back to the clock tree stage and
+mends the ECO:
+
+- Capture registers over 150 um from their SRAM pin, or behind their own
+  macro, move to the pin side before the tree is built (commit d002258, 36
+  registers), so the tree is built round their final places.
+- ``ring_clk`` sub-trees are balanced to their register mean as
+  ``core_clk``'s are (commit f3ca8a8). The stage put 6 and 7 stages ahead of
+  the two free channel buffers and left every ``ring_clk`` sub-tree within
+  0.058 ns of the mean.
+- The ECO runs a third round on the second round's extraction, counts fanout
+  and, from commit efbfc19, judges and repairs setup with ``scan_en`` and
+  ``test_mode`` held at 0 (design review items K1, K7 and L1).
+- ``make final_timing`` reads the final database with its own extraction
+  under each sign-off mode. On the database of release 1.1 it gives +0.154 ns
+  of setup and +0.150 and +0.072 ns of hold, the sign-off figures.
+- The clock report and the tree stage's own test give a clock pin over its
+  macro the side of the macro's nearer edge (item K5), and ``make
+  clock_report-bad`` plants bank 3's clock buffer behind the bank as a second
+  case. On release 1.1 the report still lists 76 nets.
+
+Run ``clock_attempt3`` built commit 7cd5d50 (without the ring balance and the
+mode ``func`` setup) from an empty folder. Its ECO moved 4 cells in its first
+round (three capture registers that legalization had pushed just over the
+reach, and one leaf driver) and split no leaf in any round, and hold at fast
+read +0.080 ns on the second round's extraction. Its third round then
+stopped:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1007 endpoints with setup violations.
+          0* | ... |   -1.325 | ... | u_schedule.weight_high_capture\[54\]$_DFF_PN0_/SCE
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout7066/X' and net 'net7058' at grid (1450800, 1220400): found route to 1 pins, expected 7
+
+The flow's constraints leave ``scan_en`` free so that hold repair sees the
+shift paths, and every round read -1.3 to -1.5 ns on scan enable pins, which
+sign-off never times because both modes hold ``scan_en`` constant. The fanout
+repair of the first round had put an ``sg13g2_buf_1`` on the scan enable tree,
+which drove 0.321 pF once extracted (design review items L1 and L2). Commit
+efbfc19 judges setup as mode ``func`` does. Run ``ring_balance`` built the
+clock tree and global route stages of commit f3ca8a8 on the placed database of
+``clock_attempt2_full``. A clean build of f3ca8a8 was stopped during placement
+once the ECO's fault was known.
+
+The following table gives the figures at global route, on the flow's own
+parasitic estimates and constraints (``scan_en`` free).
+
+==========================================  ===============  ===============  ==================  ================
+Figure at global route                      ``release_1_1``  Second attempt   ``clock_attempt3``  ``ring_balance``
+==========================================  ===============  ===============  ==================  ================
+Capture registers moved by the tree stage   0                0                36                  36
+Delay and balance buffers                   50               59               61                  117
+Setup at slow                               -0.058 ns        -0.020 ns        -0.045 ns           -0.022 ns
+Hold at slow and fast                       +0.086 and       +0.174 and       +0.174 and          +0.174 and
+                                            +0.049 ns        +0.044 ns        +0.036 ns           +0.050 ns
+Overflow                                    0                0                0                   0
+==========================================  ===============  ===============  ==================  ================
+
+6. Repairs Left by the ECO
+==========================
+
+On its own extraction, the second-round database of ``clock_attempt3`` still
+had three kinds of electrical miss that the ECO's repair_design did not mend
+in any round:
+
+.. code-block:: text
+
+   u_schedule.u_ram1.u_macro/A_MEN         0.60    0.96   -0.37 (VIOLATED)
+   u_schedule.u_ram1.u_macro/A_DIN[9]      0.60    0.84   -0.24 (VIOLATED)
+   u_schedule.u_ram2.u_macro/A_DOUT[30]    0.06400    0.06740   -0.00340 (VIOLATED)
+   u_schedule.u_ram0.u_macro/A_DOUT[48]    0.06400    0.06587   -0.00187 (VIOLATED)
+   u_schedule.u_ram0.u_macro/A_DOUT[47]    0.06400    0.06566   -0.00166 (VIOLATED)
+
+A_MEN of schedule macro 1 is driven by ``wire3581``, an ``sg13g2_buf_2`` that
+placement's repair left above the macro, while the pin lies on the macro's
+bottom edge. In ``clock_attempt2_full`` the ECO's first round had replaced it
+with an ``sg13g2_buf_8``. Here repair_design found the miss in every round and
+changed nothing, since it reads no parasitics on the nets it would change
+(design review item L2). The three outputs each drive a placement repair
+buffer about 210 um away, which the capture move does not follow (item L3).
+Commit 4e5d8d6 gives a buffer or inverter that still drives a pin over its
+slew limit in mode ``func`` the next size up, and commit ecaf956 moves the
+single load of a macro output over its capacitance limit beside the pin.
+
+Run ``eco_rerun`` ran the ECO again on that database, in three steps at 4
+threads: the third round of efbfc19 (no setup miss under mode ``func``, no
+stop), the same round with 4e5d8d6 (``wire3581`` to ``sg13g2_buf_4`` and the
+inverter on A_DIN[9] to ``sg13g2_inv_2``), and one more round with ecaf956
+(the three buffers moved beside their pins). The following table gives the
+flow's reading under mode ``func`` on the extraction after each step.
+
+=========================================  ==================  ==============  ==============
+Figure, mode ``func``, flow's extraction   Second round        4e5d8d6 round   ecaf956 round
+=========================================  ==================  ==============  ==============
+Pins over their slew limit                 2                   0               0
+Pins over their capacitance limit          3                   3               0
+Setup at slow, maximum RC                  not read            +0.217 ns       +0.219 ns
+Hold at slow and fast                      +0.225 and          +0.225 and      +0.225 and
+                                           +0.080 ns           +0.080 ns       +0.080 ns
+=========================================  ==================  ==============  ==============
+
+A clean build of 4e5d8d6 was stopped during detailed routing when ecaf956 was
+made. Run ``release_1_2`` was started from a clean checkout of efbfc19 on an
+empty build folder, and its checkout was moved to ecaf956 during its detailed
+routing, before its ECO stage began. The two commits differ only in
+``flow/eco.tcl``, which no stage before the ECO reads, so every stage of the
+run ran on the files of ecaf956.
