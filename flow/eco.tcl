@@ -146,8 +146,49 @@ proc leaf_moves {} {
   return $moves
 }
 
+# Loads of macro outputs near their capacitance limit
+# An SRAM output can drive a repair buffer far off, which the capture move
+# does not follow: u_schedule.u_ram2's A_DOUT[30] carried 67.4 fF against
+# 64 fF in run clock_attempt3, to an sg13g2_buf_4 210 um away. The single
+# load of an output over 95 % of the SRAMs' 64 fF moves beside the pin, clear
+# of the halo. The margin covers later reroutes nearby: in run release_1_2
+# u_schedule.u_ram0's A_DOUT[3] read under 64 fF at the third round's start
+# and 64.48 fF at sign-off.
+proc net_load {net} {
+  sta::redirect_string_begin
+  report_net -digits 5 $net
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    error "no total capacitance for net $net"
+  }
+  expr {$high eq "" ? $low : max($low, $high)}
+}
+
+proc output_load_moves {} {
+  set limit  [expr {0.95 * 0.064}]
+  set offset [expr {($::macro_halo + 2.0) * $::dbu}]
+  set moves {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+      if {[llength $loads] != 1} continue
+      set pin  [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set load [net_load [get_full_name [get_nets -of_objects $pin]]]
+      if {$load <= $limit} continue
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+      lappend moves [list [[lindex $loads 0] getInst] [expr {int($pin_x)}] [expr {int($y)}]]
+      puts [format "%s/%s drives %.1f fF" [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1000}]]
+    }
+  }
+  return $moves
+}
+
 set left [violations]
-set moves [concat [capture_moves $block] [leaf_moves]]
+set moves [concat [capture_moves $block] [leaf_moves] [output_load_moves]]
 puts "cells far from their loads: [llength $moves], leaves split across a macro: [llength $leaf_splits]"
 if {[llength $moves] || [llength $leaf_splits]} { lappend left placement }
 
@@ -243,27 +284,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$resized == 0} break
 }
 unset_case_analysis $test_ports
-
-# Loads of macro outputs over their capacitance limit
-# An SRAM output can drive a repair buffer far off, which the capture move
-# does not follow: u_schedule.u_ram2's A_DOUT[30] carried 67.4 fF against
-# 64 fF in run clock_attempt3, to an sg13g2_buf_4 210 um away. The single
-# load of such an output moves beside the pin, clear of the halo.
-set pin_offset [expr {($macro_halo + 2.0) * $dbu}]
-foreach name [violators max_capacitance] {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 0} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
-  set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
-  if {[llength $loads] != 1} continue
-  set load [[lindex $loads 0] getInst]
-  set box  [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] ok pin_x pin_y
-  set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $pin_offset : [$box yMax] + $pin_offset}]
-  $load setLocation [expr {int($pin_x)}] [expr {int($y)}]
-  puts [format "capacitance: %s moved beside %s" [$load getName] $name]
-}
 
 if {"setup" in $left} {
   set_case_analysis 0 $test_ports
