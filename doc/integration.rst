@@ -606,7 +606,10 @@ E4    Drop along a TopMetal1 strap between TopVia2 crossings              estima
 E5    Internal margins of the Combiner Specification, section 11.2        estimate
 ====  ==================================================================  ==================================================
 
-Items O6 and O7 hold for releases 1.0 and 1.1. A clock tree stage that routes
-round no macro is being built for a later release, and its first full build
-is not yet fit to replace the released one (run record "Clock Trees Between
-the Macros").
+Items O6 and O7 hold for releases 1.0 and 1.1. The candidate for release 1.2
+(run ``release_1_2``) removes both: schedule macro 0's clock pin lies 0.057 ns
+from the register mean at slow with 56.8 ps of slew at typical, and no port
+register of ``core_clk`` lies more than 0.154 ns from the mean. It failed
+sign-off on the capacitance of one SRAM output and is not released (run
+record "Clock Trees Between the Macros", section 7), so the figures of this
+document remain those of the released design.

@@ -21,17 +21,29 @@ register ``u_fifo.head_data[39]`` (1,425.0 um against 401.7 um). The
 following table gives the runs made to remove them. The RTL, outline, macro
 places, pins and power grid are those of release 1.1.
 
-======================  ===========  ======================================================  =====================
-Run                     Commit       Build                                                   Result
-======================  ===========  ======================================================  =====================
-``clock_groute1`` to 3  4ba031e      clock tree and global route stages on the placed        0 clock nets across
-                        (steps)      database of ``release_1_1``, 6 threads, three trials    a macro at global
-                                                                                             route
-``clock_trial``         40442dc      ``make signoff`` from a clean checkout on an empty      SIGNOFF FAIL
-                                     build folder, 8 threads (the first attempt)
-``clock_attempt2``      45affcc      clock tree and global route stages on the same placed   global route only
-                        (steps)      database, 6 threads, three trials (the second attempt)
-======================  ===========  ======================================================  =====================
+========================  ===========  ======================================================  =====================
+Run                       Commit       Build                                                   Result
+========================  ===========  ======================================================  =====================
+``clock_groute1`` to 3    4ba031e      clock tree and global route stages on the placed        0 clock nets across
+                          (steps)      database of ``release_1_1``, 6 threads, three trials    a macro at global
+                                                                                               route
+``clock_trial``           40442dc      ``make signoff`` from a clean checkout on an empty      SIGNOFF FAIL
+                                       build folder, 8 threads (the first attempt)
+``clock_attempt2``        45affcc      clock tree and global route stages on the same placed   global route only
+                          (steps)      database, 6 threads, three trials (the second attempt)
+``clock_attempt2_full``   a0cb6cd      ``make signoff SIGNOFF_ARGS=--record`` from a clean     SIGNOFF OPEN
+                                       checkout on an empty build folder, 8 threads
+``clock_attempt3``        7cd5d50      the same (the third attempt, before its last fixes)     stopped in the third
+                                                                                               ECO round
+``ring_balance``          f3ca8a8      clock tree and global route stages on the placed        global route only
+                                       database of ``clock_attempt2_full``, 4 threads
+``eco_rerun``             efbfc19 to   the ECO's last round again on the second-round          no stop, no
+                          ecaf956      database of ``clock_attempt3``, 4 threads, three steps  electrical miss once
+                                                                                               extracted
+``release_1_2``           ecaf956      clean checkout of efbfc19 moved to ecaf956 before its   SIGNOFF FAIL
+                                       ECO, empty build folder, 8 threads; ``signoff run``     (``--release``)
+                                       ``--release`` on its final database
+========================  ===========  ======================================================  =====================
 
 ``clock_trial`` built these flow files before they were placed on top of the
 last documents of release 1.1, so two make rules of the view check (commits
@@ -287,3 +299,88 @@ empty build folder, and its checkout was moved to ecaf956 during its detailed
 routing, before its ECO stage began. The two commits differ only in
 ``flow/eco.tcl``, which no stage before the ECO reads, so every stage of the
 run ran on the files of ecaf956.
+
+7. Release Candidate
+====================
+
+Run ``release_1_2`` ended its ECO with no leaf split in any round and no
+capture register moved after the first. The flow's last reading
+(``final_timing``) and the clock report were run on its final database, and
+``signoff run signoff/combiner.toml --release`` on that database in an output
+folder of its own. ``make signoff`` was stopped before its own sign-off run:
+the move of the checkout left the ECO stages' content stamps from efbfc19, so
+its first own check began to rebuild the ECO with the same files. The kit's
+extra DRC decks were started on the final GDS. The clock picture shows every
+clock wire inside its channel or on the spine.
+
+.. image:: layout_clock_release_1_2.png
+
+The following table gives the figures of the issue's goals for releases 1.1
+and 1.2. Sign-off figures are from the ``--release`` run of each.
+
+==========================================================  ===============  ===============  ==============
+Figure                                                      ``release_1_1``  ``release_1_2``  Goal
+==========================================================  ===============  ===============  ==============
+Clock nets across a macro (clock report)                    76 of 1,722      0 of 1,854       0
+``core_clk`` port skew at slow                              0.383 ns         0.154 ns         0.35 ns
+``ring_clk`` port skew at slow                              0.101 ns         0.058 ns         no worse
+Register clock slew at typical, worst                       134.2 ps         73.4 ps          150 ps, none
+                                                                                              at 135 ps
+SRAM clock pin slew at typical, worst                       218.6 ps         56.8 ps          150 ps
+SRAM clock pins from the register mean at slow              -0.082 to        -0.049 to        within 0.1 ns
+                                                            +0.095 ns        +0.057 ns
+Setup at slow, maximum RC                                   +0.154 ns        +0.167 ns        +0.15 ns
+Hold at slow                                                +0.150 ns        +0.228 ns        +0.10 ns
+Hold at fast                                                +0.072 ns        +0.082 ns        +0.07 ns
+Hold at fast, the flow's last reading (``final_timing``)    +0.072 ns        +0.080 ns        sign-off
+                                                                                              within 10 ps
+Leaves split by the ECO's leaf patch, rounds 1 to 3         4 and 0          0, 0 and 0       0
+Mean register arrival at slow, ``core_clk``                 1.976 ns         1.873 ns
+Static IR drop, worst rail                                  0.21 %           0.09 %           3 %
+Power on the workload                                       53.8 mW          53.7 mW
+DRC markers, main decks                                     0                0                0
+SRAM output capacitance, worst                              within 64 fF     64.48 fF         64 fF
+Sign-off verdict, ``--release``                             SIGNOFF PASS     SIGNOFF FAIL     SIGNOFF PASS
+==========================================================  ===============  ===============  ==============
+
+Every clock figure, setup and hold met its goal, and no sign-off margin of
+release 1.1 came out thinner. ``final_timing`` on the database of
+``release_1_1`` was run in this work, after that release. The flow's last
+reading of ``release_1_2`` gave setup +0.167 ns and
+hold +0.228 and +0.080 ns under mode ``func``, within 2 ps of sign-off. The
+verdict failed on two items:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_schedule.u_ram0.u_macro/A_DOUT[3] 64.48 fF (at most 64)
+   FAIL  record       17 of 19 items passed
+         fail excepted_endpoints: 6552, recorded as 6550 (within 0.02)
+         fail wire_length_um: 2.1379e+06, recorded as 2.2487e+06 (within 4.5e+04)
+   SIGNOFF FAIL combiner (not signed off): 27 passed; failed: electrical, record
+
+The record item compares with the figures recorded for release 1.1, and any
+new layout fails it until ``make signoff SIGNOFF_ARGS=--record`` records its
+own. A_DOUT[3] of schedule macro 0 drives a repair buffer (``wire6104``)
+219 um to the west of the pin. The flow read 62.0 fF on it at the third
+round's start and 64.15 to 64.48 fF on the final extraction, and the third
+round rerouted five nets in between. The cause of the rise was not traced
+further. Commit adc34e4 moves
+the single load of any macro output over 95 % of the limit in each round, and
+on the second-round database of ``release_1_2`` it moved the loads of
+A_DOUT[3], [47] and [48] of schedule macro 0 (62.0, 63.9 and 64.4 fF).
+
+8. Not Checked
+==============
+
+Release 1.2 is not made. Its candidate failed sign-off on one output by
+0.48 fF, and the fix was run on one ECO round of its database only, not in a
+full build. ``make signoff SIGNOFF_ARGS=--record`` did not run to its end on
+``release_1_2``, so the view check, the abstract against the layout, the
+planted faults of the reports, the scan shift and four-state simulations and
+the current-density check were not run on it, and the hand-off views, the
+bank path report, the integration notes and the specification's as-built
+figures were not rebuilt from it. The extra DRC decks on its GDS had not
+ended when this record was written. Design review items L2 (repair without
+parasitics), L4 (capture reach), L5 (balance moves of shared gates) and L6
+(the bar of ``ring_clk``) are open. Release 1.1 stays the released design.

@@ -25,3 +25,8 @@ release_check,456252f,5,full sign-off and release check (drc main and extra deck
 release_1_1,03e2436,5,full sign-off and release check (drc main decks; view check and abstract against layout),0.154,0.000,0.072,0,0,502905,659110,52.8,views
 clock_trial,40442dc,5,full sign-off (drc main decks) SIGNOFF FAIL,0.094,0.000,0.032,0,0,502905,674062,53.4,clock_channels
 clock_attempt2,45affcc,5,global route,-0.020,-0.025,0.044,0,,502905,,,clock_channels
+clock_attempt2_full,a0cb6cd,5,full sign-off (drc main decks) SIGNOFF OPEN,0.174,0.000,0.075,0,0,502905,659607,52.8,clock_channels
+clock_attempt3,7cd5d50,5,global route; stopped in the third ECO round (RSZ-0074),-0.045,-0.116,0.036,0,,502905,,,clock_channels
+ring_balance,f3ca8a8,5,global route,-0.022,-0.064,0.050,0,,502905,,,clock_channels
+eco_rerun,efbfc19 to ecaf956,5,ECO round again on the second-round database of clock_attempt3,0.219,0.000,0.080,,,502905,,,clock_channels
+release_1_2,ecaf956,5,full build and signoff run --release (drc main decks) SIGNOFF FAIL,0.167,0.000,0.082,0,0,502905,658921,52.8,clock_channels

@@ -38,12 +38,21 @@ only if both verdicts are SIGNOFF PASS.
 |---|---|---|---|---|
 | 1.0 | 456252f | `release_check` | SIGNOFF PASS, 28 checks passed, every project check passing | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.1 | 03e2436 | `release_1_1` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 20 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
+| 1.2 candidate, not released | ecaf956 | `release_1_2` | stopped before its own sign-off run | SIGNOFF FAIL, 27 checks passed, failed: electrical (one SRAM output at 64.48 fF), record |
 
-The flow on branch main after commit ba8b1a7 is a candidate for release 1.2
-and is not signed off: its clock tree stage is being rebuilt so that no clock
-net routes round a macro (see Open below), and its last full build failed
-sign-off. Release 1.1 stays the released design, and every figure of the
-Status table below is from the released database.
+Release 1.2, a clock tree that routes round no macro, is not made. Its
+candidate, run `release_1_2` of commit ecaf956 (a clean checkout of efbfc19
+on an empty build folder, moved to ecaf956 before its ECO stage; the two
+commits differ only in the ECO script), met every clock, setup and
+hold goal of that release (0 clock nets across a macro, `core_clk` port skew
+0.154 ns, setup +0.167 ns, hold +0.228 and +0.082 ns), but `signoff run
+--release` gave SIGNOFF FAIL on one SRAM output at 64.48 fF against 64 fF
+(and on the record item, which compares with release 1.1's figures). The ECO
+of commit adc34e4 moves the load of such an output beside its pin, and has
+been run on one ECO round of that database only. Release 1.1 stays the
+released design, and every figure of the Status table below is from the
+released database. The run record "Clock Trees Between the Macros" gives the
+attempts and their figures.
 
 Commit 03e2436 changes, against 456252f, only the writing and checking of
 the hand-off views (`flow/views.tcl`, `flow/backend.mk` and four scripts).
@@ -51,7 +60,9 @@ From 03e2436 to ba8b1a7 the commits change documents and run records, two
 make rules of the view check, and the model writer, which now leaves out
 bounds that end on an antenna diode (commit c3e958e; release 1.1 has none, so
 its models are unchanged). Among the commits between the two releases, 21464a1 put in fixes for items C1 and E1 of the
-design review and 60621a6 took them out again (see Open below).
+design review and 60621a6 took them out again (see Open below). The commits
+after ba8b1a7 change the clock tree stage, the ECO, the clock report and
+`flow/backend.mk` for release 1.2, and no RTL.
 
 ## Status
 
@@ -112,7 +123,7 @@ Closed:
   allowed by the specification can catch them (`tb/README.rst`, section 5).
 - Constraints by mode (`constraints/`) and the flow from synthesis to GDS
   (`flow/`): floorplan on the frozen outline, power grid, scan, placement,
-  clock trees, global and detailed routing, two ECO rounds on the routed
+  clock trees, global and detailed routing, three ECO rounds on the routed
   database, filler and GDS, and the hand-off views (`make handoff`).
 - Own checks on the final netlist and database, run by `make signoff`: scan
   shift through all eight chains and the four-state simulation (each also
@@ -138,21 +149,16 @@ Closed:
 
 Open:
 
-- Items C1 and E1 of the design review. Schedule macro 0's clock net runs
-  round schedule macro 1, which the SRAM clock buffer's reach does not see,
-  and the ECO's second round leaves hold endpoints between 0.05 and 0.08 ns
-  alone. Neither failed a check in run `closure_clean`. Their fixes (commit
-  21464a1) were built from an empty folder in run `review_fix`, which ended
-  in SIGNOFF PASS and cut schedule macro 0's clock slew from 218.6 to
-  89.5 ps. That build's sign-off margins came out thinner, though (port skew
-  0.470 against 0.383 ns, setup +0.062 against +0.154 ns, hold at fast
-  +0.068 against +0.072 ns), so release 1.0 keeps the flow without them.
-- The latest port register, `u_fifo.head_data[39]`, hangs on a branch of
-  the FIFO head's clock tree that runs round schedule macro 1, because the
-  clock tree stage's clusters do not see the macros. Its skew was 0.500,
-  0.383 and 0.470 ns in runs `closure`, `closure_clean` and `review_fix`,
-  against the 0.5 ns bar. A fix belongs in the clock tree stage and needs a
-  closure of its own.
+- Items C1 and E1 of the design review, and the latest port register
+  `u_fifo.head_data[39]` on a clock branch round schedule macro 1 (skew 0.500,
+  0.383 and 0.470 ns in runs `closure`, `closure_clean` and `review_fix`
+  against the 0.5 ns bar), hold for releases 1.0 and 1.1. The clock tree
+  stage of the candidate for release 1.2 removes them: schedule macro 0's
+  clock pin is 0.057 ns from the register mean with 56.8 ps of slew, the
+  worst port register is 0.154 ns from the mean, and the ECO's third round
+  reads the second round's extraction, so that the flow's last reading of
+  hold at fast (+0.080 ns) is within 2 ps of sign-off's (+0.082 ns), in run
+  `release_1_2`.
 - The block carries no metal fill, and the kit's density rules were not
   run on it. Fill and its check are left to the chip (Combiner Integration
   Notes, section 11).
@@ -162,21 +168,17 @@ Open:
   those outputs. The ring clock pin drives 0.204 pF of wire before its first
   buffers, which the chip's driver sees as one lumped load (Combiner
   Integration Notes, section 10.2).
-- Clock nets routed round a macro: the clock report (`make clock_report`,
-  with its planted case in `make clock_report-bad`) lists 76 on the database
-  of release 1.1. The clock tree stage now builds a tree for each channel
-  between the macros. Its first attempt, built from an empty folder in run
-  `clock_trial`, left 2 such nets after the ECO, met the clock goals (port
-  skew 0.295 ns, clock slew 74.6 ps) but came out with thinner setup
-  (+0.094 ns) and hold at fast (+0.032 ns) than release 1.1, and failed
-  sign-off on two overloaded outputs of schedule macro 1. The second attempt,
-  which the flow now holds, was built to global route only (0 crossings,
-  setup -0.020 ns against -0.058 ns for release 1.1 at that stage). Design
-  review items K1, K5 and K7 are open (run record "Clock Trees Between the
-  Macros", Design Review, section 7).
-- `signoff/pending` lists the two misses of run `clock_trial`: the
-  capacitance of the two outputs of schedule macro 1 (142.7 and 110.5 fF
-  against 64 fF) and the clock report's 2 nets.
+- Release 1.2. The clock report (`make clock_report`, with planted cases in
+  `make clock_report-bad`) lists 76 clock nets round a macro on the database
+  of release 1.1 and 0 of 1,854 on that of run `release_1_2`. That candidate
+  failed `signoff run --release` on the capacitance of
+  `u_schedule.u_ram0.u_macro/A_DOUT[3]` (64.48 fF against 64 fF), listed in
+  `signoff/pending`. The ECO fix of commit adc34e4 has not been through a
+  full build. `make signoff SIGNOFF_ARGS=--record` was stopped on that run
+  before its own sign-off run, so the view check, the abstract against the
+  layout and the gate-level simulations were not run on it, and the kit's
+  extra DRC decks on its GDS had not ended. Design review items L2, L4, L5
+  and L6 are open (Design Review, section 8).
 
 ## Tools
 
@@ -202,9 +204,11 @@ placed database.
 
 Other targets are `make synth`, `make place`, `make check-floorplan`,
 `make stage-report`, `make layout-image`, the back-end stages `make cts`,
-`groute`, `droute`, `eco`, `eco2`, `finish` and `gds`, `make reports` and
+`groute`, `droute`, `eco`, `eco2`, `eco3`, `finish` and `gds`, `make
+final_timing` (the flow's last reading of setup and hold on the final
+extraction, under each sign-off mode), `make reports` and
 `make signoff`, which rebuilds everything to GDS and runs the full `signoff`
-with the project's own checks (floorplan, clock and bank path reports, scan
+with the project's own checks (the flow's last timing reading, floorplan, clock and bank path reports, scan
 shift and four-state simulations, the view check, the abstract against the
 layout and the clock nets across a macro, each of these with its planted
 fault, and supply current density). `make signoff SIGNOFF_ARGS=--record` also writes the run's
