@@ -295,10 +295,10 @@ L2    The ECO repairs without parasitics on the nets it   major      Commit 4e5d
       9 loads and 0.321 pF at 2.02 ns of slew once                   repair itself still runs without parasitics   sign-off's electrical check of ``release_1_2``
       extracted. A_MEN of schedule macro 1 stayed at                 (open: estimate them from the global route
       0.96 ns against 0.60 ns through three rounds.                  before each repair).
-L3    The capture move sees only an SRAM output whose     moderate   Commit ecaf956: in the ECO, the single load   the same rerun, one round on (the three outputs
-      one load is a register. 84 outputs of schedule                 of a macro output over its capacitance        within 64 fF once extracted); sign-off's
-      macros 0 and 2 drive a repair buffer up to                     limit moves beside the pin. The tree stage    capacitance check of ``release_1_2``
-      247.8 um away, and three of them read 65.7 to                  still does not follow buffers (open).
+L3    The capture move sees only an SRAM output whose     moderate   Commits ecaf956 and adc34e4: in the ECO,      run ``release_1_2`` failed at 64.48 fF on an
+      one load is a register. 84 outputs of schedule                 the single load of a macro output over 95 %   output read at 62.0 fF before the last round;
+      macros 0 and 2 drive a repair buffer up to                     of its limit moves beside the pin. The tree   run ``release_1_2_eco`` (adc34e4) passed every
+      247.8 um away, and three of them read 65.7 to                  stage still does not follow buffers (open).   capacitance item of sign-off
       67.4 fF against 64 fF in the flow's extraction.
 L4    The tree stage and the ECO move capture registers   moderate   Open. A shorter reach at the tree stage,      the clock report and the ECO's leaf patch count
       at the same reach of 150 um, so legalization                   and leaf moves worked out after the           of ``release_1_2``

@@ -43,6 +43,8 @@ Run                       Commit       Build                                    
 ``release_1_2``           ecaf956      clean checkout of efbfc19 moved to ecaf956 before its   SIGNOFF FAIL
                                        ECO, empty build folder, 8 threads; ``signoff run``     (``--release``)
                                        ``--release`` on its final database
+``release_1_2_eco``       adc34e4      ECO onwards on the routed database of                   SIGNOFF FAIL on the
+                                       ``release_1_2``, 8 threads; ``signoff run --release``   pending row and record
 ========================  ===========  ======================================================  =====================
 
 ``clock_trial`` built these flow files before they were placed on top of the
@@ -370,17 +372,40 @@ the single load of any macro output over 95 % of the limit in each round, and
 on the second-round database of ``release_1_2`` it moved the loads of
 A_DOUT[3], [47] and [48] of schedule macro 0 (62.0, 63.9 and 64.4 fF).
 
+Run ``release_1_2_eco`` then ran the ECO stages of adc34e4, finish, the
+extraction and the GDS on the routed database of ``release_1_2``, at 8
+threads. Only ``flow/eco.tcl`` differs between ecaf956 and adc34e4, so the
+content stamps of every stage before the ECO matched. Its first round moved
+the loads of five SRAM outputs (62.8 to 67.8 fF), one leaf driver and the three capture
+registers of ``release_1_2``, no round split a leaf, and the clock report
+listed 0 of 1,854 clock nets across a macro. ``signoff run --release`` gave:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+         fail pending/capacitance/*: nothing fails under the pending row combiner:electrical:capacitance/*: remove the row
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL combiner (not signed off): 27 passed; failed: electrical, record
+
+Every electrical item passed, and the pending row was then removed. Setup came
+out at +0.192 ns and hold at +0.227 and +0.082 ns, with the flow's last reading
+at +0.192, +0.227 and +0.080 ns. The clock figures equal those of
+``release_1_2`` within 1 ps (``core_clk`` port skew 0.155 ns, ``ring_clk``
+0.058 ns, clock slew 73.4 ps).
+
 8. Not Checked
 ==============
 
-Release 1.2 is not made. Its candidate failed sign-off on one output by
-0.48 fF, and the fix was run on one ECO round of its database only, not in a
-full build. ``make signoff SIGNOFF_ARGS=--record`` did not run to its end on
-``release_1_2``, so the view check, the abstract against the layout, the
-planted faults of the reports, the scan shift and four-state simulations and
-the current-density check were not run on it, and the hand-off views, the
-bank path report, the integration notes and the specification's as-built
-figures were not rebuilt from it. The extra DRC decks on its GDS had not
-ended when this record was written. Design review items L2 (repair without
-parasitics), L4 (capture reach), L5 (balance moves of shared gates) and L6
-(the bar of ``ring_clk``) are open. Release 1.1 stays the released design.
+Release 1.2 is not made. No build of adc34e4 from an empty folder has run:
+``release_1_2_eco`` was resumed from the routed database of ``release_1_2``.
+``make signoff SIGNOFF_ARGS=--record`` did not run to its end on either run,
+so their figures are not recorded (the record item fails), and the view
+check, the abstract against the layout, the planted faults of the reports, the
+scan shift and four-state simulations and the current-density check were not
+run on them. The hand-off views, the bank path report, the integration notes
+and the specification's as-built figures were not rebuilt. The extra DRC decks
+on the GDS of ``release_1_2`` had not ended when this record was written.
+Design review items L2 (repair without parasitics), L4 (capture reach), L5
+(balance moves of shared gates) and L6 (the bar of ``ring_clk``) are open.
+Release 1.1 stays the released design.

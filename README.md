@@ -39,6 +39,7 @@ only if both verdicts are SIGNOFF PASS.
 | 1.0 | 456252f | `release_check` | SIGNOFF PASS, 28 checks passed, every project check passing | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.1 | 03e2436 | `release_1_1` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 20 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.2 candidate, not released | ecaf956 | `release_1_2` | stopped before its own sign-off run | SIGNOFF FAIL, 27 checks passed, failed: electrical (one SRAM output at 64.48 fF), record |
+| 1.2 candidate, not released | adc34e4 (ECO) | `release_1_2_eco` | not run | SIGNOFF FAIL, 27 checks passed, failed: electrical (only its pending row, under which nothing failed any more), record |
 
 Release 1.2, a clock tree that routes round no macro, is not made. Its
 candidate, run `release_1_2` of commit ecaf956 (a clean checkout of efbfc19
@@ -48,8 +49,13 @@ hold goal of that release (0 clock nets across a macro, `core_clk` port skew
 0.154 ns, setup +0.167 ns, hold +0.228 and +0.082 ns), but `signoff run
 --release` gave SIGNOFF FAIL on one SRAM output at 64.48 fF against 64 fF
 (and on the record item, which compares with release 1.1's figures). The ECO
-of commit adc34e4 moves the load of such an output beside its pin, and has
-been run on one ECO round of that database only. Release 1.1 stays the
+of commit adc34e4 moves the load of such an output beside its pin. Run
+`release_1_2_eco` ran the ECO stages of adc34e4 and everything after them on
+the routed database of `release_1_2` (the stages before the ECO have the same
+inputs in both commits), and `signoff run --release` then found no electrical
+miss (setup +0.192 ns, hold +0.227 and +0.082 ns). Its verdict was still
+SIGNOFF FAIL, on the pending row that nothing failed under any more (since
+removed) and on the record item. Release 1.1 stays the
 released design, and every figure of the Status table below is from the
 released database. The run record "Clock Trees Between the Macros" gives the
 attempts and their figures.
@@ -172,12 +178,15 @@ Open:
   `make clock_report-bad`) lists 76 clock nets round a macro on the database
   of release 1.1 and 0 of 1,854 on that of run `release_1_2`. That candidate
   failed `signoff run --release` on the capacitance of
-  `u_schedule.u_ram0.u_macro/A_DOUT[3]` (64.48 fF against 64 fF), listed in
-  `signoff/pending`. The ECO fix of commit adc34e4 has not been through a
-  full build. `make signoff SIGNOFF_ARGS=--record` was stopped on that run
-  before its own sign-off run, so the view check, the abstract against the
-  layout and the gate-level simulations were not run on it, and the kit's
-  extra DRC decks on its GDS had not ended. Design review items L2, L4, L5
+  `u_schedule.u_ram0.u_macro/A_DOUT[3]` (64.48 fF against 64 fF). With the
+  ECO fix of commit adc34e4, run `release_1_2_eco` had no electrical miss,
+  but it was resumed from the routed database of `release_1_2`, not built
+  from an empty folder. `make signoff SIGNOFF_ARGS=--record` has not run to
+  its end on either, so the figures are not recorded, and the view check, the
+  abstract against the layout and the gate-level simulations were not run on
+  them. The kit's extra DRC decks on the GDS of `release_1_2` had not ended.
+  Release 1.2 needs a clean build of main, `make signoff
+  SIGNOFF_ARGS=--record`, `signoff run --release` and the extra decks. Design review items L2, L4, L5
   and L6 are open (Design Review, section 8).
 
 ## Tools
