@@ -303,8 +303,32 @@ the fast hold check uses the SRAM views at -55 C beside the cell library at
 -40 C.
 
 ``core_clk`` enters on the north edge and its tree is rooted in the spine.
-``ring_clk`` enters on the south edge and serves only the configuration unit at
-the south end of the spine.
+``ring_clk`` enters on the south edge and serves only the configuration unit,
+which the placer puts beside the schedule column, about 800 um north of the
+ring pins. Each clock pin drives one entry buffer beside it, and that buffer
+drives the trunk to the tree's root, so the pin's load is one cell input.
+
+Only Metal5 crosses an SRAM, and it runs east to west, so a clock wire cannot
+pass from one channel of a macro column to the next except round the
+column's end. The trees are therefore built by channel. The clock tree stage
+finds each channel as a gap between the keep-outs of one column, and the loads
+of every clock net in that channel hang below a buffer at the channel's spine
+end. Each clock gate stands at the centre of its loads, or at the spine end of
+their channel when they all lie in one. Tree buffers stay beside their loads,
+and capture registers that the placer left more than 150 um from their SRAM
+pins, or behind their macro, are moved to the pin side before the trees are
+built. The registers below one gate in one place form a sub-tree, and each
+sub-tree is delayed or moved up by whole buffer stages until it lies within
+0.1 ns of its clock's register mean. Each SRAM clock pin has a buffer of its
+own, driven by the parent of a register leaf whose driver lies on the pin side
+of the macro, so the pin sits at a leaf's depth with a direct route. The
+stage stops with an error where a clock load would still lie across a macro
+from its driver, or where a sub-tree or an SRAM clock pin is more than 0.1 ns
+from the register mean. A clock net with more than 8 loads is split behind
+buffers of its own, one extra stage for every load. The
+project's clock report lists every clock net whose driver and a load lie on
+opposite sides of a macro keep-out, with its routed length against its pins'
+half-perimeter.
 
 The following table gives the clock trees as built in run ``closure_clean``,
 from the project's clock report: the late arrival of the rising edge at the

@@ -454,6 +454,10 @@ puts "gated tree roots moved onto their gates: [llength $gate_buffers]"
 # tree at the centre of its sinks, which for core_clk lies on the spine between
 # the bank column and the schedule column; that is checked here. An entry
 # buffer at the pin then drives the trunk down the spine to the roots.
+# ring_clk enters on the south edge, and its root stood 1,024 um north of the
+# pin (run release_1_2_clean), so the pin drove 0.185 pF of wire. A timing
+# model lumps that wire at the pin, and its ring outputs came out 33 ps early
+# against the flat block. ring_clk gets an entry buffer at its pin as well.
 proc macro_span {pattern} {
   set xs {}
   foreach inst [$::block getInsts] {
@@ -479,6 +483,12 @@ set pin_box  [[$block findBTerm core_clk] getBBox]
 set entry_x  [expr {min(max([$pin_box xMin] / double($dbu), $spine_west / double($dbu) + 20.0), $spine_east / double($dbu) - 20.0)}]
 insert_buffer -buffer_cell $root_buffer -net [get_nets core_clk] \
   -location [list $entry_x [expr {$core_top - 10.0}]] -buffer_name clock_entry_core -net_name core_clk_trunk
+
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set pin_box     [[$block findBTerm ring_clk] getBBox]
+set entry_x     [expr {min(max([$pin_box xMin] / double($dbu), $spine_west / double($dbu) + 20.0), $spine_east / double($dbu) - 20.0)}]
+insert_buffer -buffer_cell $root_buffer -net [get_nets ring_clk] \
+  -location [list $entry_x [expr {$core_bottom + 10.0}]] -buffer_name clock_entry_ring -net_name ring_clk_trunk
 
 # ------------------------------------------------------------------------------
 # Clock fanout
