@@ -166,18 +166,18 @@ following table gives the two faults found.
 ====  ==================================================  =========  ============================================  ==================================================
 No.   Failing case                                        Severity   Fix                                           Covered by
 ====  ==================================================  =========  ============================================  ==================================================
-C1    The 650 um reach of an SRAM clock buffer is         moderate   Open in release 1.0. Commit 21464a1 refused   run ``review_fix``: the pin's clock slew fell
-      judged in x plus y and sees only the served                    a parent when another macro spans the whole   from 218.6 to 89.5 ps and its clock from
-      macro. Schedule macro 0 took a driver 431 um                   width between its driver and the pins, and    +0.054 to -0.011 ns off the register mean;
-      away in the datapath band, whose route goes                    schedule macro 0 took the spine parent at     in release 1.0 (run ``closure_clean``) the
-      round schedule macro 1 for about 1,430 um, so                  609.5 um. It was taken out again because the  slew is 218.6 ps, within the macro's limit,
-      its clock comes about 0.1 ns later at slow than                sign-off margins of its build came out        and sign-off passed
-      over a direct route (estimate). A parent in the                thinner (run record "Closure of the Frozen
-      spine at 609 um would have routed directly.                    Design", section 8).
-E1    The ECO starts hold repair below 0.05 ns and        moderate   Open in release 1.0. Commit 21464a1 started   run ``review_fix``: hold at fast +0.068 ns
-      repairs to 0.08 ns, so in the second round an                  hold repair below 0.08 ns, and was taken out  at sign-off against +0.072 ns in run
-      endpoint at 0.05 to 0.08 ns is left alone while                with the fix of C1.                           ``closure_clean``, so the change gained
-      other edits reroute its nets. Rerouting moved                                                                nothing in that build
+C1    The 650 um reach of an SRAM clock buffer is         moderate   Open in releases 1.0 and 1.1, since the fix   run ``release_1_2_final``: schedule macro 0's
+      judged in x plus y and sees only the served                    of commit 21464a1 was taken out again (run    clock pin at 62.8 ps of slew and +0.067 ns from
+      macro. Schedule macro 0 took a driver 431 um                   record "Closure of the Frozen Design",        the register mean at slow, 0 clock nets round a
+      away in the datapath band, whose route goes                    section 8). Release 1.2 takes an SRAM clock   macro
+      round schedule macro 1 for about 1,430 um, so                  parent only on the pin side of the macro and
+      its clock comes about 0.1 ns later at slow than                not across another macro (section 7).
+      over a direct route (estimate). A parent in the
+      spine at 609 um would have routed directly.
+E1    The ECO starts hold repair below 0.05 ns and        moderate   Open in releases 1.0 and 1.1. Release 1.2     run ``release_1_2_final``: the flow's last reading
+      repairs to 0.08 ns, so in the second round an                  repairs hold to 0.08 ns whenever a round      of hold at fast, +0.081 ns, equals sign-off's
+      endpoint at 0.05 to 0.08 ns is left alone while                reads less, and a third round reads the       within 1 ps
+      other edits reroute its nets. Rerouting moved                  second round's extraction (item K1).
       hold by 71 ps in run ``freeze_eco`` (+0.051 to
       -0.020 ns), which would leave such an endpoint
       at -0.011 ns with no stage after it.
@@ -331,3 +331,50 @@ by the new rule only, the 36 capture moves at the tree stage left no clock load
 across a macro, every sub-tree and SRAM clock pin met the stage's bars, and
 ``make final_timing`` gave the sign-off figures of release 1.1 exactly
 (+0.154 ns of setup, +0.150 and +0.072 ns of hold).
+
+9. Review of the Ring Clock Entry Buffer
+========================================
+
+Commit 6989eba puts an entry buffer at the ``ring_clk`` pin, as ``core_clk``
+has, after the view check of run ``release_1_2_clean`` found the ring outputs
+33 ps early in the timing models. The change was reviewed by a reviewer who
+had no part in it, from the requirements, the specification, the integration
+notes, the flow scripts and the final databases and reports of runs
+``release_1_2_clean`` and ``release_1_2_final``. The reviewer ran OpenROAD
+read-only on both databases at the slow corner, and took the typical and fast
+figures from sign-off and the view check. No timing or physical fault was
+found. The following table gives the four faults found in the documents.
+
+====  ==================================================  =========  ============================================  ==================================================
+No.   Failing case                                        Severity   Fix                                           Covered by
+====  ==================================================  =========  ============================================  ==================================================
+M1    The integration notes still gave the ring clock     moderate   Integration notes, sections 10.1, 10.2 and    the slow model of run ``release_1_2_final``
+      pin 0.204 pF and 0.334 ns of slew at slow, and                 item O5 rewritten from run                    (0.022 pF) and its view check (2 ps)
+      the ring outputs 15 ps late in the models. The                 ``release_1_2_final``.
+      slow model now gives 0.022 pF, and the view check
+      at most 2 ps.
+M2    The floorplan table of the specification placed     minor      Specification, section 9.1: the planned       the clock tree stage's log of run
+      the configuration unit at the south end of the                 place and the placed one are both given.      ``release_1_2_final`` (root at y 1,024 um)
+      spine. Its registers lie at y 155 to 1,263 um
+      (mean 835 um), and the tree root at 1,024 um.
+M3    Section 6.1 said each SRAM clock pin has a buffer   minor      Each SRAM has a clock buffer, shared by a     the routed database of ``release_1_2_final``
+      of its own. The 13 pins hang on 8 buffers, one for             bank's two pins.                              (13 pins on 8 buffers)
+      each macro.
+M4    Section 6.1 read as one extra stage for every load  minor      Reworded: groups of at most 7, each load one  ``flow/cts.tcl``, clock fanout step
+      of a net over 8 loads.                                         extra stage.
+====  ==================================================  =========  ============================================  ==================================================
+
+The review also worked through the following cases, and they held: the entry
+buffer stands 26 um from the pin inside the spine, placed and legal, and its
+trunk routes 1,145.5 um against a half-perimeter of 1,144 um between the macro
+columns. The clock report lists no clock net round a macro. The ``ring_clk``
+mean register arrival at slow fell from 1.883 to 1.787 ns, its port skew rose
+from 0.058 to 0.062 ns against 1.2 ns, and the slew at the root buffer's input
+fell from 0.328 to 0.143 ns. The ring port slacks moved by at most 73 ps and
+keep over 0.3 ns of hold at fast. The crossings are bounded without clock
+latency, so the change does not enter them. The model's insertion delay
+equals the flat arrival at the reference register less the arrival at the
+entry buffer's input. Setup and hold after the tree stage are identical in
+both runs. No script looks the new cells up by name, since ``insert_buffer``
+appends a number to the names given. Every shift item of sign-off, the shift
+view checks and the scan shift simulation pass.

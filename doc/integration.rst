@@ -14,14 +14,15 @@ payload processor, delivered as one flat hard block on IHP SG13G2. Its
 function, ports and registers are given in the Combiner Specification and the
 Combiner Interface, which this document cites by section and does not repeat.
 
-Measured figures below come from run ``closure_clean``, a build of commit
-456252f from a clean checkout on an empty build folder, and name it. Its
-database is identical with that of the earlier run ``closure2``. Run
-``release_check`` built the same commit again on another machine with the
-same recorded figures, and its ``make signoff`` and ``signoff run --release``
-are the sign-off of release 1.0 (both SIGNOFF PASS). Release 1.1 (commit
-03e2436, run ``release_1_1``) has the same layout, netlist and figures, and
-new timing models (section 10).
+This document describes release 1.2 (commit 6989eba). Measured figures below
+come from run ``release_1_2_final``, a build of that commit from a clean
+checkout on an empty build folder, and name it. Its ``make signoff`` and
+``signoff run --release`` are the sign-off of release 1.2 (both SIGNOFF
+PASS). Release 1.2 keeps the RTL, outline, macro places, pins, power grid,
+placement and scan chains of releases 1.0 and 1.1, and builds new clock trees
+between the macros (section 5). Releases 1.0 and 1.1 (commits 456252f and
+03e2436, runs ``closure_clean``, ``release_check`` and ``release_1_1``) share
+one layout, and release 1.1 gave it the timing models of section 10.
 
 2. Instances and Configuration Ring
 ===================================
@@ -150,7 +151,7 @@ The block's drop in section 4.3 takes every TopMetal1 strap as an ideal supply
 along its whole length. The drop along a strap between the chip's TopVia2
 crossings therefore belongs to the chip's share. With the current spread evenly
 over the 20 straps of each net (about 2.24 mA a strap, run
-``closure_clean``) and the kit's 0.021 ohm per square, a strap fed only at its two ends drops about
+``release_1_2_final``) and the kit's 0.021 ohm per square, a strap fed only at its two ends drops about
 1.3 mV at its middle (estimate).
 
 The block holds no decoupling cells. Only plain filler is placed, because the
@@ -163,27 +164,27 @@ analysed (section 11).
 The specification's limit is 3 % of the 1.2 V supply, that is 36 mV, on each
 rail. It is counted from the TopMetal1 straps with the activity of the
 testbench's sustained workload (Combiner Specification, section 11.3). The
-following table gives the figures of run ``closure_clean``.
+following table gives the figures of run ``release_1_2_final``.
 
 ======================================================  ==================  ==================
 Figure                                                  ``VDD``             ``VSS``
 ======================================================  ==================  ==================
-Worst static IR drop                                    1.21 mV (0.10 %)    2.51 mV (0.21 %)
-Supply current on the workload, typ_1p20V_25C           44.87 mA            44.87 mA
+Worst static IR drop                                    0.88 mV (0.07 %)    1.15 mV (0.10 %)
+Supply current on the workload, typ_1p20V_25C           44.78 mA            44.78 mA
 ======================================================  ==================  ==================
 
-The current is the workload's power of 53.85 mW in mode ``func`` at
+The current is the workload's power of 53.74 mW in mode ``func`` at
 typ_1p20V_25C (23.28 mW of it in the SRAMs) drawn at 1.2 V, and it all enters
 through the TopMetal1 straps. The project's current-density check put the worst
 supply segment of either net at 0.41 of the kit's DC limit (run
-``closure_clean``).
+``release_1_2_final``).
 
 The drops of the chip and the block add. The block was closed to the whole 3 %
 at its own straps. If the processor keeps one 3 % budget from its supply pads
-to the cells, the figures above leave 34.8 mV on ``VDD`` and 33.5 mV on ``VSS``
-for the chip's grid down to the TopMetal1 straps (run ``closure_clean``). No
-share of the 3 % has yet been set for the block. Any share of at least 0.21 %
-(2.51 mV) on each rail is met by run ``closure_clean``.
+to the cells, the figures above leave 35.1 mV on ``VDD`` and 34.9 mV on ``VSS``
+for the chip's grid down to the TopMetal1 straps (run ``release_1_2_final``).
+No share of the 3 % has yet been set for the block. Any share of at least
+0.10 % (1.15 mV) on each rail is met by run ``release_1_2_final``.
 
 5. Clocks
 =========
@@ -194,7 +195,9 @@ share of the 3 % has yet been set for the block. Any share of at least 0.21 %
 The block has two clocks, asynchronous to each other, and two modes (Combiner
 Specification, section 6.1). ``core_clk`` enters on the north edge and its tree
 is rooted in the spine. ``ring_clk`` enters on the south edge and serves only
-the configuration unit. The following table gives the periods and the margins
+the configuration unit. Each clock pin drives one entry buffer beside it, and
+the trees are built by channel between the macros, so that no clock net routes
+round a macro. The following table gives the periods and the margins
 that the block assumed.
 
 ========================  ============================  ============================
@@ -210,9 +213,9 @@ On-chip variation         0.95 early, 1.05 late on      as in ``func``
 
 The jitter of the chip's clock sources and any skew that the chip's trees leave
 after the balancing of section 5.3 must fit within this uncertainty. With it the
-block closed with +0.154 ns of setup slack at slow_1p08V_125C and +0.150 ns and
-+0.072 ns of hold slack at slow_1p08V_125C and fast_1p32V_m40C (run
-``closure_clean``). The crossings are bounded by one core period and assume
+block closed with +0.163 ns of setup slack at slow_1p08V_125C and +0.261 ns and
++0.081 ns of hold slack at slow_1p08V_125C and fast_1p32V_m40C (run
+``release_1_2_final``). The crossings are bounded by one core period and assume
 ``core_clk`` the faster clock (Combiner Specification, section 6.3). The block
 has been timed and simulated at the periods above only.
 
@@ -223,20 +226,20 @@ The project's clock report gives the insertion delay of each tree from its
 clock pin, as the late arrival of the rising edge with the 5 % late derate,
 with the parasitics at maximum RC at the slow corner, nominal at typical and
 minimum at fast. The following table gives it at the registers and at the
-SRAM clock pins for run ``closure_clean``. ``ring_clk`` reaches no SRAM.
+SRAM clock pins for run ``release_1_2_final``. ``ring_clk`` reaches no SRAM.
 
 ============  =================  ==================  =====  ========  =========  ========
 Clock         Corner             Sinks               Count  Min (ns)  Mean (ns)  Max (ns)
 ============  =================  ==================  =====  ========  =========  ========
-``core_clk``  slow_1p08V_125C    registers           2,962  1.777     2.074      2.514
-``core_clk``  slow_1p08V_125C    SRAM clock pins     13     1.993     2.096      2.170
-``core_clk``  typ_1p20V_25C      registers           2,962  1.153     1.339      1.653
-``core_clk``  typ_1p20V_25C      SRAM clock pins     13     1.277     1.344      1.391
-``core_clk``  fast_1p32V_m40C    registers           2,962  0.800     0.930      1.164
-``core_clk``  fast_1p32V_m40C    SRAM clock pins     13     0.887     0.934      0.963
-``ring_clk``  slow_1p08V_125C    registers           1,009  1.898     2.041      2.488
-``ring_clk``  typ_1p20V_25C      registers           1,009  1.210     1.303      1.639
-``ring_clk``  fast_1p32V_m40C    registers           1,009  0.828     0.893      1.150
+``core_clk``  slow_1p08V_125C    registers           2,962  1.790     1.965      2.173
+``core_clk``  slow_1p08V_125C    SRAM clock pins     13     1.906     1.943      2.032
+``core_clk``  typ_1p20V_25C      registers           2,962  1.144     1.262      1.396
+``core_clk``  typ_1p20V_25C      SRAM clock pins     13     1.219     1.244      1.298
+``core_clk``  fast_1p32V_m40C    registers           2,962  0.793     0.873      0.959
+``core_clk``  fast_1p32V_m40C    SRAM clock pins     13     0.844     0.861      0.903
+``ring_clk``  slow_1p08V_125C    registers           1,009  1.728     1.877      2.071
+``ring_clk``  typ_1p20V_25C      registers           1,009  1.123     1.216      1.345
+``ring_clk``  fast_1p32V_m40C    registers           1,009  0.779     0.842      0.932
 ============  =================  ==================  =====  ========  =========  ========
 
 5.3 Balancing
@@ -249,15 +252,15 @@ arrival of the following table, so that the edge reaches the block's registers
 together with those of its neighbours. These means are the sign-off's, taken
 over every register of the clock midway between the early and late arrival,
 which cancels the derate. The table also gives how far the clock at a port
-register lies from that mean (run ``closure_clean``).
+register lies from that mean (run ``release_1_2_final``).
 
 ===================================================  ================  ==============  ================
 Figure                                               slow_1p08V_125C   typ_1p20V_25C   fast_1p32V_m40C
 ===================================================  ================  ==============  ================
-``core_clk``, mean register arrival                  1.976 ns          1.275 ns        0.886 ns
-``ring_clk``, mean register arrival                  1.944 ns          1.241 ns        0.850 ns
-``core_clk``, largest port register distance         0.383 ns          0.268 ns        0.203 ns
-``ring_clk``, largest port register distance         0.101 ns          0.091 ns        0.078 ns
+``core_clk``, mean register arrival                  1.872 ns          1.202 ns        0.831 ns
+``ring_clk``, mean register arrival                  1.787 ns          1.158 ns        0.802 ns
+``core_clk``, largest port register distance         0.149 ns          0.092 ns        0.067 ns
+``ring_clk``, largest port register distance         0.062 ns          0.036 ns        0.019 ns
 ===================================================  ================  ==============  ================
 
 Any difference between the edge at a neighbour's register and the block's mean
@@ -417,7 +420,8 @@ to the next, or ``STATUS.frame_error`` is set for that uplink.
 
 The block has full scan in eight chains, stitched after placement, and no chain
 crosses a clock domain (Combiner Specification, section 8). The following table
-gives the chains of run ``closure_clean`` from the stitcher's record.
+gives the chains of runs ``closure_clean`` and ``release_1_2_final``, which
+share one placement, from the stitcher's record.
 
 =======  ====================================  ============  =========
 Chain    Ports                                 Clock         Registers
@@ -428,8 +432,8 @@ Chain    Ports                                 Clock         Registers
 =======  ====================================  ============  =========
 
 The chains hold all 3,971 registers. Both clocks shift at 25 MHz, and a full
-load takes 1,009 shift cycles (40.4 us), set by chain 7 (run
-``closure_clean``).
+load takes 1,009 shift cycles (40.4 us), set by chain 7 (runs
+``closure_clean`` and ``release_1_2_final``).
 Each ``scan_out`` is driven by the last register of its chain, so it toggles in
 operation. The following table gives the static values of the test controls.
 
@@ -451,7 +455,7 @@ constraints, in which the test controls are free.
 The SRAMs' BIST inputs are tied off inside the block (Combiner Specification,
 section 4.1), so the chip has no BIST access to them. No test patterns are
 delivered. The chains were checked by a gate-level shift simulation through
-all eight chains in run ``closure_clean``.
+all eight chains in runs ``closure_clean`` and ``release_1_2_final``.
 
 10. Hand-off Views
 ==================
@@ -521,14 +525,14 @@ hand-off SDC, and its figures agree with the flat block at every port within
   block's clock pin plus ``max_clock_tree_path`` for a maximum and plus
   ``min_clock_tree_path`` for a minimum, means what the block's budget means.
   For example, an uplink sample at slow may reach its pin 3.0 ns after the
-  clock edge at ``core_clk`` plus 2.051 ns (run ``release_1_1``). A chip tree
+  clock edge at ``core_clk`` plus 1.938 ns (run ``release_1_2_final``). A chip tree
   that balances the block to that insertion delay puts the block's
   reference register level with the chip's own registers.
 * Clock pins. Every clock figure of a model counts from the arrival at the
   nearest cell on the clock pin's wire. The chip's driver and the pin's
-  capacitance come in front of it. ``ring_clk`` carries 0.204 pF of wire
-  before its first buffers, and that is its pin capacitance; with
-  ``sg13g2_buf_4`` driving it the slew at the pin is 0.334 ns at slow.
+  capacitance come in front of it. Each clock pin drives one entry buffer
+  beside the pin, so its capacitance is 0.021 pF on ``core_clk`` and
+  0.022 pF on ``ring_clk`` in the slow models.
 * Data pins. The check arcs are scalar, measured at the slew that
   ``sg13g2_buf_4`` gives at each pin.
 * Reset pins. ``core_rst_n`` and ``ring_rst_n`` have a ``recovery_rising`` arc
@@ -553,12 +557,12 @@ one-instance wrapper, with the budgets moved onto the block's clock pin as
 section 10.1 says, and compares every port's setup and hold slack and
 clock-to-output time with the flat block's at that corner and mode. It fails
 on an optimistic difference over 20 ps. Yosys reads each model as a second
-reader. In run ``release_1_1`` no figure differs by more than 15 ps at any
-corner or mode. The largest difference is on the outputs of the ring clock,
-which leave up to 15 ps later in the models than in the flat block at slow,
-because the wrapper's driver sees the ring clock pin's whole wire capacitance
-while the flat block's driver sees part of it behind the wire's resistance.
-The slacks of the ring ports move with it and agree within 2 ps. The netlist
+reader. In run ``release_1_2_final`` no figure differs by more than 2 ps at
+any corner or mode. In release 1.1 the ring clock pin drove its wire to the
+tree's root directly, and the outputs of the ring clock left the models up to
+15 ps later than the flat block, because a model carries that wire only as a
+pin capacitance. The entry buffer of release 1.2 removes that difference. The
+netlist
 and parasitics are needed only where the chip wants the block's inner paths,
 for example in a flat timing run across both instances. The figures are in the
 run record "Reading of the Hand-off Views".
@@ -566,15 +570,15 @@ run record "Reading of the Hand-off Views".
 ``make lef-gds`` compares the abstract with the GDS: outline, every pin's
 layer and shapes against the GDS pin shapes and labels, and the obstructions
 against every drawn shape of Metal1 to TopMetal1. It found 0 differences in
-run ``release_1_1``. The abstract's obstructions cover the whole outline on
-every layer from Metal1 to TopMetal1, so the chip routes over the block on
-TopMetal2 only (section 3.3).
+runs ``release_1_1`` and ``release_1_2_final``. The abstract's obstructions
+cover the whole outline on every layer from Metal1 to TopMetal1, so the chip
+routes over the block on TopMetal2 only (section 3.3).
 
 11. Open Items and Estimates
 ============================
 
-The following table lists what is open or estimated at runs ``closure_clean``
-and ``release_check``.
+The following table lists what is open or estimated at run
+``release_1_2_final``.
 
 ====  ==================================================================  ==================================================
 No.   Item                                                                State
@@ -585,16 +589,16 @@ O2    Supply current at typ_1p20V_25C on one workload only, no dynamic    open
 O3    Ring position of each polarization                                  to be set by chip integration
 O4    Scan capture (``test_mode`` 1, ``scan_en`` 0) not timed at          open
       sign-off, no test patterns, no SRAM BIST access
-O5    The timing models' clock-to-output on ``ring_out_*`` and            within the 20 ps of the view check; closed for
-      ``scan_out[7]`` is up to 15 ps later than the flat block's, on      every other figure (section 10.2)
-      the optimistic side for the chip's hold checks of those outputs
-O6    Schedule macro 0's clock net runs round schedule macro 1 for        open, design review item C1; a fix was built and
-      about 1,430 um, and the ECO's hold repair leaves endpoints between  not taken (run record "Closure of the Frozen
-      0.05 and 0.08 ns alone in its second round                          Design", section 8)
-                                                                          open, design review item E1
-O7    The latest port register, ``u_fifo.head_data[39]``, sits on a       open; 0.383 ns against the 0.5 ns bar in this
-      clock branch that runs round schedule macro 1, and its skew moved   build
-      between 0.383 and 0.500 ns over three builds of the frozen RTL
+O5    Closed in release 1.2. The timing models gave ``ring_out_*``        closed, view check within 2 ps (section 10.2)
+      and ``scan_out[7]`` up to 15 ps late against the flat block in
+      release 1.1
+O6    Closed in release 1.2. Schedule macro 0's clock net ran round       closed, design review items C1 and E1; 0 clock
+      schedule macro 1, and the ECO's hold repair left endpoints between  nets round a macro, SRAM clock pins within
+      0.05 and 0.08 ns alone in its second round (releases 1.0 and 1.1)   0.067 ns of the register mean, hold at fast
+                                                                          +0.081 ns
+O7    Closed in release 1.2. The latest port register,                    closed, 0.149 ns against the 0.5 ns bar
+      ``u_fifo.head_data[39]``, sat on a clock branch round schedule
+      macro 1 (releases 1.0 and 1.1)
 O8    The block carries no metal fill, and the kit's density rules were   to be filled and checked at chip level
       not run on it
 E1    Maximum and minimum RC scaled from the nominal extraction           estimate
@@ -606,10 +610,7 @@ E4    Drop along a TopMetal1 strap between TopVia2 crossings              estima
 E5    Internal margins of the Combiner Specification, section 11.2        estimate
 ====  ==================================================================  ==================================================
 
-Items O6 and O7 hold for releases 1.0 and 1.1. The candidate for release 1.2
-(run ``release_1_2``) removes both: schedule macro 0's clock pin lies 0.057 ns
-from the register mean at slow with 56.8 ps of slew at typical, and no port
-register of ``core_clk`` lies more than 0.154 ns from the mean. It failed
-sign-off on the capacitance of one SRAM output and is not released (run
-record "Clock Trees Between the Macros", section 7), so the figures of this
-document remain those of the released design.
+Items O5 to O7 hold for releases 1.0 and 1.1. Release 1.2 builds the clock
+trees by channel between the macros and puts an entry buffer on each clock
+pin, and the run record "Clock Trees Between the Macros", sections 8 and 9,
+gives its figures against release 1.1.

@@ -319,18 +319,19 @@ and capture registers that the placer left more than 150 um from their SRAM
 pins, or behind their macro, are moved to the pin side before the trees are
 built. The registers below one gate in one place form a sub-tree, and each
 sub-tree is delayed or moved up by whole buffer stages until it lies within
-0.1 ns of its clock's register mean. Each SRAM clock pin has a buffer of its
-own, driven by the parent of a register leaf whose driver lies on the pin side
-of the macro, so the pin sits at a leaf's depth with a direct route. The
+0.1 ns of its clock's register mean. Each SRAM has a clock buffer of its own
+(a bank's two clock pins share it), driven by the parent of a register leaf
+whose driver lies on the pin side of the macro, so the clock pins sit at a
+leaf's depth with a direct route. The
 stage stops with an error where a clock load would still lie across a macro
 from its driver, or where a sub-tree or an SRAM clock pin is more than 0.1 ns
-from the register mean. A clock net with more than 8 loads is split behind
-buffers of its own, one extra stage for every load. The
-project's clock report lists every clock net whose driver and a load lie on
-opposite sides of a macro keep-out, with its routed length against its pins'
-half-perimeter.
+from the register mean. The loads of a clock net with more than 8 loads are
+split into groups of at most 7, each behind a buffer of its own, so every
+load of that net sees exactly one extra stage. The project's clock
+report lists every clock net whose driver and a load lie on opposite sides of
+a macro keep-out, with its routed length against its pins' half-perimeter.
 
-The following table gives the clock trees as built in run ``closure_clean``,
+The following table gives the clock trees as built in run ``release_1_2_final``,
 from the project's clock report: the late arrival of the rising edge at the
 registers and the SRAM clock pins, with maximum RC at slow, nominal at
 typical and minimum at fast. ``ring_clk`` reaches no SRAM.
@@ -338,15 +339,15 @@ typical and minimum at fast. ``ring_clk`` reaches no SRAM.
 ============  ===============  =================  =====  ========  =========  ========  ===========
 Clock         Corner           Sinks              Count  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
 ============  ===============  =================  =====  ========  =========  ========  ===========
-``core_clk``  slow_1p08V_125C  registers          2,962  1.777     2.074      2.514     0.737
-``core_clk``  slow_1p08V_125C  SRAM clock pins    13     1.993     2.096      2.170     0.177
-``core_clk``  typ_1p20V_25C    registers          2,962  1.153     1.339      1.653     0.500
-``core_clk``  typ_1p20V_25C    SRAM clock pins    13     1.277     1.344      1.391     0.114
-``core_clk``  fast_1p32V_m40C  registers          2,962  0.800     0.930      1.164     0.364
-``core_clk``  fast_1p32V_m40C  SRAM clock pins    13     0.887     0.934      0.963     0.075
-``ring_clk``  slow_1p08V_125C  registers          1,009  1.898     2.041      2.488     0.590
-``ring_clk``  typ_1p20V_25C    registers          1,009  1.210     1.303      1.639     0.429
-``ring_clk``  fast_1p32V_m40C  registers          1,009  0.828     0.893      1.150     0.322
+``core_clk``  slow_1p08V_125C  registers          2,962  1.790     1.965      2.173     0.383
+``core_clk``  slow_1p08V_125C  SRAM clock pins    13     1.906     1.943      2.032     0.126
+``core_clk``  typ_1p20V_25C    registers          2,962  1.144     1.262      1.396     0.252
+``core_clk``  typ_1p20V_25C    SRAM clock pins    13     1.219     1.244      1.298     0.080
+``core_clk``  fast_1p32V_m40C  registers          2,962  0.793     0.873      0.959     0.166
+``core_clk``  fast_1p32V_m40C  SRAM clock pins    13     0.844     0.861      0.903     0.059
+``ring_clk``  slow_1p08V_125C  registers          1,009  1.728     1.877      2.071     0.344
+``ring_clk``  typ_1p20V_25C    registers          1,009  1.123     1.216      1.345     0.222
+``ring_clk``  fast_1p32V_m40C  registers          1,009  0.779     0.842      0.932     0.153
 ============  ===============  =================  =====  ========  =========  ========  ===========
 
 No bar applies to the spread of all registers. The sign-off bar on skew
@@ -468,7 +469,8 @@ Bank column           west, full height       banks 0 to 4, stacked as facing pa
                                               around three horizontal pin channels, with the uplink writers and read-capture
                                               registers in the channels and the uplink pins at the channel mouths
 Spine                 centre                  slot timer, address generator, crossbar and clock root, with the configuration
-                                              unit at its south end under the ring pins
+                                              unit planned at its south end under the ring pins (placed beside the schedule
+                                              column, about 800 um north of the pins)
 Schedule column       east                    schedule macro 2 at the south-east corner with pins up, the datapath band above
                                               it, schedule macro 1 above the band with pins down, and schedule macro 0 at the
                                               top with pins down into a channel that opens on the spine
@@ -623,8 +625,8 @@ stage stops with an error if the core it builds differs from the frozen one or
 a later netlist fills more than 48% of it, and the CI floorplan check fails on
 any other die.
 
-As built in run ``closure_clean``, the routed block holds 40,522 cells in
-659,110 um2, so that cells and macros fill 52.8 % of the frozen core after
+As built in run ``release_1_2_final``, the routed block holds 40,395 cells in
+659,084 um2, so that cells and macros fill 52.8 % of the frozen core after
 scan, the clock trees, the repairs, the hold buffers and the ECO. The die is
 2,790,746.8 um2, within the specification's goal of 2,790,747 um2.
 
@@ -651,7 +653,7 @@ figures take the clock at the port register as ideal. The insertion delay of
 the clock tree at those registers adds to the input margin and is taken from
 the output margin.
 
-The following table gives the margins as built in run ``closure_clean``, from
+The following table gives the margins as built in run ``release_1_2_final``, from
 sign-off in mode ``func`` with the parasitics at maximum RC at slow, nominal
 at typical and minimum at fast. The port register skew is the largest
 distance of a port register's clock from the mean register arrival (sign-off
@@ -660,10 +662,10 @@ bar 0.5 ns for ``core_clk``).
 ====================================  ===============  ===============  ===============
 Margin                                slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ====================================  ===============  ===============  ===============
-Setup slack                           +0.154 ns        +2.704 ns        +3.038 ns
-Hold slack                            +0.150 ns        +0.139 ns        +0.072 ns
-Port register skew, ``core_clk``      0.383 ns         0.268 ns         0.203 ns
-Worst skew bank read slack            1.126 ns         not reported     not reported
+Setup slack                           +0.163 ns        +3.006 ns        +3.570 ns
+Hold slack                            +0.261 ns        +0.151 ns        +0.081 ns
+Port register skew, ``core_clk``      0.149 ns         0.092 ns         0.067 ns
+Worst skew bank read slack            1.271 ns         not reported     not reported
 ====================================  ===============  ===============  ===============
 
 The SRAM inputs need 0.85 to 1.11 ns of hold at the slow corner and 0.34 to
@@ -682,10 +684,10 @@ The specification's limit is 3% of the 1.2 V supply, that is 36 mV, on each of
 the activity of the sustained workload. The drop in the chip's grid above those
 pins is outside this figure.
 
-As built in run ``closure_clean``, the worst static drop is 0.10 % (1.21 mV)
-on ``VDD`` and 0.21 % (2.51 mV) on ``VSS``, with the activity of the sustained
-workload. The workload draws 53.8 mW at typ_1p20V_25C, 23.3 mW of it in the SRAMs and
-15.8 mW in the clock trees.
+As built in run ``release_1_2_final``, the worst static drop is 0.07 %
+(0.88 mV) on ``VDD`` and 0.10 % (1.15 mV) on ``VSS``, with the activity of the
+sustained workload. The workload draws 53.7 mW at typ_1p20V_25C, 23.3 mW of it
+in the SRAMs and 15.8 mW in the clock trees.
 
 11.4 Latency
 ------------

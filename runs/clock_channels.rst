@@ -45,6 +45,12 @@ Run                       Commit       Build                                    
                                        ``--release`` on its final database
 ``release_1_2_eco``       adc34e4      ECO onwards on the routed database of                   SIGNOFF FAIL on the
                                        ``release_1_2``, 8 threads; ``signoff run --release``   pending row and record
+``release_1_2_clean``     42d9ce5      ``make signoff SIGNOFF_ARGS=--record`` from a clean     view check failed;
+                                       checkout on an empty build folder, 8 threads;           SIGNOFF PASS
+                                       ``signoff run --release``                               (both runs)
+``release_1_2_final``     6989eba      the same                                                SIGNOFF PASS (both
+                                                                                               runs), every own
+                                                                                               check passing
 ========================  ===========  ======================================================  =====================
 
 ``clock_trial`` built these flow files before they were placed on top of the
@@ -394,18 +400,116 @@ at +0.192, +0.227 and +0.080 ns. The clock figures equal those of
 ``release_1_2`` within 1 ps (``core_clk`` port skew 0.155 ns, ``ring_clk``
 0.058 ns, clock slew 73.4 ps).
 
-8. Not Checked
+8. Clean Build and the Ring Clock Pin
+=====================================
+
+Run ``release_1_2_clean`` built commit 42d9ce5 from a clean checkout on an
+empty build folder with ``make signoff SIGNOFF_ARGS=--record`` at 8 threads.
+Its global route gave the figures of ``ring_balance`` (setup -0.022 ns, hold
++0.174 and +0.050 ns) and its final database the sign-off figures of
+``release_1_2_eco`` (setup +0.192 ns, hold +0.227 and +0.082 ns), both run on
+another machine, so the flow repeats from an empty folder. Its sign-off run and a
+later ``signoff run --release`` both gave SIGNOFF PASS, and the kit's extra
+DRC decks found no marker on its GDS in 3,199 s. ``make signoff`` still
+failed, on the view check:
+
+.. code-block:: text
+
+   FAIL slow func ring_out_data[7] clock-to-output, late: -0.033 (optimistic)
+   FAIL slow func scan_out[7] clock-to-output, late: -0.033 (optimistic)
+   VIEW CHECK FAIL: 228 figures over 20 ps, 114 of them optimistic
+
+Every output of ``ring_clk`` left the timing models 29 to 33 ps earlier than
+the flat block at each corner, while their slacks agreed within 3 ps. The
+``ring_clk`` pin drove 0.185 pF of wire to the root buffer of its tree, which
+stood 1,024 um north of the pin beside the configuration unit. A timing model
+carries that wire only as the pin's capacitance, so the chip's driver sees a
+lumped load and the wire's own delay is lost. In release 1.1 the same wire
+made the models 15 ps late. Why the error changed sign between the two
+layouts was not traced.
+
+Commit 6989eba gives ``ring_clk`` an entry buffer at its pin, as ``core_clk``
+has had since release 1.0, so the pin's load is one cell input (0.022 pF in
+the slow model, against 0.185 pF). The clock tree stage of that commit on the
+placed database of ``release_1_2_clean`` gave the same setup and hold figures
+as before, and the full build followed.
+
+9. Release 1.2
 ==============
 
-Release 1.2 is not made. No build of adc34e4 from an empty folder has run:
-``release_1_2_eco`` was resumed from the routed database of ``release_1_2``.
-``make signoff SIGNOFF_ARGS=--record`` did not run to its end on either run,
-so their figures are not recorded (the record item fails), and the view
-check, the abstract against the layout, the planted faults of the reports, the
-scan shift and four-state simulations and the current-density check were not
-run on them. The hand-off views, the bank path report, the integration notes
-and the specification's as-built figures were not rebuilt. The extra DRC decks
-on the GDS of ``release_1_2`` had not ended when this record was written.
-Design review items L2 (repair without parasitics), L4 (capture reach), L5
-(balance moves of shared gates) and L6 (the bar of ``ring_clk``) are open.
-Release 1.1 stays the released design.
+Run ``release_1_2_final`` built commit 6989eba from a clean checkout on an
+empty build folder with ``make signoff SIGNOFF_ARGS=--record`` at 8 threads
+(58 minutes), and every own check passed. Its sign-off run gave:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 197 s
+   PASS  electrical   19 of 19 items passed, 88 s
+   PASS  slack        39 of 39 items passed, 89 s
+   SIGNOFF PASS combiner: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   VIEW CHECK PASS: no optimistic difference over 20 ps, 0 pessimistic ones within their stated bounds
+   LEF GDS CHECK PASS: 0 differences
+   PASS: 638835 items within their DC current limits
+
+``signoff run signoff/combiner.toml --release``, in an output folder of its
+own on the same database, gave ``SIGNOFF PASS combiner: 29 passed``, the
+record item included. The kit's extra DRC decks (``make extra-decks``, run by
+hand in an output folder of their own) ran 862 rules on its GDS in 3,054 s and
+found no marker. The ECO moved three capture registers, one leaf driver
+and the loads of five SRAM outputs in its first round, and none in the second
+and third. No round split a leaf. The clock picture shows the final clock
+wires.
+
+.. image:: layout_clock_release_1_2_final.png
+
+The following table gives the figures of the release goals for release 1.1,
+the clean build of 42d9ce5 and release 1.2. Sign-off figures are from the
+``--release`` run of each.
+
+==========================================================  ===============  =====================  =====================  ==============
+Figure                                                      ``release_1_1``  ``release_1_2_clean``  ``release_1_2_final``  Goal
+==========================================================  ===============  =====================  =====================  ==============
+Clock nets across a macro (clock report)                    76 of 1,722      0 of 1,854             0 of 1,855             0
+``core_clk`` port skew at slow                              0.383 ns         0.155 ns               0.149 ns               0.35 ns
+``ring_clk`` port skew at slow                              0.101 ns         0.058 ns               0.062 ns               no worse
+Register clock slew at typical, worst                       134.2 ps         73.4 ps                75.0 ps                150 ps, none
+                                                                                                                           at 135 ps
+SRAM clock pin slew at typical, worst                       218.6 ps         56.8 ps                62.8 ps                150 ps
+SRAM clock pins from the register mean at slow              -0.082 to        -0.049 to              -0.059 to              within 0.1 ns
+                                                            +0.095 ns        +0.057 ns              +0.067 ns
+Setup at slow, maximum RC                                   +0.154 ns        +0.192 ns              +0.163 ns              +0.15 ns
+Hold at slow                                                +0.150 ns        +0.227 ns              +0.261 ns              +0.10 ns
+Hold at fast                                                +0.072 ns        +0.082 ns              +0.081 ns              +0.07 ns
+Hold at fast, the flow's last reading (``final_timing``)    +0.072 ns        +0.080 ns              +0.081 ns              sign-off
+                                                                                                                           within 10 ps
+Leaves split by the ECO's leaf patch, rounds 1 to 3         4 and 0          0, 0 and 0             0, 0 and 0             0
+Mean register arrival at slow, ``core_clk``                 1.976 ns         1.873 ns               1.872 ns
+Static IR drop, worst rail                                  0.21 %           0.09 %                 0.10 %                 3 %
+Power on the workload                                       53.8 mW          53.7 mW                53.7 mW
+View check, largest difference                              15 ps            33 ps                  2 ps                   20 ps
+DRC markers, main decks                                     0                0                      0                      0
+DRC markers, extra decks                                    0                0                      0                      0
+Sign-off verdict, ``make signoff``                          SIGNOFF PASS     SIGNOFF PASS, view     SIGNOFF PASS           SIGNOFF PASS
+                                                                             check failed
+Sign-off verdict, ``--release``                             SIGNOFF PASS     SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS
+==========================================================  ===============  =====================  =====================  ==============
+
+Every figure meets its goal, and no sign-off margin of release 1.1 came out
+thinner. The setup margin of release 1.2 is 29 ps below that of the clean
+build, and its worst path moved from schedule macro 0's read to the FIFO head
+(``u_fifo.read_gray[2]`` to ``u_fifo.head_data[43]``). The entry buffer
+changes the routes of every later stage, and the cause of the loss on that
+path was not traced further. The flow's last reading
+agrees with sign-off within 1 ps on setup and on both hold figures.
+
+10. Not Checked
+===============
+
+The figures of this record come from sign-off, the clock report and the
+flow's own reports of the runs named. ``make view-check`` of
+``release_1_1`` is from that release's run record. The extra DRC decks of
+release 1.1 ran on the database of ``release_check``, which is the same
+layout. Design review items L2 (repair without parasitics), L4 (capture
+reach), L5 (balance moves of shared gates) and L6 (the bar of ``ring_clk``)
+stay open. None of them caused a miss in the runs above, and each is a
+weakness of the flow that a later build can meet.

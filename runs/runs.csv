@@ -31,3 +31,5 @@ ring_balance,f3ca8a8,5,global route,-0.022,-0.064,0.050,0,,502905,,,clock_channe
 eco_rerun,efbfc19 to ecaf956,5,ECO round again on the second-round database of clock_attempt3,0.219,0.000,0.080,,,502905,,,clock_channels
 release_1_2,ecaf956,5,full build and signoff run --release (drc main decks) SIGNOFF FAIL,0.167,0.000,0.082,0,0,502905,658921,52.8,clock_channels
 release_1_2_eco,adc34e4,5,ECO onwards on the routed database of release_1_2 and signoff run --release (drc main decks) SIGNOFF FAIL on the pending row and record,0.192,0.000,0.082,0,0,502905,658916,52.8,clock_channels
+release_1_2_clean,42d9ce5,5,full build from an empty folder; make signoff --record failed on the view check (its signoff run SIGNOFF PASS); signoff run --release SIGNOFF PASS; extra decks 0 markers,0.192,0.000,0.082,0,0,502905,658916,52.8,clock_channels
+release_1_2_final,6989eba,5,full build from an empty folder; make signoff --record and signoff run --release SIGNOFF PASS; every own check passing; extra decks 0 markers,0.163,0.000,0.081,0,0,502905,659084,52.8,clock_channels

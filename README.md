@@ -12,63 +12,40 @@ SRAMs.
 
 ![Combiner layout](doc/layout_final.png)
 
-The picture shows the final database of run `release_check` with the signal
-routing hidden: the five skew banks at the west, the three schedule macros at
-the east, the placed cells between and around them, the TopMetal1 supply
-straps (vertical) and the Metal5 straps over the SRAMs (horizontal).
+The picture shows the final database of run `release_1_2_final` with the
+signal routing hidden: the five skew banks at the west, the three schedule
+macros at the east, the placed cells between and around them, the TopMetal1
+supply straps (vertical) and the Metal5 straps over the SRAMs (horizontal).
 
 ## Release
 
-Release 1.1 is the design of commit 03e2436. It keeps the layout of release
-1.0 and gives chip integration timing models that agree with the block at its
-ports: one for each corner and mode, with the block's derates in their checks,
-their insertion delays at the register that the port budgets count from, and
-`VDD` and `VSS` as supply pins (run record "Reading of the Hand-off Views").
-Run `release_1_1` built commit 03e2436 from a clean checkout on an empty
-build folder. Its final DEF, netlist and hand-off LEF and SDC are identical
-with those of release 1.0 (run `release_check`), and its GDS and parasitics
-differ only in their date stamps. On that build `make signoff
-SIGNOFF_ARGS=--record`, which now runs the view check and the abstract
-against the layout as well, and then `signoff run signoff/combiner.toml
---release`, with its own output folder, both ended in SIGNOFF PASS. The
-recorded figures (`runs/signoff.csv`) are unchanged. A design is signed off
-only if both verdicts are SIGNOFF PASS.
+Release 1.2 is the design of commit 6989eba. Its clock trees are built by
+channel, so that no clock net routes round a macro, and each clock pin drives
+one entry buffer (Combiner Specification, section 6.1). The RTL, outline,
+macro places, pins and power grid are those of release 1.0. Run
+`release_1_2_final` built commit 6989eba from a clean checkout on an empty
+build folder. On that build `make signoff SIGNOFF_ARGS=--record`, which runs
+every own check as well, and then `signoff run signoff/combiner.toml
+--release`, with its own output folder, both ended in SIGNOFF PASS, and the
+recorded figures are in `runs/signoff.csv`. A design is signed off only if
+both verdicts are SIGNOFF PASS. The run record "Clock Trees Between the
+Macros", sections 8 and 9, gives the figures of release 1.2 against release
+1.1.
 
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 456252f | `release_check` | SIGNOFF PASS, 28 checks passed, every project check passing | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.1 | 03e2436 | `release_1_1` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 20 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
-| 1.2 candidate, not released | ecaf956 | `release_1_2` | stopped before its own sign-off run | SIGNOFF FAIL, 27 checks passed, failed: electrical (one SRAM output at 64.48 fF), record |
-| 1.2 candidate, not released | adc34e4 (ECO) | `release_1_2_eco` | not run | SIGNOFF FAIL, 27 checks passed, failed: electrical (only its pending row, under which nothing failed any more), record |
+| 1.2 | 6989eba | `release_1_2_final` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
 
-Release 1.2, a clock tree that routes round no macro, is not made. Its
-candidate, run `release_1_2` of commit ecaf956 (a clean checkout of efbfc19
-on an empty build folder, moved to ecaf956 before its ECO stage; the two
-commits differ only in the ECO script), met every clock, setup and
-hold goal of that release (0 clock nets across a macro, `core_clk` port skew
-0.154 ns, setup +0.167 ns, hold +0.228 and +0.082 ns), but `signoff run
---release` gave SIGNOFF FAIL on one SRAM output at 64.48 fF against 64 fF
-(and on the record item, which compares with release 1.1's figures). The ECO
-of commit adc34e4 moves the load of such an output beside its pin. Run
-`release_1_2_eco` ran the ECO stages of adc34e4 and everything after them on
-the routed database of `release_1_2` (the stages before the ECO have the same
-inputs in both commits), and `signoff run --release` then found no electrical
-miss (setup +0.192 ns, hold +0.227 and +0.082 ns). Its verdict was still
-SIGNOFF FAIL, on the pending row that nothing failed under any more (since
-removed) and on the record item. Release 1.1 stays the
-released design, and every figure of the Status table below is from the
-released database. The run record "Clock Trees Between the Macros" gives the
-attempts and their figures.
-
-Commit 03e2436 changes, against 456252f, only the writing and checking of
-the hand-off views (`flow/views.tcl`, `flow/backend.mk` and four scripts).
-From 03e2436 to ba8b1a7 the commits change documents and run records, two
-make rules of the view check, and the model writer, which now leaves out
-bounds that end on an antenna diode (commit c3e958e; release 1.1 has none, so
-its models are unchanged). Among the commits between the two releases, 21464a1 put in fixes for items C1 and E1 of the
-design review and 60621a6 took them out again (see Open below). The commits
-after ba8b1a7 change the clock tree stage, the ECO, the clock report and
-`flow/backend.mk` for release 1.2, and no RTL.
+Release 1.1 gave chip integration timing models that agree with the block at
+its ports, with the layout of release 1.0. Release 1.2 changes the clock tree
+stage (`flow/cts.tcl`), the ECO (`flow/eco.tcl`, `flow/capture.tcl`), the
+clock report, the flow's last timing reading (`flow/final_timing.tcl`) and
+their make rules, and no RTL. A clean build of commit 42d9ce5, one commit
+before the release, passed both sign-off runs but failed the view check by
+33 ps on the ring outputs, and commit 6989eba put the entry buffer on the
+ring clock pin that cured it (run record, section 8).
 
 ## Status
 
@@ -79,36 +56,34 @@ derived in the Combiner Specification, section 11.1. From now on an RTL change
 needs a reason from a report, a review or a failing test, named in this file
 and in the run record. No RTL change has been made since.
 
-The figures below come from run `closure_clean`, the build of commit 456252f
-from an empty folder by `make signoff SIGNOFF_ARGS=--record`. Its database is
-identical with that of the earlier run `closure2`, and run `release_check`
-built the same commit on another machine with the same recorded figures
-(run record "Closure of the Frozen Design", section 7), so the flow repeats
-at its pinned 8 threads. Run `release_1_1` (commit 03e2436) rebuilt the same
-database once more, with the same recorded figures. The following table
-gives the targets against the measured results. Every row is from runs
-`closure_clean`, `release_check` and `release_1_1` unless it says otherwise.
+The figures below come from run `release_1_2_final`, the build of commit
+6989eba from an empty folder by `make signoff SIGNOFF_ARGS=--record`, and its
+`signoff run --release`. The flow repeats: the clean
+build of 42d9ce5 on this machine gave the global-route figures of run
+`ring_balance` and the sign-off figures of run `release_1_2_eco`, both built
+on another machine (run record "Clock Trees Between the Macros", section 8). The following table gives the targets against the measured results.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 7.52 ns at slow_1p08V_125C, 5 % OCV | met, worst +0.154 ns at maximum RC | sign-off |
-| Hold | met at slow and fast | met, +0.150 ns at slow and +0.072 ns at fast | sign-off |
+| Core clock, setup | 7.52 ns at slow_1p08V_125C, 5 % OCV | met, worst +0.163 ns at maximum RC | sign-off |
+| Hold | met at slow and fast | met, +0.261 ns at slow and +0.081 ns at fast | sign-off |
 | Samples per frame | exactly 240 | 240 | sign-off bench, `workload` |
 | Latency, slot counter to output | at most 11 cycles | 10 cycles | sign-off bench, `workload` |
 | Utilization | 48 % at RTL freeze | 47.996 % of the frozen core at the floorplan, 52.8 % routed | floorplan stage, sign-off |
 | Aspect ratio | 1:1 to 1.5:1 | 1.477 (core 1,992.48 x 1,349.46 um) | frozen outline |
 | Die area | at most 2,790,747 um2 | 2,790,746.8 um2 | sign-off goals |
-| Cells | about 30,000 (estimate), ceiling 60,000 | 30,162 logic cells against the 30,000 estimate, 36,045 with buffers and ties in synthesis, 40,522 placed | sign-off size |
+| Cells | about 30,000 (estimate), ceiling 60,000 | 30,162 logic cells against the 30,000 estimate, 36,045 with buffers and ties in synthesis, 40,395 routed | sign-off size, flow |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 0 router markers | sign-off routing |
-| Static IR drop | 3 % per rail | VDD 0.10 % (1.21 mV), VSS 0.21 % (2.51 mV) | sign-off ir |
+| Static IR drop | 3 % per rail | VDD 0.07 % (0.88 mV), VSS 0.10 % (1.15 mV) | sign-off ir |
 | Supply current density | kit's DC limits | worst ratio 0.41 (own check) | `make current-density` |
-| Clock skew at port registers | 0.5 ns (sign-off bar) | 0.383 ns on `core_clk` at slow | sign-off clocks |
-| Clock slew | 150 ps at typical (sign-off bar) | 134.2 ps worst of 3,971 register clock pins | sign-off clocks |
-| Power | none given | 53.8 mW on the workload (23.3 mW in the SRAMs) | sign-off power |
+| Clock skew at port registers | 0.5 ns (sign-off bar) | 0.149 ns on `core_clk` and 0.062 ns on `ring_clk` at slow | sign-off clocks |
+| Clock slew | 150 ps at typical (sign-off bar) | 75.0 ps worst of 3,971 register clock pins, 62.8 ps at the SRAM clock pins | sign-off clocks, clock report |
+| Clock nets round a macro | 0 (goal of release 1.2) | 0 of 1,855 | clock report |
+| Power | none given | 53.7 mW on the workload (23.3 mW in the SRAMs) | sign-off power |
 | Coverage and mutants | 90 % of lines and branches; mutant bars 85 % and 70 % | 100 % of lines, 99.3 % of branches; 93.3 % and 95 % of mutants caught | sign-off coverage and mutants |
-| DRC | no marker, kit's decks | 0 markers with the main decks, 0 markers in 862 rules with the extra decks (run `release_check`) | sign-off drc, `make extra-decks` |
+| DRC | no marker, kit's decks | 0 markers with the main decks, 0 markers in 862 rules with the extra decks (run `release_1_2_final`) | sign-off drc, `make extra-decks` |
 | LVS | clean | clean, SRAMs as black boxes | sign-off lvs |
-| Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.126 ns or more, crossbar slack 1.411 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
+| Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.271 ns or more, crossbar slack 1.369 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
 
 ## Closed and Open
 
@@ -135,16 +110,24 @@ Closed:
   shift through all eight chains and the four-state simulation (each also
   seen to fail on its planted fault), the floorplan check, supply current
   density, the clock report (insertion delay and skew at registers and SRAM
-  clock pins, clock slew at typical) and the bank path report. Flat timing
+  clock pins, clock slew at typical, and every clock net whose driver and a
+  load lie on opposite sides of a macro) and the bank path report. Flat timing
   across a hierarchy does not apply, since the block is one flat level.
 - The bank path report (`doc/bank_paths.rst`, generated from run
-  `release_check`).
+  `release_1_2_final`).
+- Clock trees built by channel between the macros (release 1.2): 0 of 1,855
+  clock nets round a macro, SRAM clock pins at a leaf's depth within 0.067 ns
+  of the register mean at slow, and a flow whose last reading of hold at fast
+  (+0.081 ns) agrees with sign-off within 1 ps. Design review items C1 and E1,
+  and the branch of `u_fifo.head_data[39]` round schedule macro 1, are closed
+  by it. The channel trees and the ring clock's entry buffer were reviewed by
+  a reviewer who had no part in them (Design Review, sections 7 to 9).
 - Hand-off timing models for each corner and mode that agree with the flat
-  block within 15 ps at every port (`make view-check`, run `release_1_1`),
+  block within 2 ps at every port (`make view-check`, run `release_1_2_final`),
   read by OpenROAD and Yosys, with `VDD` and `VSS` as supply pins, and an
   abstract that matches the GDS (`make lef-gds`, 0 differences). Each check
   is also seen to fail on its planted fault.
-- In the sign-off of run `closure_clean`: lock (in CI), design, size, bench,
+- In the sign-off of run `release_1_2_final`: lock (in CI), design, size, bench,
   coverage, mutants, structure, crossings, equivalence, RTL match, gate-level
   simulation, placement, macros, grid, routing, antenna, power, IR drop, DRC
   (the kit's main decks), LVS, corners, parasitics, slack (setup and hold in
@@ -155,39 +138,19 @@ Closed:
 
 Open:
 
-- Items C1 and E1 of the design review, and the latest port register
-  `u_fifo.head_data[39]` on a clock branch round schedule macro 1 (skew 0.500,
-  0.383 and 0.470 ns in runs `closure`, `closure_clean` and `review_fix`
-  against the 0.5 ns bar), hold for releases 1.0 and 1.1. The clock tree
-  stage of the candidate for release 1.2 removes them: schedule macro 0's
-  clock pin is 0.057 ns from the register mean with 56.8 ps of slew, the
-  worst port register is 0.154 ns from the mean, and the ECO's third round
-  reads the second round's extraction, so that the flow's last reading of
-  hold at fast (+0.080 ns) is within 2 ps of sign-off's (+0.082 ns), in run
-  `release_1_2`.
 - The block carries no metal fill, and the kit's density rules were not
   run on it. Fill and its check are left to the chip (Combiner Integration
   Notes, section 11).
-- The timing models give the outputs of the ring clock (`ring_out_*`,
-  `scan_out[7]`) up to 15 ps later than the flat block, within the view
-  check's 20 ps but on the optimistic side for the chip's hold checks of
-  those outputs. The ring clock pin drives 0.204 pF of wire before its first
-  buffers, which the chip's driver sees as one lumped load (Combiner
-  Integration Notes, section 10.2).
-- Release 1.2. The clock report (`make clock_report`, with planted cases in
-  `make clock_report-bad`) lists 76 clock nets round a macro on the database
-  of release 1.1 and 0 of 1,854 on that of run `release_1_2`. That candidate
-  failed `signoff run --release` on the capacitance of
-  `u_schedule.u_ram0.u_macro/A_DOUT[3]` (64.48 fF against 64 fF). With the
-  ECO fix of commit adc34e4, run `release_1_2_eco` had no electrical miss,
-  but it was resumed from the routed database of `release_1_2`, not built
-  from an empty folder. `make signoff SIGNOFF_ARGS=--record` has not run to
-  its end on either, so the figures are not recorded, and the view check, the
-  abstract against the layout and the gate-level simulations were not run on
-  them. The kit's extra DRC decks on the GDS of `release_1_2` had not ended.
-  Release 1.2 needs a clean build of main, `make signoff
-  SIGNOFF_ARGS=--record`, `signoff run --release` and the extra decks. Design review items L2, L4, L5
-  and L6 are open (Design Review, section 8).
+- Design review items L2 (the ECO repairs without parasitics on the nets it
+  changes), L4 (capture registers moved at one reach by two stages), L5 (a
+  late sub-tree moves up a gate that balanced siblings share) and L6 (the
+  tree stage holds `ring_clk` to the bar of `core_clk`) are open (Design
+  Review, section 8). None of them caused a miss in release 1.2.
+- The flow's own constraints leave `scan_en` free, so that shift paths get
+  hold repair, and the flow then reads scan enable paths at -1 to -2 ns of
+  setup that sign-off never times, since it holds `scan_en` in both modes.
+  The ECO judges setup with `scan_en` held at 0. Scan capture is not timed
+  at sign-off (Combiner Integration Notes, item O4).
 
 ## Tools
 
@@ -223,8 +186,9 @@ layout and the clock nets across a macro, each of these with its planted
 fault, and supply current density). `make signoff SIGNOFF_ARGS=--record` also writes the run's
 figures to `runs/signoff.csv`. Every stage writes its database to
 `build/flow/` and reruns only when the content of its inputs changes.
-`make extra-decks` runs the kit's extra DRC decks on the final GDS (over two
-hours, one thread per deck), `make bank_paths RUN=<run> COMMIT=<commit>` writes the
+`make extra-decks` runs the kit's extra DRC decks on the final GDS (51
+minutes in run `release_1_2_final`, over two hours on slower machines, one
+thread per deck), `make bank_paths RUN=<run> COMMIT=<commit>` writes the
 bank path report `doc/bank_paths.rst` from the bank report, `make
 view-check` reads the hand-off views as chip integration will, and `make
 layout-image-release` draws the picture above.
