@@ -2,8 +2,8 @@
 # backend.mk: clock tree, routing, views and sign-off
 # ==============================================================================
 
-.PHONY: cts groute droute eco eco2 eco3 finish final_timing gds views handoff clock_report clock_report-bad bank_report bank_paths \
-        extra-decks scan_shift four_state scan_shift-bad four_state-bad reports signoff
+.PHONY: cts groute decap droute eco eco2 eco3 finish final_timing gds views handoff clock_report clock_report-bad bank_report bank_paths \
+        extra-decks decap-evidence scan_shift four_state scan_shift-bad four_state-bad reports signoff
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -21,7 +21,8 @@ BACKEND_COMMON := $(STAGE_COMMON) flow/figures.tcl
 # stage holds its script, the common files and the stamp of the stage before.
 UPSTREAM_cts    = place
 UPSTREAM_groute = cts
-UPSTREAM_droute = groute
+UPSTREAM_decap  = groute
+UPSTREAM_droute = decap
 UPSTREAM_eco    = droute
 UPSTREAM_eco2   = eco
 UPSTREAM_eco3   = eco2
@@ -29,6 +30,7 @@ UPSTREAM_finish = eco3
 
 SCRIPTS_cts    = flow/cts.tcl flow/capture.tcl
 SCRIPTS_groute = flow/groute.tcl
+SCRIPTS_decap  = flow/decap.tcl
 SCRIPTS_droute = flow/droute.tcl
 SCRIPTS_eco    = flow/eco.tcl flow/capture.tcl flow/extract.tcl
 SCRIPTS_eco2   = flow/eco.tcl flow/capture.tcl flow/extract.tcl
@@ -39,7 +41,7 @@ define backend_stamp
 $(BUILD)/stamps/$(1): FORCE $(BUILD)/stamps/$(UPSTREAM_$(1))
 	$$(call stamp,$(1),$$(BACKEND_COMMON) $$(SCRIPTS_$(1)) $$(BUILD)/stamps/$$(UPSTREAM_$(1)),)
 endef
-$(foreach stage,cts groute droute eco eco2 eco3 finish,$(eval $(call backend_stamp,$(stage))))
+$(foreach stage,cts groute decap droute eco eco2 eco3 finish,$(eval $(call backend_stamp,$(stage))))
 
 # Run one OpenROAD stage script, keep its log and its run time in seconds.
 define run_stage
@@ -52,6 +54,7 @@ endef
 
 cts:    $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
+decap:  $(BUILD)/decap.odb
 droute: $(BUILD)/droute.odb
 eco:    $(BUILD)/eco.odb
 eco2:   $(BUILD)/eco2.odb
@@ -64,7 +67,10 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts | $(BUILD)/place.odb
 $(BUILD)/groute.odb: $(BUILD)/stamps/groute | $(BUILD)/cts.odb
 	$(call run_stage,groute,flow/groute.tcl)
 
-$(BUILD)/droute.odb: $(BUILD)/stamps/droute | $(BUILD)/groute.odb
+$(BUILD)/decap.odb: $(BUILD)/stamps/decap | $(BUILD)/groute.odb
+	$(call run_stage,decap,flow/decap.tcl)
+
+$(BUILD)/droute.odb: $(BUILD)/stamps/droute | $(BUILD)/decap.odb
 	$(call run_stage,droute,flow/droute.tcl)
 
 $(BUILD)/droute.spef: $(BUILD)/droute.odb flow/extract.tcl
@@ -117,20 +123,29 @@ $(BUILD)/final.figures: $(BUILD)/final_func.figures $(BUILD)/final_shift.figures
 # the file is made for the DEF's own folder.
 gds: $(BUILD)/final.gds
 
-$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt flow/backend.mk
+define klayout_tech
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(1) \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	              $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) \
-	  --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	  --reference-dir $(patsubst %/,%,$(dir $(1))) --map-files $(PLATFORM_DIR)/sg13g2.map
+endef
+
+# Stream a DEF to GDS: DEF, technology file, GDS, log.
+define stream_gds
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=combiner -rd in_def=$(1) \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" \
+	  -rd seal_file="" -rd out_file=$(3) -rd tech_file=$(2) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(4) 2>&1 || { grep -E "ERROR" $(4) ; exit 1 ; }
+	@! grep -q "\[ERROR\]" $(4)
+endef
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt flow/backend.mk
+	$(call klayout_tech,$@)
 
 $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=combiner -rd in_def=$(BUILD)/final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" \
-	  -rd seal_file="" -rd out_file=$(BUILD)/final.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { grep -E "ERROR" $(BUILD)/gds.log ; exit 1 ; }
-	@! grep -q "\[ERROR\]" $(BUILD)/gds.log
+	$(call stream_gds,$(BUILD)/final.def,$(BUILD)/klayout.lyt,$(BUILD)/final.tmp.gds,$(BUILD)/gds.log)
 	mv $(BUILD)/final.tmp.gds $@
 
 # ------------------------------------------------------------------------------
@@ -377,6 +392,34 @@ extra-decks: $(BUILD)/final.gds
 	  signoff/combiner.toml > $(BUILD)/combiner_extra.toml
 	grep -q '^extra_rules = true' $(BUILD)/combiner_extra.toml
 	signoff run $(BUILD)/combiner_extra.toml --only drc --out $(EXTRA_DECKS_OUT)
+
+# ------------------------------------------------------------------------------
+# Decap evidence
+# ------------------------------------------------------------------------------
+# The platform's fill, decap cells included, placed after routing on a copy of
+# a routed database (EVIDENCE_FROM, by default this build's final one), then
+# sign-off's routing and DRC groups and the extra decks on it. Markers are
+# expected here, so the verdicts do not stop the target: the run record
+# "Decoupling and Switching Current" keeps what they found.
+EVIDENCE_FROM ?= $(BUILD)/final.odb
+EVIDENCE      := $(BUILD)/evidence
+
+decap-evidence:
+	rm -rf $(EVIDENCE) && mkdir -p $(EVIDENCE)
+	cp $(EVIDENCE_FROM) $(EVIDENCE)/routed.odb
+	$(FLOW_ENV) EVIDENCE_DIR=$(abspath $(EVIDENCE)) $(OPENROAD) -log $(EVIDENCE)/fill.log scripts/decap_evidence.tcl > /dev/null
+	$(call klayout_tech,$(EVIDENCE)/klayout.lyt)
+	$(call stream_gds,$(EVIDENCE)/final.def,$(EVIDENCE)/klayout.lyt,$(EVIDENCE)/final.gds,$(EVIDENCE)/gds.log)
+	sed -e 's|^odb *=.*|odb   = "$(EVIDENCE)/final.odb"|' -e 's|^gds *=.*|gds   = "$(EVIDENCE)/final.gds"|' \
+	  -e '1i name = "combiner"' signoff/combiner.toml > $(EVIDENCE)/combiner.toml
+	sed -e 's/^extra_rules *= *false/extra_rules = true/' $(EVIDENCE)/combiner.toml > $(EVIDENCE)/combiner_extra.toml
+	grep -q '^extra_rules = true' $(EVIDENCE)/combiner_extra.toml
+	signoff run $(EVIDENCE)/combiner.toml --only routing,drc -j $(THREADS) --out build/signoff/evidence \
+	  > $(EVIDENCE)/signoff.log 2>&1 & \
+	signoff run $(EVIDENCE)/combiner_extra.toml --only drc --out build/signoff/evidence_extra \
+	  > $(EVIDENCE)/signoff_extra.log 2>&1 & \
+	wait
+	tail -n 3 $(EVIDENCE)/signoff.log $(EVIDENCE)/signoff_extra.log
 
 # ------------------------------------------------------------------------------
 # Sign-off

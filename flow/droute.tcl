@@ -4,10 +4,10 @@
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
-read_stage groute
+read_stage decap
 set_propagated_clock [all_clocks]
 
-if {![grt::have_routes]} { error "groute.odb holds no global routes" }
+if {![grt::have_routes]} { error "decap.odb holds no global routes" }
 set_thread_count $::env(THREADS)
 
 # ------------------------------------------------------------------------------

@@ -197,6 +197,7 @@ if {![llength $left]} {
   # Nothing to mend: the routed database passes on unchanged, so the
   # router's own patches stay in it.
   file copy -force $build/$from.odb $build/$to.odb
+  close [open $build/${to}_decap_taken.txt w]
   stage_figures $to
   exit
 }
@@ -292,6 +293,23 @@ if {"setup" in $left} {
 }
 if {"hold" in $left} { repair_timing -hold -hold_margin $eco_hold_margin -verbose }
 
+# ------------------------------------------------------------------------------
+# Decap cells in the way
+# ------------------------------------------------------------------------------
+# The ECO takes decap sites where it must. Legalization treats decap cells as
+# fixed, and with them in place 41 hold buffers beside the SRAM pins found no
+# site in the first trial. So every decap cell is lifted for legalization and
+# put back where it stood, unless a legalized cell now overlaps it. Those put
+# back stand where the router saw them. The sites taken and left free are
+# filled again at the finish.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set decaps {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+  lappend decaps [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+  odb::dbInst_destroy $inst
+}
+
 set unlocked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -304,6 +322,40 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $unlocked { $inst setPlacementStatus PLACED }
+
+# Each row holds its cells as sorted spans, which do not overlap once legal.
+set row_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend row_spans [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax]]
+}
+dict for {index spans} $row_spans {
+  dict set row_spans $index [lsort -integer -index 0 $spans]
+}
+
+set taken_file [open $build/${to}_decap_taken.txt w]
+set taken 0
+foreach decap $decaps {
+  lassign $decap name master orient x y
+  set x_max [expr {$x + [$master getWidth]}]
+  set index [expr {$y / $row_height}]
+  set spans [expr {[dict exists $row_spans $index] ? [dict get $row_spans $index] : {}}]
+  set last [lsearch -integer -index 0 -sorted -bisect $spans [expr {$x_max - 1}]]
+  if {$last >= 0 && [lindex $spans $last 1] > $x} {
+    puts $taken_file [format "%s %s %.2f %.2f" $name [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr taken
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+close $taken_file
+global_connect
+puts "decap cells taken: $taken of [llength $decaps]"
+check_placement -verbose
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
 set touched {}
