@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=align",
-      "+test=rejects"
+      "+test=rejects",
+      "+test=peak"
     ],
     "timescale": "1ns/1ps"
   },

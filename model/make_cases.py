@@ -189,6 +189,38 @@ def workload():
     return b
 
 
+def peak():
+    """Every term of every traffic slot enabled, full-scale data, weights whose signs alternate."""
+    b = Builder("peak", 34 * 1024, 1313)
+    pulse = 40
+    b.frames(pulse)
+    base = slot0(pulse)
+    for u, phase in enumerate([7, 58, 121, 180, 243]):
+        b.stream(u, base + phase)
+    rng = b.random
+
+    # Magnitudes of 1024 to 2047 keep the top bits of every weight set, and the
+    # sign flips from one slot to the next and between terms and parts, so
+    # that the multiplier operands change in nearly every bit. Shifts 3 and 4
+    # keep the sum of five full-scale products clear of saturation.
+    def weight(sign):
+        return sign * rng.randrange(1024, 2048)
+
+    entries = []
+    for s in range(240):
+        terms = []
+        for k, source in enumerate(rng.sample(range(5), b.terms)):
+            sign = -1 if (s + k) % 2 else 1
+            terms.append(Term(source, rng.randrange(256), weight(sign), weight(-sign)))
+        entries.append((s, Entry(terms, 3 + s % 2)))
+    rng.shuffle(entries)
+    m = b.table(ring_cycle_of(base + FRAME + 40), entries)
+    b.register(m, ADDR_CTRL, 1, "enable")
+    b.stim.figures = True
+    b.stim.sustained = (b.applied_by + 10, b.stim.core_cycles)
+    return b
+
+
 def arithmetic():
     """Rounding at exact halves, saturation at both ends, disabled terms, rejection."""
     b = Builder("arith", 8 * 1024, 202)
@@ -773,6 +805,7 @@ BUILDERS = {
     "ring_reset": ring_reset,
     "align": alignment,
     "rejects": rejects,
+    "peak": peak,
     "terms3": terms(3),
     "terms4": terms(4),
     "terms5": terms(5),
