@@ -426,9 +426,14 @@ decap-evidence:
 # ------------------------------------------------------------------------------
 # Everything is built from the checkout first. Each own check and the sign-off
 # run are all attempted, and the target fails if any of them failed. The
-# current-density check reads the currents of the sign-off run's ir check.
+# current-density check reads the currents of the sign-off run's ir check, and
+# again those of the reading at the fast corner on the peak case.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+
+# Supply readings in the traffic window, each with its decap budget; the
+# fast corner on the peak case draws the most current.
+SUPPLY_READINGS := typ_1p20V_25C:workload typ_1p20V_25C:peak fast_1p32V_m40C:workload fast_1p32V_m40C:peak
 
 signoff: $(BUILD)/final.gds handoff
 	@status=0 ; \
@@ -438,4 +443,14 @@ signoff: $(BUILD)/final.gds handoff
 	done ; \
 	signoff run signoff/combiner.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1 ; \
 	$(MAKE) --no-print-directory current-density CURRENT_RUN=$(SIGNOFF_OUT) || { echo "FAILED: current-density" ; status=1 ; } ; \
+	for reading in $(SUPPLY_READINGS) ; do \
+	  corner=$${reading%:*} ; workload=$${reading#*:} ; \
+	  $(MAKE) --no-print-directory supply-reading SUPPLY_CORNER=$$corner SUPPLY_WORKLOAD=$$workload || \
+	    { echo "FAILED: supply-reading $$reading" ; status=1 ; continue ; } ; \
+	  $(MAKE) --no-print-directory decap-budget SUPPLY_CORNER=$$corner SUPPLY_WORKLOAD=$$workload || \
+	    { echo "FAILED: decap-budget $$reading" ; status=1 ; } ; \
+	done ; \
+	$(MAKE) --no-print-directory current-density CURRENT_RUN=build/signoff/supply_fast_1p32V_m40C_peak || \
+	  { echo "FAILED: current-density at fast_1p32V_m40C on peak" ; status=1 ; } ; \
+	$(MAKE) --no-print-directory decap-budget-bad || { echo "FAILED: decap-budget-bad" ; status=1 ; } ; \
 	exit $$status

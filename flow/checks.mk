@@ -85,11 +85,12 @@ $(DECAP_PLACEMENT): $(BUILD)/final.odb scripts/decap_placement.tcl
 	$(FLOW_ENV) PLACEMENT_STAGE=final PLACEMENT_OUT=$@ $(OPENROAD) -log $(BUILD)/decap_placement.log \
 	  scripts/decap_placement.tcl > /dev/null 2>&1 || { grep -E "^(Error|\[ERROR)" $(BUILD)/decap_placement.log ; exit 1 ; }
 
-# DECAP_BUDGET is the largest droop estimate of a bin, in mV or as a percent
-# of the supply (DECAP_BUDGET=5%). The reading is that of supply-reading at
+# The largest droop estimate of a bin is 5 % of the corner's supply (Combiner
+# Specification, section 11.4). The reading is that of supply-reading at
 # SUPPLY_CORNER and SUPPLY_WORKLOAD.
+DECAP_BUDGET ?= 5%
+
 decap-budget: $(DECAP_PLACEMENT)
-	@test -n "$(DECAP_BUDGET)" || { echo "decap-budget: give DECAP_BUDGET=<mV> or DECAP_BUDGET=<percent>%" ; exit 1 ; }
 	$(DECAP_CHECK) --budget $(DECAP_BUDGET) --power $(DECAP_RUN)/power/instances.tsv --placement $(DECAP_PLACEMENT)
 
 # The check must pass on the reading with decap planted in every bin on top of
