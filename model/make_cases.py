@@ -157,14 +157,20 @@ def slot0(first_frame, k=0):
 # Runs
 # ------------------------------------------------------------------------------
 
-def workload():
-    """All uplinks busy, every traffic slot with every term enabled, multicast."""
-    b = Builder("workload", 34 * 1024, 101)
+def busy(name, seed, phases):
+    """A run of 34 Ki cycles with every uplink streaming, each at its phase."""
+    b = Builder(name, 34 * 1024, seed)
     pulse = 40
     b.frames(pulse)
     base = slot0(pulse)
-    for u, phase in enumerate([3, 61, 130, 197, 250]):
+    for u, phase in enumerate(phases):
         b.stream(u, base + phase)
+    return b, base
+
+
+def workload():
+    """All uplinks busy, every traffic slot with every term enabled, multicast."""
+    b, base = busy("workload", 101, [3, 61, 130, 197, 250])
     rng = b.random
     entries = []
     for s in range(240):
@@ -191,12 +197,7 @@ def workload():
 
 def peak():
     """Every term of every traffic slot enabled, full-scale data, weights whose signs alternate."""
-    b = Builder("peak", 34 * 1024, 1313)
-    pulse = 40
-    b.frames(pulse)
-    base = slot0(pulse)
-    for u, phase in enumerate([7, 58, 121, 180, 243]):
-        b.stream(u, base + phase)
+    b, base = busy("peak", 1313, [7, 58, 121, 180, 243])
     rng = b.random
 
     # Magnitudes of 1024 to 2047 keep the top bits of every weight set, and the
