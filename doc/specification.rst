@@ -557,6 +557,19 @@ Metal5          horizontal  2.0           45.36       over the SRAMs only, ``VSS
 TopMetal1       vertical    6.0           100.8       supply pins, ``VSS`` 50.4 um east of ``VDD``
 ==============  ==========  ============  ==========  ==========================================
 
+The rows' free sites hold the kit's decap cells between the rails. A decap
+stage after global routing (``flow/decap.tcl``) fills every gap of four sites
+or more with ``sg13g2_decap_8`` (seven sites) and then ``sg13g2_decap_4``
+(four sites), so that the detailed router sees their Metal1 shapes. The
+partial placement blockages at the channel mouths are removed first, since
+they serve only the global placer. The ECO lifts the decap cells for
+legalization and puts back every one that no legalized cell overlaps. The
+finish fills the sites that the ECO left free with the platform's decap and
+plain fill, after routing, which on release 1.2 left no DRC marker (run record
+"Decoupling and Switching Current", section 2). Plain filler takes the gaps of
+up to three sites and what is left of a wider gap after its decap cells.
+Section 11.4 gives the capacitance and the droop budget.
+
 11. Sizes and Margins
 =====================
 
@@ -680,16 +693,55 @@ corner) are expected before each driven macro input. At ``TERMS`` = 5 there are
 -------------------
 
 The specification's limit is 3% of the 1.2 V supply, that is 36 mV, on each of
-``VDD`` and ``VSS``. The drop is counted from the TopMetal1 supply pins, with
-the activity of the sustained workload. The drop in the chip's grid above those
-pins is outside this figure.
+``VDD`` and ``VSS``. The drop is counted from the TopMetal1 supply pins. Sign-off
+reads it with the activity of the sustained workload over its whole run, of
+which 31,284 of 34,816 cycles load the table with the output disabled, and the
+project reads it again in the traffic window of that run and of the peak
+case, at typ_1p20V_25C and fast_1p32V_m40C. The drop in the chip's grid above
+those pins is outside this figure.
 
 As built in run ``release_1_2_final``, the worst static drop is 0.07 %
 (0.88 mV) on ``VDD`` and 0.10 % (1.15 mV) on ``VSS``, with the activity of the
 sustained workload. The workload draws 53.7 mW at typ_1p20V_25C, 23.3 mW of it
 in the SRAMs and 15.8 mW in the clock trees.
 
-11.4 Latency
+11.4 Decoupling and supply droop
+--------------------------------
+
+Every gap of four sites or more in the rows holds one of the kit's decap
+cells, placed before detailed routing (section 10). The capacitance of each
+cell between ``VDD`` and ``VSS`` was read by an AC analysis of the kit's
+netlist with the kit's device models (``scripts/decap_capacitance.sh``). The
+following table gives it.
+
+==================  ==========  ===============  =================
+Cell                Width (um)  typ_1p20V_25C    fast_1p32V_m40C
+==================  ==========  ===============  =================
+``sg13g2_decap_8``  3.36        35.47 fF         36.87 fF
+``sg13g2_decap_4``  1.92        17.92 fF         18.62 fF
+==================  ==========  ===============  =================
+
+The droop is estimated for each square of 100.8 um, one TopMetal1 pitch, in
+which the rails run between two via stacks of each net. The estimate is the
+charge that the square's standard cells draw in one core cycle (their power
+times 7.52 ns over the supply) divided by the decap capacitance in the square.
+It overstates the droop, because it takes the whole charge from the decap
+cells and none from the cells' own capacitance or from the grid during the
+cycle, although it uses the mean charge of a cycle over the window read,
+which includes the 16 idle slots of each frame. The SRAMs' charge is listed
+for each macro and is not counted in the squares.
+
+The budget for this estimate is 5 % of the corner's supply, 60 mV at
+typ_1p20V_25C and 66 mV at fast_1p32V_m40C. Timing is signed off at the slow
+corner's 1.08 V, 10 % under the nominal supply, so the supply at every cell
+must stay above it. The static drop from the chip's supply pads to the cells
+takes up to 3 % (section 11.3) and the droop up to 5 %, which leaves 2 % for
+the chip's regulator and package. Like the static limit, the budget is a share
+of the supply of the corner read. The estimate is read in the traffic window
+of the sustained workload, where every slot is computed, and of the peak
+case, at both corners.
+
+11.5 Latency
 ------------
 
 The latency from the slot counter to the registered output is 10 core cycles

@@ -93,10 +93,19 @@ DECAP_BUDGET ?= 5%
 decap-budget: $(DECAP_PLACEMENT)
 	$(DECAP_CHECK) --budget $(DECAP_BUDGET) --power $(DECAP_RUN)/power/instances.tsv --placement $(DECAP_PLACEMENT)
 
+# Two bins worked by hand: each holds ten sg13g2_decap_8 (0.3547 pF at
+# typ_1p20V_25C) and one cell drawing 3.5659 uW or 3.2263 uW, that is
+# 0.022346 pC or 0.020218 pC in a cycle of 7.52 ns at 1.2 V, so 63.0 mV and
+# 57.0 mV.
+DECAP_NUMBERS := python3 scripts/decap_budget.py --corner typ_1p20V_25C --period 7.52 --bin 100.8 --x-offset 0 \
+                 --power tests/cases/decap_budget_numbers.instances.tsv \
+                 --placement tests/cases/decap_budget_numbers.placement.tsv
+
 # The check must pass on the reading with decap planted in every bin on top of
 # the layout's own, fail on the busiest bin alone once its decap is taken
-# out, and fail on a placement record cut short and on a missing reading. The
-# planted budget of 3 % only sets how much decap is planted.
+# out, fail on a placement record cut short and on a missing reading, and give
+# the hand-worked figures of the two bins above. The planted budget of 3 %
+# only sets how much decap is planted.
 decap-budget-bad: $(DECAP_PLACEMENT)
 	rm -rf $(DECAP_BAD)
 	python3 tests/cases/decap_budget_plant.py $(DECAP_ARGS) --budget 3% --power $(DECAP_RUN)/power/instances.tsv \
@@ -114,5 +123,10 @@ decap-budget-bad: $(DECAP_PLACEMENT)
 	$(DECAP_CHECK) --budget 3% --power $(DECAP_BAD)/missing/instances.tsv --placement $(DECAP_BAD)/good/placement.tsv \
 	  > $(DECAP_BAD)/missing.log 2>&1 && exit 1 || test $$? -eq 1
 	grep -q "^FAIL: cannot read the power reading" $(DECAP_BAD)/missing.log
+	$(DECAP_NUMBERS) --budget 64 > $(DECAP_BAD)/numbers_64.log 2>&1 || { cat $(DECAP_BAD)/numbers_64.log ; exit 1 ; }
+	grep -q "^PASS: worst bin 63.0 mV within 64.0 mV" $(DECAP_BAD)/numbers_64.log
+	$(DECAP_NUMBERS) --budget 62 > $(DECAP_BAD)/numbers_62.log 2>&1 && exit 1 || test $$? -eq 1
+	grep -q "^FAIL bin (0, 0): droop 63.0 mV against 62.0 mV" $(DECAP_BAD)/numbers_62.log
+	grep -q "^FAIL: 1 of 2 bins exceed 62.0 mV" $(DECAP_BAD)/numbers_62.log
 	@echo "decap-budget-bad: the check passed with planted decap and failed on $$(cat $(DECAP_BAD)/bad/bin.txt)" \
-	  "without it, on the cut record and on the missing reading, as it must"
+	  "without it, on the cut record, on the missing reading and on the hand-worked bin, as it must"
