@@ -378,3 +378,72 @@ entry buffer's input. Setup and hold after the tree stage are identical in
 both runs. No script looks the new cells up by name, since ``insert_buffer``
 appends a number to the names given. Every shift item of sign-off, the shift
 view checks and the scan shift simulation pass.
+
+10. Review of the Decap Stage and the Droop Budget
+==================================================
+
+The decap stage, the ECO's handling of decap cells, the finish's fill, the
+supply readings and the droop budget (Combiner Specification, sections 10
+and 11.4) were reviewed by a reviewer who had no part in them, from the
+requirements, the specification and the flow scripts. The reviewer probed the
+scripts with small inputs of its own and read copies of the databases of run
+``decap_trial``, and ran no sign-off. The following table gives the faults
+found.
+
+====  ==================================================  =========  ============================================  ==================================================
+No.   Failing case                                        Severity   Fix                                           Covered by
+====  ==================================================  =========  ============================================  ==================================================
+D1    The droop budget cannot be met. At fast on the      serious    None in the frozen outline. The miss is       ``make decap-budget`` of run ``release_1_3``; run
+      peak case the cells draw 545.0 pC a cycle against              listed in ``signoff/pending`` and in the      record "Decoupling and Switching Current",
+      the 3.209 nF of all decap, 170 mV over the core                integration notes, item O2, with its          section 4
+      as a whole (run ``release_1_3``), and no square                figures.
+      can be below that ratio. A square of 100.8 um
+      tiled wholly with ``sg13g2_decap_8`` would still
+      give 274 mV in the worst square, against 66 mV.
+D2    ``decap-budget-bad`` only saw a square without      moderate   Two squares worked by hand (63.0 and          ``make decap-budget-bad``
+      decap fail. With the factor of 1,000 removed from              57.0 mV) in ``tests/cases``, read against
+      the droop, the check passed a square of 2,827 mV               62 and 64 mV.
+      as 2.8 mV, and the target still passed.
+D3    The run record cited by the flow and the            moderate   The run record is committed, and the          this landing
+      specification was not committed, and the                       integration notes, section 4.2, rewritten
+      integration notes still said that decap cells                  from run ``decap_evidence``.
+      break rule M1.b.
+D4    The budget's reasoning did not name the chip's      minor      Specification, section 11.4: the 3 % is       specification, section 11.4
+      grid, and 66 mV at fast is 5.5 % of the nominal                counted from the chip's pads, and the budget
+      supply. The estimate was called an upper bound,                is a share of the corner's supply, as the
+      although it uses the mean charge of a cycle.                   static limit is. The bound is reworded.
+D5    Section 11.3 called the whole run's figures those   minor      Specification, section 11.3, names the        specification, section 11.3
+      of the sustained workload, though 31,284 of its                whole run and the traffic window.
+      34,816 cycles load the table.
+D6    The ``peak`` case was called the highest            minor      Reworded as every term active. Its data       ``tb/README.rst``; run record, section 5
+      switching activity. Its samples toggle each bit                toggles as the workload's, so it adds 1.2 %
+      with probability one half, as the workload's do.               of power.
+D7    The finish prints the place of a wide plain-fill    minor      Not fixed in release 1.3, whose finish found  the finish log of run ``release_1_3``
+      run at the cell after it, or at x = 0 for a run                no such run, so nothing was printed. To be
+      that ends a row.                                               mended before the next build.
+D8    ``pin_access`` in the decap stage repeats what      minor      Not fixed in release 1.3. The call costs      ``flow/decap.tcl``
+      detailed routing does itself, and the stage                    73 s and every blockage of this floorplan
+      removes every placement blockage, not only the                 is a partial one. To be mended before the
+      partial ones its comment names.                                next build.
+D9    The specification's sections 10 and 11.4 were not   minor      Committed with the checks (commit 5dd2ac2),   specification, sections 10 and 11.4
+      committed when ``flow/checks.mk`` cited them, and              and the sentence on plain filler names the
+      plain filler also takes the remainder of wide                  remainders.
+      gaps, 17,540 sites of 28,200.
+====  ==================================================  =========  ============================================  ==================================================
+
+The review also worked through the following cases, and they held. Every
+decap cell of the decap stage is firm, on the site grid inside its row, in the
+row's orientation and tied to ``VDD`` and ``VSS``, and a scan of site
+occupancy found no site taken twice and no free run of four sites or more.
+The gap arithmetic holds for a cursor off the site grid and for cells that
+overhang a row end. The ECO's overlap test matched a brute-force test in
+20,000 random trials and at an empty row, a row's first site and abutting
+cells, and each of the 262 decap cells that the first round took is
+overlapped by a legalized cell. ``final.v`` holds no physical-only cell, and
+the LVS netlist keeps every instance. The charge arithmetic, the squares'
+origin at the first ``VDD`` strap and the six capacitance figures were
+reproduced, and blank, short, non-numeric and NaN lines fail the budget
+script. Each supply reading names its corner and run, and a failed reading
+skips its budget and fails the sign-off target. The reviewer did not check
+DRC, LVS or density, the class figures of the decap stage, diode room for
+``repair_antennas`` beside the decap, or any slow-corner reading.

@@ -150,41 +150,81 @@ continuous over the core height.
 The block's drop in section 4.3 takes every TopMetal1 strap as an ideal supply
 along its whole length. The drop along a strap between the chip's TopVia2
 crossings therefore belongs to the chip's share. With the current spread evenly
-over the 20 straps of each net (about 2.24 mA a strap, run
-``release_1_2_final``) and the kit's 0.021 ohm per square, a strap fed only at its two ends drops about
-1.3 mV at its middle (estimate).
+over the 20 straps of each net (about 6.4 mA a strap at fast_1p32V_m40C on the
+peak case, run ``release_1_3``) and the kit's 0.021 ohm per square, a strap
+fed only at its two ends drops about 3.6 mV at its middle (estimate).
 
-The block holds no decoupling cells. Only plain filler is placed, because the
-kit's decap cells break rule M1.b beside some cells. Dynamic drop has not been
-analysed (section 11).
+From release 1.3 the block holds the kit's decap cells in its free sites
+(section 4.4). Earlier releases placed plain filler only, and these notes
+said that the kit's decap cells break rule M1.b beside some cells. That did
+not hold: the platform's decap fill placed after routing on the layout of
+release 1.2 left no marker with the router's checker, the main decks or the
+extra decks (run record "Decoupling and Switching Current", section 2).
 
 4.3 Static IR drop and supply current
 -------------------------------------
 
 The specification's limit is 3 % of the 1.2 V supply, that is 36 mV, on each
-rail. It is counted from the TopMetal1 straps with the activity of the
-testbench's sustained workload (Combiner Specification, section 11.3). The
-following table gives the figures of run ``release_1_2_final``.
+rail. It is counted from the TopMetal1 straps (Combiner Specification,
+section 11.3). Sign-off reads it with the activity of the testbench's
+sustained workload over its whole run, of which 31,284 of 34,816 cycles load
+the table with the output disabled. The project reads it again in the
+traffic window of that run (its last 3,531 cycles, in which every traffic slot
+is computed) and on the peak case, which enables every term, at
+typ_1p20V_25C and at fast_1p32V_m40C. The following table gives the figures
+of run ``release_1_3``, the first row being sign-off's own. The drops are the
+worst static drops on each rail. The fast corner on the peak case draws the
+most current.
 
-======================================================  ==================  ==================
-Figure                                                  ``VDD``             ``VSS``
-======================================================  ==================  ==================
-Worst static IR drop                                    0.88 mV (0.07 %)    1.15 mV (0.10 %)
-Supply current on the workload, typ_1p20V_25C           44.78 mA            44.78 mA
-======================================================  ==================  ==================
+===================================================  ==========  ============  ============  ============
+Reading                                              Power (mW)  Current (mA)  ``VDD`` (mV)  ``VSS`` (mV)
+===================================================  ==========  ============  ============  ============
+typ_1p20V_25C, sustained workload, whole run         53.80       44.83         1.03          0.67
+typ_1p20V_25C, sustained workload, traffic window    132.40      110.33        1.64          1.17
+typ_1p20V_25C, peak case, traffic window             133.93      111.61        1.64          1.17
+fast_1p32V_m40C, sustained workload, traffic window  166.06      125.80        1.84          1.31
+fast_1p32V_m40C, peak case, traffic window           167.91      127.20        1.83          1.32
+===================================================  ==========  ============  ============  ============
 
-The current is the workload's power of 53.74 mW in mode ``func`` at
-typ_1p20V_25C (23.28 mW of it in the SRAMs) drawn at 1.2 V, and it all enters
-through the TopMetal1 straps. The project's current-density check put the worst
-supply segment of either net at 0.41 of the kit's DC limit (run
-``release_1_2_final``).
+The current all enters through the TopMetal1 straps. In the traffic window at
+typ_1p20V_25C the SRAMs draw 56.04 mW of the 132.40 mW (42 %). The project's
+current-density check put the worst supply segment of either net at 0.41 of
+the kit's DC limit on sign-off's whole-run reading, and at 0.79 at the fast
+corner on the peak case, on a bank's Metal4 supply pin, which the
+check takes at the LEF's minimum width, so the ratio is overstated there.
 
 The drops of the chip and the block add. The block was closed to the whole 3 %
 at its own straps. If the processor keeps one 3 % budget from its supply pads
-to the cells, the figures above leave 35.1 mV on ``VDD`` and 34.9 mV on ``VSS``
-for the chip's grid down to the TopMetal1 straps (run ``release_1_2_final``).
-No share of the 3 % has yet been set for the block. Any share of at least
-0.10 % (1.15 mV) on each rail is met by run ``release_1_2_final``.
+to the cells, the worst figure above leaves 34.2 mV of the 36 mV for the
+chip's grid down to the TopMetal1 straps. No share of the 3 % has yet been set for the block.
+Any share of at least 1.83 mV on each rail is met by run ``release_1_3``.
+
+4.4 Decoupling and switching charge
+-----------------------------------
+
+Every gap of four sites or more in the rows holds a decap cell, 83,281
+``sg13g2_decap_8`` and 7,412 ``sg13g2_decap_4`` in run ``release_1_3``, so
+95.6 % of the free sites hold decap and plain filler takes the rest. Their
+capacitance between ``VDD`` and ``VSS`` is 3.09 nF at typ_1p20V_25C and 3.21
+nF at fast_1p32V_m40C (Combiner Specification, section 11.4). The SRAMs' own
+decoupling is not known.
+
+The block's standard cells draw 478.5 pC in one core cycle in the traffic
+window at typ_1p20V_25C, and 545.0 pC at fast_1p32V_m40C on the peak case,
+and the SRAMs 351 pC and 412 pC. Taken from the decap alone, one cycle's
+charge would drop the supply by 155 mV and 170 mV over the block
+as a whole, against the specification's budget of 5 % of the supply (60 mV
+and 66 mV), and by more in 152 of the 235 squares of 100.8 um, most of all in
+the bank channels and at the west edge of the spine, where the free sites are
+few. That estimate counts neither the cells' own capacitance
+nor the current that the grid and the chip deliver during the cycle, and the
+flow has no dynamic drop analysis, so the real droop is not known. The block
+cannot hold one cycle's charge within the budget by its own decap, since
+that would take about 8.3 nF, 2.6 times what the free sites hold.
+The chip's supply network and its own decoupling must therefore deliver most
+of the block's charge within the cycle (item O2). The run record
+"Decoupling and Switching Current", section 4, gives the figures of each
+square and SRAM.
 
 5. Clocks
 =========
@@ -578,14 +618,17 @@ routes over the block on TopMetal2 only (section 3.3).
 ============================
 
 The following table lists what is open or estimated at run
-``release_1_2_final``.
+``release_1_3``.
 
 ====  ==================================================================  ==================================================
 No.   Item                                                                State
 ====  ==================================================================  ==================================================
 O1    Share of the 3 % static IR drop between the chip and the block      to be set by chip integration
-O2    Supply current at typ_1p20V_25C on one workload only, no dynamic    open
-      drop analysis, no decoupling cells in the block
+O2    The decap cells that fit in the outline (3.09 nF) cannot hold one   open, the chip's supply network and decoupling
+      core cycle's charge within the specification's droop budget of      must deliver most of the charge (section 4.4);
+      5 %: at fast on the peak case the cells draw 545.0 pC a cycle       listed in ``signoff/pending``
+      against 3.21 nF, 170 mV over the core, and 152 of 235 squares
+      exceed the budget. No dynamic drop analysis was run.
 O3    Ring position of each polarization                                  to be set by chip integration
 O4    Scan capture (``test_mode`` 1, ``scan_en`` 0) not timed at          open
       sign-off, no test patterns, no SRAM BIST access
@@ -599,13 +642,17 @@ O6    Closed in release 1.2. Schedule macro 0's clock net ran round       closed
 O7    Closed in release 1.2. The latest port register,                    closed, 0.149 ns against the 0.5 ns bar
       ``u_fifo.head_data[39]``, sat on a clock branch round schedule
       macro 1 (releases 1.0 and 1.1)
-O8    The block carries no metal fill, and the kit's density rules were   to be filled and checked at chip level
-      not run on it
+O8    The block carries no metal fill. The kit's density rules, run       to be filled and checked at chip level
+      outside sign-off on the layout of release 1.3 (run
+      ``decap_trial``, whose DEF is the same), fail on the density of
+      Metal2 to Metal5, TopMetal1 and TopMetal2. With the decap cells
+      the Activ and Metal1 density rules pass, which failed on release
+      1.2
 E1    Maximum and minimum RC scaled from the nominal extraction           estimate
 E2    Hold at the fast corner uses SRAM views at fast_1p32V_m55C          estimate
       (Combiner Specification, section 6.1)
 E3    Supply current and power rest on the activity of the testbench's    estimate
-      sustained workload
+      sustained workload and of the peak case
 E4    Drop along a TopMetal1 strap between TopVia2 crossings              estimate (section 4.2)
 E5    Internal margins of the Combiner Specification, section 11.2        estimate
 ====  ==================================================================  ==================================================

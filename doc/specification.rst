@@ -700,10 +700,12 @@ project reads it again in the traffic window of that run and of the peak
 case, at typ_1p20V_25C and fast_1p32V_m40C. The drop in the chip's grid above
 those pins is outside this figure.
 
-As built in run ``release_1_2_final``, the worst static drop is 0.07 %
-(0.88 mV) on ``VDD`` and 0.10 % (1.15 mV) on ``VSS``, with the activity of the
-sustained workload. The workload draws 53.7 mW at typ_1p20V_25C, 23.3 mW of it
-in the SRAMs and 15.8 mW in the clock trees.
+As built in run ``release_1_3``, the worst static drop over the whole run is
+0.09 % (1.03 mV) on ``VDD`` and 0.06 % (0.67 mV) on ``VSS``. The whole run
+draws 53.8 mW at typ_1p20V_25C, 23.3 mW of it in the SRAMs and 15.8 mW in the
+clock trees, and its traffic window 132.4 mW. The most current is drawn at
+fast_1p32V_m40C on the peak case, 167.9 mW, with a worst drop of 0.14 %
+(1.83 mV) on ``VDD`` and 0.10 % (1.32 mV) on ``VSS``.
 
 11.4 Decoupling and supply droop
 --------------------------------
@@ -740,6 +742,16 @@ the chip's regulator and package. Like the static limit, the budget is a share
 of the supply of the corner read. The estimate is read in the traffic window
 of the sustained workload, where every slot is computed, and of the peak
 case, at both corners.
+
+As built in run ``release_1_3``, the rows hold 83,281 ``sg13g2_decap_8`` and
+7,412 ``sg13g2_decap_4``, 3.087 nF at typ_1p20V_25C and 3.209 nF at
+fast_1p32V_m40C in 95.6 % of the free sites. The budget is not met. The cells
+draw 478.5 pC a cycle at typ_1p20V_25C on the workload and 545.0 pC at
+fast_1p32V_m40C on the peak case, so the estimate is 155 mV and 170 mV even
+with all the decap shared by the whole core, and 152 of the 235 squares with
+charge exceed the budget. The budget would take about 8.3 nF, 2.6 times what
+the free sites hold, so the miss is open and the chip's supply network must
+deliver most of the block's charge within the cycle.
 
 11.5 Latency
 ------------

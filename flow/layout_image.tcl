@@ -52,6 +52,18 @@ switch $view {
       {Blockages/*             false}
     }
   }
+  decap {
+    # Decap and filler cells alone, drawn by their Metal1 shapes, over the
+    # macros. Decap cells show as solid Metal1 and plain filler as its rails.
+    set settings {
+      {Layers/*                false}
+      {Layers/Metal1           true}
+      {Nets/*                  false}
+      {Instances/StdCells/*    false}
+      {Blockages/*             false}
+      {{Shape Types/Pins}      false}
+    }
+  }
   default {
     error "layout_image: unknown IMAGE_VIEW $view"
   }

@@ -33,3 +33,7 @@ release_1_2,ecaf956,5,full build and signoff run --release (drc main decks) SIGN
 release_1_2_eco,adc34e4,5,ECO onwards on the routed database of release_1_2 and signoff run --release (drc main decks) SIGNOFF FAIL on the pending row and record,0.192,0.000,0.082,0,0,502905,658916,52.8,clock_channels
 release_1_2_clean,42d9ce5,5,full build from an empty folder; make signoff --record failed on the view check (its signoff run SIGNOFF PASS); signoff run --release SIGNOFF PASS; extra decks 0 markers,0.192,0.000,0.082,0,0,502905,658916,52.8,clock_channels
 release_1_2_final,6989eba,5,full build from an empty folder; make signoff --record and signoff run --release SIGNOFF PASS; every own check passing; extra decks 0 markers,0.163,0.000,0.081,0,0,502905,659084,52.8,clock_channels
+release_1_2_rebuild,c4ebbae,5,make finish from an empty folder (routed database of release 1.2 for the decap evidence and the supply readings before decap),,,,,,502905,,,decoupling
+decap_evidence,cf3f747,5,platform decap fill after routing on a copy of release_1_2_rebuild; signoff routing and drc and the extra decks 0 markers,,,,,0,502905,,,decoupling
+decap_trial,cf3f747,5,decap stage onwards on the global-routed database of release_1_2_rebuild (steps); signoff routing drc and lvs pass,,,,0,0,502905,659041,52.8,decoupling
+release_1_3,889e591,5,full build from an empty folder; make signoff --record SIGNOFF PASS with the decap budget failing; signoff run --release SIGNOFF PASS; extra decks 0 markers,0.159,0.000,0.080,0,0,502905,659041,52.8,decoupling

@@ -12,34 +12,46 @@ SRAMs.
 
 ![Combiner layout](doc/layout_final.png)
 
-The picture shows the final database of run `release_1_2_final` with the
+The picture shows the final database of run `release_1_3` with the
 signal routing hidden: the five skew banks at the west, the three schedule
 macros at the east, the placed cells between and around them, the TopMetal1
 supply straps (vertical) and the Metal5 straps over the SRAMs (horizontal).
 
 ## Release
 
-Release 1.2 is the design of commit 6989eba. Its clock trees are built by
-channel, so that no clock net routes round a macro, and each clock pin drives
-one entry buffer (Combiner Specification, section 6.1). The RTL, outline,
-macro places, pins and power grid are those of release 1.0. Run
-`release_1_2_final` built commit 6989eba from a clean checkout on an empty
-build folder. On that build `make signoff SIGNOFF_ARGS=--record`, which runs
-every own check as well, and then `signoff run signoff/combiner.toml
---release`, with its own output folder, both ended in SIGNOFF PASS, and the
-recorded figures are in `runs/signoff.csv`. A design is signed off only if
-both verdicts are SIGNOFF PASS. The run record "Clock Trees Between the
-Macros", sections 8 and 9, gives the figures of release 1.2 against release
-1.1.
+Release 1.3 is the design of commit 889e591. It adds the kit's decap cells
+to every gap of four sites or more in the rows, placed by a stage of their
+own before detailed routing (Combiner Specification, sections 10 and 11.4).
+The RTL, outline, macro places, pins, power grid and clock structure are
+those of release 1.2. Run `release_1_3` built commit 889e591 from a clean
+checkout on an empty build folder. On that build `make signoff
+SIGNOFF_ARGS=--record`, which runs every own check as well, gave SIGNOFF
+PASS, and `signoff run signoff/combiner.toml --release`, with its own output
+folder, on the same build with the recorded figures and the pending list that
+land with it, ended in SIGNOFF PASS with 29 checks passed. The recorded figures are in
+`runs/signoff.csv`. A design is signed off only if both verdicts are SIGNOFF
+PASS and the project's own checks pass. One own check fails in release 1.3:
+the droop budget of the decap cells, which no decap that fits in the frozen
+outline can meet (run record "Decoupling and Switching Current", section 4).
+It is listed in `signoff/pending`, so release 1.3 is not signed off by that
+rule. Release 1.2, built before the budget existed, holds no decap and fails
+the same budget in every square.
+The run record "Decoupling and Switching Current" gives the figures of
+release 1.3 against release 1.2.
 
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 456252f | `release_check` | SIGNOFF PASS, 28 checks passed, every project check passing | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.1 | 03e2436 | `release_1_1` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 20 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.2 | 6989eba | `release_1_2_final` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
+| 1.3 | 889e591 | `release_1_3` | SIGNOFF PASS, 28 checks passed, every project check passing but the decap droop budget (listed), view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open; the decap budget row of `signoff/pending` is the project's own |
 
-Release 1.1 gave chip integration timing models that agree with the block at
-its ports, with the layout of release 1.0. Release 1.2 changes the clock tree
+Release 1.3 adds the decap stage (`flow/decap.tcl`) and changes the ECO
+(`flow/eco.tcl`), the finish (`flow/finish.tcl`), the detailed routing
+stage's input and the sign-off target, which now also reads the supply at the
+fast corner and on a peak case and judges the decap budget. It changes no
+RTL. Release 1.1 gave chip integration timing models that agree with the
+block at its ports, with the layout of release 1.0. Release 1.2 changes the clock tree
 stage (`flow/cts.tcl`), the ECO (`flow/eco.tcl`, `flow/capture.tcl`), the
 clock report, the flow's last timing reading (`flow/final_timing.tcl`) and
 their make rules, and no RTL. A clean build of commit 42d9ce5, one commit
@@ -56,34 +68,37 @@ derived in the Combiner Specification, section 11.1. From now on an RTL change
 needs a reason from a report, a review or a failing test, named in this file
 and in the run record. No RTL change has been made since.
 
-The figures below come from run `release_1_2_final`, the build of commit
-6989eba from an empty folder by `make signoff SIGNOFF_ARGS=--record`, and its
-`signoff run --release`. The flow repeats: the clean
-build of 42d9ce5 on this machine gave the global-route figures of run
-`ring_balance` and the sign-off figures of run `release_1_2_eco`, both built
-on another machine (run record "Clock Trees Between the Macros", section 8). The following table gives the targets against the measured results.
+The figures below come from run `release_1_3`, the build of commit 889e591
+from an empty folder by `make signoff SIGNOFF_ARGS=--record` with its supply
+readings, and its `signoff run --release`. The traffic window is the part of
+the sustained workload's run in which every traffic slot is computed (3,531
+of its 34,816 cycles), and sign-off's own power and drop read the whole run,
+which is mostly table loading. The following table gives the targets against
+the measured results.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 7.52 ns at slow_1p08V_125C, 5 % OCV | met, worst +0.163 ns at maximum RC | sign-off |
-| Hold | met at slow and fast | met, +0.261 ns at slow and +0.081 ns at fast | sign-off |
+| Core clock, setup | 7.52 ns at slow_1p08V_125C, 5 % OCV | met, worst +0.159 ns at maximum RC | sign-off |
+| Hold | met at slow and fast | met, +0.262 ns at slow and +0.080 ns at fast | sign-off |
 | Samples per frame | exactly 240 | 240 | sign-off bench, `workload` |
 | Latency, slot counter to output | at most 11 cycles | 10 cycles | sign-off bench, `workload` |
 | Utilization | 48 % at RTL freeze | 47.996 % of the frozen core at the floorplan, 52.8 % routed | floorplan stage, sign-off |
 | Aspect ratio | 1:1 to 1.5:1 | 1.477 (core 1,992.48 x 1,349.46 um) | frozen outline |
 | Die area | at most 2,790,747 um2 | 2,790,746.8 um2 | sign-off goals |
-| Cells | about 30,000 (estimate), ceiling 60,000 | 30,162 logic cells against the 30,000 estimate, 36,045 with buffers and ties in synthesis, 40,395 routed | sign-off size, flow |
+| Cells | about 30,000 (estimate), ceiling 60,000 | 30,162 logic cells against the 30,000 estimate, 36,045 with buffers and ties in synthesis, 40,391 routed | sign-off size, flow |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 0 router markers | sign-off routing |
-| Static IR drop | 3 % per rail | VDD 0.07 % (0.88 mV), VSS 0.10 % (1.15 mV) | sign-off ir |
-| Supply current density | kit's DC limits | worst ratio 0.41 (own check) | `make current-density` |
-| Clock skew at port registers | 0.5 ns (sign-off bar) | 0.149 ns on `core_clk` and 0.062 ns on `ring_clk` at slow | sign-off clocks |
+| Static IR drop | 3 % per rail | VDD 0.09 % (1.03 mV), VSS 0.06 % (0.67 mV) over the whole run at typical; VDD 0.14 % (1.83 mV), VSS 0.10 % (1.32 mV) at fast_1p32V_m40C on the peak case in the traffic window, the most current | sign-off ir, `make supply-reading` |
+| Supply current density | kit's DC limits | worst ratio 0.41 on sign-off's reading, 0.79 at fast on the peak case (own check) | `make current-density` |
+| Clock skew at port registers | 0.5 ns (sign-off bar) | 0.149 ns on `core_clk` and 0.058 ns on `ring_clk` at slow | sign-off clocks |
 | Clock slew | 150 ps at typical (sign-off bar) | 75.0 ps worst of 3,971 register clock pins, 62.8 ps at the SRAM clock pins | sign-off clocks, clock report |
 | Clock nets round a macro | 0 (goal of release 1.2) | 0 of 1,855 | clock report |
-| Power | none given | 53.7 mW on the workload (23.3 mW in the SRAMs) | sign-off power |
+| Power | none given | 53.8 mW over the workload's whole run at typical (23.3 mW in the SRAMs), 132.4 mW in its traffic window, 167.9 mW at fast on the peak case; leakage 0.080 mW at typical, 0.280 mW at fast | sign-off power, `make supply-reading` |
+| Decap | every gap of four sites or more (release 1.3) | 83,281 `sg13g2_decap_8` and 7,412 `sg13g2_decap_4`, 3.09 nF at typical, in 95.6 % of the free sites | finish stage |
+| Droop estimate | 5 % of the supply in every 100.8 um square (specification, section 11.4) | not met: one cycle's charge over all the decap is 155 mV at typical and 170 mV at fast, and 152 of 235 squares exceed the budget; no decap that fits in the outline can meet it (listed in `signoff/pending`) | `make decap-budget` |
 | Coverage and mutants | 90 % of lines and branches; mutant bars 85 % and 70 % | 100 % of lines, 99.3 % of branches; 93.3 % and 95 % of mutants caught | sign-off coverage and mutants |
-| DRC | no marker, kit's decks | 0 markers with the main decks, 0 markers in 862 rules with the extra decks (run `release_1_2_final`) | sign-off drc, `make extra-decks` |
-| LVS | clean | clean, SRAMs as black boxes | sign-off lvs |
-| Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.271 ns or more, crossbar slack 1.369 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
+| DRC | no marker, kit's decks | 0 markers with the main decks, 0 markers in 862 rules with the extra decks (run `release_1_3`) | sign-off drc, `make extra-decks` |
+| LVS | clean | clean, decap cells included, SRAMs as black boxes | sign-off lvs |
+| Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.271 ns or more, crossbar slack 1.416 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
 
 ## Closed and Open
 
@@ -93,7 +108,7 @@ Closed:
   the design review table (`doc/design_review.rst`) and the integration notes
   (`doc/integration.rst`).
 - Reference model (`model/`), generated cases (`tests/cases/`) and the
-  self-checking testbench (`tb/`): eleven runs pass on the RTL, and the cases
+  self-checking testbench (`tb/`): twelve runs pass on the RTL, and the cases
   at `TERMS` = 3, 4 and 5 pass in a separate build.
 - RTL of every unit at full size (`rtl/`), frozen.
 - Coverage and mutants pass the sign-off bars. Three mutants survive. Two,
@@ -114,7 +129,18 @@ Closed:
   load lie on opposite sides of a macro) and the bank path report. Flat timing
   across a hierarchy does not apply, since the block is one flat level.
 - The bank path report (`doc/bank_paths.rst`, generated from run
-  `release_1_2_final`).
+  `release_1_3`).
+- Decap cells in every gap of four sites or more (release 1.3): a decap stage
+  before detailed routing, an ECO that takes decap sites only where its cells
+  land, and a finish that fills the rest, 95.6 % of the free sites in decap
+  with no DRC, router or LVS marker. The statement of earlier notes that the
+  kit's decap cells break rule M1.b did not hold on this layout (run record
+  "Decoupling and Switching Current", section 2). Supply readings at the fast
+  corner and on a peak case (`make supply-reading`), the decap budget check
+  (`make decap-budget`, seen to fail on planted inputs) and the decap
+  capacitance deck (`scripts/decap_capacitance.sh`). The decap stage and the
+  budget were reviewed by a reviewer who had no part in them (Design Review,
+  section 10).
 - Clock trees built by channel between the macros (release 1.2): 0 of 1,855
   clock nets round a macro, SRAM clock pins at a leaf's depth within 0.067 ns
   of the register mean at slow, and a flow whose last reading of hold at fast
@@ -123,11 +149,12 @@ Closed:
   by it. The channel trees and the ring clock's entry buffer were reviewed by
   a reviewer who had no part in them (Design Review, sections 7 to 9).
 - Hand-off timing models for each corner and mode that agree with the flat
-  block within 2 ps at every port (`make view-check`, run `release_1_2_final`),
+  block within 2 ps at every port (`make view-check`, runs `release_1_2_final`
+  and `release_1_3`),
   read by OpenROAD and Yosys, with `VDD` and `VSS` as supply pins, and an
   abstract that matches the GDS (`make lef-gds`, 0 differences). Each check
   is also seen to fail on its planted fault.
-- In the sign-off of run `release_1_2_final`: lock (in CI), design, size, bench,
+- In the sign-off of run `release_1_3`: lock (in CI), design, size, bench,
   coverage, mutants, structure, crossings, equivalence, RTL match, gate-level
   simulation, placement, macros, grid, routing, antenna, power, IR drop, DRC
   (the kit's main decks), LVS, corners, parasitics, slack (setup and hold in
@@ -138,9 +165,19 @@ Closed:
 
 Open:
 
-- The block carries no metal fill, and the kit's density rules were not
-  run on it. Fill and its check are left to the chip (Combiner Integration
-  Notes, section 11).
+- The droop budget of the specification (section 11.4) is not met: one core
+  cycle's charge over all the decap is 155 mV at typical and 170 mV at fast
+  against 60 and 66 mV, and 152 of 235 squares exceed the budget. Meeting it
+  would take 2.6 times the capacitance that the free sites hold, so it is
+  listed in `signoff/pending` and `make signoff` fails on it. The estimate
+  counts only the decap, and no dynamic drop analysis was run (Combiner
+  Integration Notes, section 4.4 and item O2). Design review items D7 and D8
+  (a report line and a redundant pin access call in the decap stage) are to
+  be mended before the next build.
+- The block carries no metal fill. The kit's density rules, run outside
+  sign-off, fail on Metal2 to TopMetal2, and the decap cells now meet the
+  Activ and Metal1 rules. Fill and its check are left to the chip (Combiner
+  Integration Notes, section 11).
 - Design review items L2 (the ECO repairs without parasitics on the nets it
   changes), L4 (capture registers moved at one reach by two stages), L5 (a
   late sub-tree moves up a gate that balanced siblings share) and L6 (the
@@ -176,19 +213,27 @@ placed database.
 
 Other targets are `make synth`, `make place`, `make check-floorplan`,
 `make stage-report`, `make layout-image`, the back-end stages `make cts`,
-`groute`, `droute`, `eco`, `eco2`, `eco3`, `finish` and `gds`, `make
-final_timing` (the flow's last reading of setup and hold on the final
-extraction, under each sign-off mode), `make reports` and
-`make signoff`, which rebuilds everything to GDS and runs the full `signoff`
-with the project's own checks (the flow's last timing reading, floorplan, clock and bank path reports, scan
-shift and four-state simulations, the view check, the abstract against the
-layout and the clock nets across a macro, each of these with its planted
-fault, and supply current density). `make signoff SIGNOFF_ARGS=--record` also writes the run's
-figures to `runs/signoff.csv`. Every stage writes its database to
-`build/flow/` and reruns only when the content of its inputs changes.
-`make extra-decks` runs the kit's extra DRC decks on the final GDS (51
-minutes in run `release_1_2_final`, over two hours on slower machines, one
-thread per deck), `make bank_paths RUN=<run> COMMIT=<commit>` writes the
+`groute`, `decap`, `droute`, `eco`, `eco2`, `eco3`, `finish` and `gds`,
+`make final_timing` (the flow's last reading of setup and hold on the final
+extraction, under each sign-off mode), `make reports` and `make signoff`,
+which rebuilds everything to GDS and runs the full `signoff` with the
+project's own checks: the flow's last timing reading, floorplan, clock and
+bank path reports, scan shift and four-state simulations, the view check,
+the abstract against the layout and the clock nets across a macro, each of
+these with its planted fault, supply current density on sign-off's reading
+and at the fast corner on the peak case, and the supply readings at
+typ_1p20V_25C and fast_1p32V_m40C on the workload and peak runs, each with
+its decap budget, and the budget check's planted faults. `make signoff
+SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv`.
+Every stage writes its database to `build/flow/` and reruns only when the
+content of its inputs changes. `make extra-decks` runs the kit's extra DRC
+decks on the final GDS (20 minutes in run `release_1_3`, 51 minutes in run
+`release_1_2_final`, one thread per deck), `make decap-evidence` places the
+platform's fill with decap after routing on a copy of a routed database and
+runs sign-off's routing and DRC groups and the extra decks on it, `make
+supply-reading SUPPLY_CORNER=<corner> SUPPLY_WORKLOAD=<run>` reads power and
+drop at another corner or bench run, `make decap-budget` judges the decap
+against that reading, `make bank_paths RUN=<run> COMMIT=<commit>` writes the
 bank path report `doc/bank_paths.rst` from the bank report, `make
 view-check` reads the hand-off views as chip integration will, and `make
 layout-image-release` draws the picture above.
