@@ -75,16 +75,20 @@ module combiner #(
     .q         (ring_reset_n)
   );
 
-  // Each reset reaches the other domain as a data flag, which is used there
-  // only as a synchronous clear to keep the running domain's state intact.
+  // The ring side must refuse writes from the moment core_rst_n falls, so its
+  // core reset flag is cleared at once by the pin and released through two
+  // ring stages. It is used there only as a synchronous clear and a mask, and
+  // stays low until two ring edges after a ring reset ends, as the other
+  // ring-side flags do.
   sync_cell #(.RESET_SYNC(1'b0)) u_core_reset_ring (
     .clk       (ring_clk),
-    .reset_n   (ring_reset_n),
+    .reset_n   (core_rst_n),
     .test_mode (1'b0),
-    .d         (core_rst_n),
+    .d         (ring_reset_n),
     .q         (core_reset_ring_n)
   );
 
+  // The ring reset reaches the core as a data flag, a synchronous clear there.
   sync_cell #(.RESET_SYNC(1'b0)) u_ring_reset_core (
     .clk       (core_clk),
     .reset_n   (core_reset_n),

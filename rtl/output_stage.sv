@@ -76,16 +76,19 @@ module output_stage #(
 
   // Disabled, rejected and idle slots reach here as a zero sum. The data gate
   // stays open for one slot after the last valid one to load that zero.
+  // The downlink multiplexer samples these on core_clk, so the core reset
+  // clears them at a core edge and never between edges. The gate is held
+  // open in reset for that clear.
   logic data_clk;
 
   clock_gate u_data_gate (
     .clk       (clk),
-    .enable      (valid_delay[7] || dn_valid),
+    .enable      (valid_delay[7] || dn_valid || !reset_n),
     .scan_en     (scan_en),
     .gated_clk (data_clk)
   );
 
-  always_ff @(posedge data_clk or negedge reset_n) begin
+  always_ff @(posedge data_clk) begin
     if (!reset_n) begin
       dn_i <= '0;
       dn_q <= '0;
@@ -95,7 +98,7 @@ module output_stage #(
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       dn_valid <= 1'b0;
       dn_sof   <= 1'b0;

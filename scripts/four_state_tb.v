@@ -18,9 +18,10 @@ module four_state_tb;
   always #20   ring_clk = ~ring_clk;
 
   // Resets are asserted from time zero and released together, away from both
-  // clock edges. The outputs are checked before the first clock edge and at
-  // every core cycle after it, so reset itself must make them known. +skip_reset leaves
-  // both resets released from the start, which must fail.
+  // clock edges. The outputs change only at an edge of their own clock, so
+  // each is checked from the first edge of its clock on, while still in
+  // reset, and at every core cycle after it. +skip_reset leaves both resets
+  // released from the start, which must fail.
   initial begin
     core_rst_n = $test$plusargs("skip_reset");
     ring_rst_n = $test$plusargs("skip_reset");
@@ -30,24 +31,25 @@ module four_state_tb;
     ring_rst_n = 1'b1;
   end
 
+  integer ring_edges;
+
+  initial ring_edges = 0;
+
+  always @(posedge ring_clk) ring_edges = ring_edges + 1;
+
   initial begin
     unknown      = 0;
     data_unknown = 0;
-    #1;
-    if (^{dn_valid, dn_sof, ring_out_valid, ring_out_sop} === 1'bx) begin
-      $display("in reset before the first edge: dn_valid %b dn_sof %b ring_out_valid %b ring_out_sop %b",
-               dn_valid, dn_sof, ring_out_valid, ring_out_sop);
-      unknown = unknown + 1;
-    end
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       @(negedge core_clk);
-      if (^{dn_valid, dn_sof, ring_out_valid, ring_out_sop} === 1'bx) begin
+      if (^{dn_valid, dn_sof} === 1'bx || (ring_edges > 0 && ^{ring_out_valid, ring_out_sop} === 1'bx)) begin
         if (unknown < 5)
           $display("cycle %0d: dn_valid %b dn_sof %b ring_out_valid %b ring_out_sop %b",
                    cycle, dn_valid, dn_sof, ring_out_valid, ring_out_sop);
         unknown = unknown + 1;
       end
-      if (^{dn_i, dn_q, ring_out_data} === 1'bx) data_unknown = data_unknown + 1;
+      if (^{dn_i, dn_q} === 1'bx || (ring_edges > 0 && ^ring_out_data === 1'bx))
+        data_unknown = data_unknown + 1;
     end
 
     // scan_out follows the last register of each chain, some of which hold

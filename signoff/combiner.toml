@@ -56,11 +56,11 @@ modes  = ["func"]
 reason = "the ring reset is asserted at once and released through a two-stage synchronizer on ring_clk"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_ring.stage1"]
+to     = ["u_core_reset_ring.stage1", "u_core_reset_ring.stage2"]
 modes  = ["func"]
-reason = "the core reset enters the ring domain as data and clears the ring side synchronously"
+reason = "the ring side's core reset flag is cleared at once by the pin, so writes are refused from the fall, and released through a two-stage synchronizer on ring_clk; it clears the ring side synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
