@@ -108,6 +108,12 @@ flow-ci: $(BUILD)/stitch.odb
 check-floorplan: $(BUILD)/place.odb
 	$(FLOORPLAN_CHECK) $(BUILD)/place.odb
 
+# The floorplan stage records the netlist's fill of the frozen core.
+.PHONY: utilization
+utilization: $(BUILD)/floorplan.odb
+	cat $(BUILD)/utilization.txt
+	grep -q " within$$" $(BUILD)/utilization.txt
+
 # Each check must fail on its planted faults, and on nothing else: the target
 # passes only if the check exits 1 and names every fault.
 check-floorplan-bad: $(CI_LEGAL)

@@ -437,7 +437,7 @@ SUPPLY_READINGS := typ_1p20V_25C:workload typ_1p20V_25C:peak fast_1p32V_m40C:wor
 
 signoff: $(BUILD)/final.gds handoff
 	@status=0 ; \
-	for check in final_timing check-floorplan clock_report clock_report-bad bank_report scan_shift four_state scan_shift-bad \
+	for check in final_timing check-floorplan utilization clock_report clock_report-bad bank_report scan_shift four_state scan_shift-bad \
 	             four_state-bad view-check view-check-bad lef-gds lef-gds-bad ; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check" ; status=1 ; } ; \
 	done ; \

@@ -73,13 +73,19 @@ if {abs($core_ux - $core_lx - $core_width) > 0.001 || abs($core_uy - $core_ly - 
     [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $core_width $core_height]
 }
 
-# The outline was fixed at RTL freeze and never grows, so a netlist that no
-# longer fits it at the target utilization stops the flow here.
+# The outline was fixed at RTL freeze and never grows. A netlist that fills
+# more of it than the target utilization is recorded as a miss, which make
+# signoff fails on, and the flow goes on in the same outline.
 set fill [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f:1), utilization %.3f %%" \
   $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] [expr {100.0 * $fill}]]
-if {$fill > $utilization} {
-  error [format "the netlist fills %.3f %% of the frozen outline, more than %.0f %%" [expr {100.0 * $fill}] [expr {100.0 * $utilization}]]
+set verdict [expr {$fill > $utilization ? "over" : "within"}]
+set report [open $build/utilization.txt w]
+puts $report [format "utilization %.3f %% target %.3f %% %s" [expr {100.0 * $fill}] [expr {100.0 * $utilization}] $verdict]
+close $report
+if {$verdict eq "over"} {
+  puts [format "UTILIZATION OVER: the netlist fills %.3f %% of the frozen outline, more than %.0f %%" \
+    [expr {100.0 * $fill}] [expr {100.0 * $utilization}]]
 }
 
 source $platform_dir/make_tracks.tcl
