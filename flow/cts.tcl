@@ -374,6 +374,25 @@ proc sink_places {inst} {
   set ::sink_places($inst) [lsort -unique $places]
 }
 
+# The centre of loads in the spine can lie within a macro column's x span
+# when a channel buffer was legalized into its channel. A buffer there sat
+# across schedule macro 1 from that load in run release_1_4, so a buffer
+# meant for the spine is kept between the columns.
+proc spine_x {x master} {
+  set margin [expr {2 * $::row_height}]
+  set width  [$master getWidth]
+  foreach column $::columns {
+    lassign $column x0 x1
+    if {$x + $width <= $x0 - $margin || $x >= $x1 + $margin} continue
+    if {($x0 + $x1) / 2 < $::core_middle} {
+      set x [expr {$x1 + $margin}]
+    } else {
+      set x [expr {$x0 - $margin - $width}]
+    }
+  }
+  return $x
+}
+
 proc place_tree_buffers {} {
   array unset ::sink_places
   array unset ::tree_height
@@ -407,6 +426,7 @@ proc place_tree_buffers {} {
     if {[llength $places] == 1 && $count > 0 && ([in_keepout $x $y] || [channel_of $x $y] ne $places)} {
       set new_x [expr {int($sum_x / $count - [[$inst getMaster] getWidth] / 2)}]
       set new_y [expr {int($sum_y / $count - [[$inst getMaster] getHeight] / 2)}]
+      if {$places eq "spine"} { set new_x [spine_x $new_x [$inst getMaster]] }
     } else {
       lassign [$inst getLocation] new_x new_y
     }
@@ -1131,13 +1151,18 @@ foreach net [concat [clock_tree_nets core_clk] [clock_tree_nets ring_clk]] {
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} continue
     if {[across $point [lrange [$iterm getAvgXY] 1 2]]} {
-      puts "clock net [$net getName]: [[$iterm getInst] getName] lies across a macro from its driver"
+      puts [format "clock net %s: %s at %.1f %.1f lies across a macro from its driver at %.1f %.1f" [$net getName] \
+        [[$iterm getInst] getName] {*}[lmap value [lrange [$iterm getAvgXY] 1 2] { expr {$value / double($dbu)} }] \
+        {*}[lmap value $point { expr {$value / double($dbu)} }]]
       incr crossings
     }
   }
 }
 puts "clock loads across a macro: $crossings"
-if {$crossings > 0} { error "$crossings clock loads would need a route round a macro" }
+if {$crossings > 0} {
+  write_db $build/cts_failed.odb
+  error "$crossings clock loads would need a route round a macro"
+}
 
 # ------------------------------------------------------------------------------
 # Propagated clocks and port budgets
