@@ -26,7 +26,6 @@ OPCODE_RESERVED = 3
 # Windows that the interface leaves open, widened by a margin. A header is
 # decided at the ring edge that registers it.
 READY_WINDOW = 16 * RING_PERIOD
-CLEAR_WINDOW = 3 * RING_PERIOD
 RESET_WIDTH = 3 * RING_PERIOD
 STATUS_AGE = 13 * RING_PERIOD
 ROOM_DELAY = 4 * RING_PERIOD
@@ -330,8 +329,8 @@ class Timeline:
         return core_edge(epoch.release + FRAME)
 
     def ready(self, t, ring_releases):
-        """'yes', 'no', 'maybe' (rising) or 'clearing' (falling) for the ring side's ready state at time t."""
-        if any(fall - RESET_MARGIN < t < fall + CLEAR_WINDOW + RESET_MARGIN for fall in self.fall_times()):
+        """'yes', 'no', 'maybe' (rising) or 'clearing' (at a core reset fall) for the ready state at time t."""
+        if any(abs(t - fall) < RESET_MARGIN for fall in self.fall_times()):
             return "clearing"
         current = None
         for epoch in self.epochs:

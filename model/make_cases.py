@@ -11,10 +11,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from combiner_model import (  # noqa: E402
-    ADDR_CONFIG, ADDR_CTRL, ADDR_REJECTS, ADDR_STATUS, FRAME, MARGIN, OPCODE_REG_READ,
-    OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, READY_WINDOW, ROOM_DELAY, Entry, Packet,
-    Stimulus, Term, Timeline, TimingError, case_files, core_edge, entry_data_words, entry_words, header,
-    pack_entry, register_read_packet, register_write_packet, ring_edge, simulate, table_write_packet)
+    ADDR_CONFIG, ADDR_CTRL, ADDR_REJECTS, ADDR_STATUS, CORE_PERIOD, FRAME, MARGIN, OPCODE_REG_READ,
+    OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, READY_WINDOW, RESET_MARGIN, ROOM_DELAY, Entry,
+    Packet, Stimulus, Term, Timeline, TimingError, case_files, core_edge, entry_data_words, entry_words,
+    header, pack_entry, register_read_packet, register_write_packet, ring_edge, simulate, table_write_packet)
 
 GENERATOR = "model/make_cases.py"
 RESET_LOW = 20                 # core_rst_n low in cycles 0 to 19, so R = 22
@@ -44,6 +44,7 @@ class Builder:
             self.stim.ring_reset[m] = 0
         self.counts = {}
         self.busy_until = 0
+        self.checks = []
         self.check_terms()
 
     # core pins
@@ -136,9 +137,32 @@ class Builder:
     def read_at_core(self, c, addr, note=""):
         return self.read(ring_cycle_of(c), addr, note)
 
+    def after_core_fall(self, down, packet):
+        """Header registered at the first ring edge after core_rst_n falls in cycle down."""
+        fall = (down + 1) * CORE_PERIOD
+        m = 0
+        while ring_edge(m + 1) <= fall:
+            m += 1
+        if ring_edge(m + 1) - fall < RESET_MARGIN:
+            raise TimingError(f"{self.stim.name}: '{packet.note}' meets the core reset fall")
+        packet.not_before = m
+        self.exact(packet)
+        return self.add(packet)
+
+    def exact(self, packet):
+        """The master must send this header in its own cycle, not later."""
+        def check(result):
+            if result.ring_in[packet.not_before] != packet.words[0]:
+                raise TimingError(f"{self.stim.name}: '{packet.note}' not sent in ring cycle {packet.not_before}")
+        self.checks.append(check)
+
     def finish(self):
         self.stim.packets.sort(key=lambda p: p.not_before)
         return self.stim
+
+    def verify(self, result):
+        for check in self.checks:
+            check(result)
 
 
 def random_entry(rng, terms, shift=None, sources=None):
@@ -601,12 +625,11 @@ def core_reset():
     if b.applied_by - 16 <= down:
         raise TimingError("core_reset: the waiting write lands before the reset")
 
-    # packets during reset and initialization, one in the first ring cycle after the release
+    # packets during reset and initialization, the first at the first ring edge after the fall and
+    # one in the first ring cycle after the release
     rise = ring_cycle_of(down + 100) + 1
-    m = ring_cycle_of(down)
-    while Timeline(b.stim).ready(ring_edge(m + 1), []) != "no":
-        m += 1
-    b.read(m, ADDR_STATUS, "read once the reset has cleared ready")
+    b.after_core_fall(down, register_read_packet(0, ADDR_STATUS, 0x0F0F_F0F0,
+                                                 note="read at the first ring edge after the fall"))
     b.add(Packet(rise, [(1, 1, header(OPCODE_REG_WRITE, ADDR_CTRL)), (1, 0, 0), (1, 0, 1)],
                  note="enable in the first ring cycle after the release"))
     m = b.read(rise + 4, ADDR_STATUS, "read during initialization")
@@ -645,6 +668,8 @@ def core_reset():
     down = second
     b.core_reset(down, down + 20)
     done = down + 22 + FRAME
+    b.after_core_fall(down, Packet(0, [(1, 1, header(OPCODE_REG_WRITE, ADDR_CTRL)), (1, 0, 0), (1, 0, 1)],
+                                   note="enable at the first ring edge after the fall"))
 
     # frame starts in cycle R + 254 on uplinks 0, 1 and 3 (dropped, the uplink never aligns) and in
     # R + 255 on 2 and 4 (kept), the last two followed by part of a frame only
@@ -824,6 +849,7 @@ def main():
         builder = BUILDERS[name]()
         stim = builder.finish()
         result = simulate(stim)
+        builder.verify(result)
         for file_name, text in case_files(result, GENERATOR).items():
             with open(os.path.join(args.out, file_name), "w") as handle:
                 handle.write(text)
