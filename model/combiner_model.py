@@ -1001,6 +1001,19 @@ def packet_record(packet):
     return value
 
 
+def ring_holds(result):
+    """Falls of ring_rst_n in the run that meet a valid word on ring_out."""
+    count = 0
+    for fall, release in result.ring.ring_down:
+        if fall == 0:
+            continue
+        word = result.ring_out[fall]
+        if not word.check:
+            raise TimingError(f"ring_rst_n falls in ring cycle {fall}, where ring_out is not checked")
+        count += word.valid
+    return count
+
+
 def case_files(result, generator):
     """Text of the four case files of one run, by file name."""
     stim = result.stim
@@ -1015,6 +1028,6 @@ def case_files(result, generator):
     files[f"{stim.name}.master.hex"] = banner + "".join(lines)
     start_a, start_b, length = stim.compare
     info = [stim.core_cycles, stim.ring_cycles, len(stim.packets), int(stim.figures),
-            start_a, start_b, length, stim.ring_return_delay, stim.terms, *stim.sustained]
+            start_a, start_b, length, stim.ring_return_delay, stim.terms, *stim.sustained, ring_holds(result)]
     files[f"{stim.name}.info.hex"] = banner + "".join(f"{v:08x}\n" for v in info)
     return files

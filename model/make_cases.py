@@ -156,6 +156,14 @@ class Builder:
                 raise TimingError(f"{self.stim.name}: '{packet.note}' not sent in ring cycle {packet.not_before}")
         self.checks.append(check)
 
+    def ring_fall_on_word(self, fall, sop=0):
+        """ring_rst_n falls in ring cycle fall while ring_out carries a word, a header if sop is set."""
+        def check(result):
+            word = result.ring_out[fall]
+            if not word.valid or word.sop < sop:
+                raise TimingError(f"{self.stim.name}: ring_rst_n falls in ring cycle {fall} without the word")
+        self.checks.append(check)
+
     def finish(self):
         self.stim.packets.sort(key=lambda p: p.not_before)
         return self.stim
@@ -717,6 +725,7 @@ def ring_reset():
     fall = third.not_before + 5
     release = fall + 22
     b.ring_reset(fall, release)
+    b.ring_fall_on_word(fall)
     b.read(fall + 6, ADDR_STATUS, "read during ring reset")
     first = release + 2
     b.add(Packet(first - 3, [(1, 1, header(OPCODE_REG_WRITE, ADDR_CTRL)), (1, 0, 0), (1, 0, 0)],
@@ -729,7 +738,8 @@ def ring_reset():
     m = b.table(m + 1, waiting)
 
     # ring resets that meet the application of two queued writes to an unlisted address, at
-    # fall times stepping through the idle region, with an old value of table 3 in FIFO entry 0
+    # fall times stepping through the idle region, with an old value of table 3 in FIFO entry 0;
+    # the first falls while the header of a packet for the next slave is on ring_out
     m += 40
     for step in range(12):
         m = b.table(m, [(3, random_entry(rng, b.terms)), (3, random_entry(rng, b.terms))])
@@ -740,6 +750,11 @@ def ring_reset():
         while ring_edge(fall) + 20 < core_edge(start) - 35 + 5 * step:
             fall += 1
         b.ring_reset(fall, fall + 3)
+        if step == 0:
+            foreign = b.add(Packet(fall - 1, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x1234),
+                                              (1, 0, 0x5678)], note="read for the next slave, cut by the ring reset"))
+            b.exact(foreign)
+            b.ring_fall_on_word(fall, sop=1)
         m = fall + 5 + int(READY_WINDOW / 40) + 2
     b.read(m, ADDR_STATUS, "lost after the last ring reset")
     return b

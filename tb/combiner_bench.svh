@@ -13,6 +13,7 @@ localparam int PACKET_DEPTH   = 1024;
 localparam int MISMATCH_LIMIT = 10;
 localparam real RING_PHASE_NS = 13.0;
 localparam real RING_HALF_NS  = 20.0;
+localparam real EDGE_GUARD_NS = 0.1;
 
 logic [159:0] core_case   [CORE_DEPTH];
 logic [59:0]  ring_case   [RING_DEPTH];
@@ -81,6 +82,10 @@ task automatic mismatch(input string message);
   if (mismatches == MISMATCH_LIMIT)
     $display("BENCH FAIL %s: further mismatches not shown", test_name);
 endtask
+
+function automatic real next_edge(input real now, input real first, input real period);
+  return first + period * real'($rtoi((now - first) / period) + 1);
+endfunction
 
 // ------------------------------------------------------------------------------
 // Core side
@@ -312,6 +317,47 @@ task automatic check_ring(input int m, input logic [59:0] record);
                        packet_variant ? other : expected));
 endtask
 
+// ring_rst_n falls between ring edges, so ring_out_* keep the word of the last
+// edge until the next one, and are zero from that edge while the pin is low.
+logic [17:0] ring_held;
+int ring_holds = 0;
+
+task automatic ring_fall();
+  real edge_ns;
+  int m;
+  edge_ns = next_edge($realtime, RING_PHASE_NS, 2.0 * RING_HALF_NS);
+  m = $rtoi((edge_ns - RING_PHASE_NS) / (2.0 * RING_HALF_NS)) - 1;
+  if (ring_held[17])
+    ring_holds++;
+
+  // held until the next edge
+  #(EDGE_GUARD_NS);
+  if ({ring_out_valid, ring_out_sop, ring_out_data} !== ring_held)
+    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h as ring_rst_n falls, expected %b %b %04h",
+                       m, ring_out_valid, ring_out_sop, ring_out_data, ring_held[17], ring_held[16], ring_held[15:0]));
+  #(edge_ns - EDGE_GUARD_NS - $realtime);
+  if ({ring_out_valid, ring_out_sop, ring_out_data} !== ring_held)
+    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h before the next edge, expected %b %b %04h",
+                       m, ring_out_valid, ring_out_sop, ring_out_data, ring_held[17], ring_held[16], ring_held[15:0]));
+
+  // zero from that edge on
+  @(posedge ring_clk);
+  if ($realtime > edge_ns + 0.001 || $realtime < edge_ns - 0.001)
+    mismatch($sformatf("ring edge at %0.3f ns, the testbench expected it at %0.3f ns", $realtime, edge_ns));
+  while (ring_rst_n === 1'b0) begin
+    m++;
+    #(EDGE_GUARD_NS);
+    if ({ring_out_valid, ring_out_sop, ring_out_data} !== 18'd0)
+      mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h while ring_rst_n is low", m,
+                         ring_out_valid, ring_out_sop, ring_out_data));
+    @(posedge ring_clk);
+  end
+endtask
+
+always @(negedge ring_rst_n)
+  if ($realtime > 0.0)
+    ring_fall();
+
 task automatic run_ring();
   logic [17:0] word;
   ring_rst_n = ring_case[0][0];
@@ -322,6 +368,8 @@ task automatic run_ring();
     if (word !== {ring_case[m][1], ring_case[m][2], ring_case[m][18:3]})
       mismatch($sformatf("ring cycle %0d: master drives %05h, the model expected %05h", m, word,
                          {ring_case[m][1], ring_case[m][2], ring_case[m][18:3]}));
+    if (ring_rst_n === 1'b1 && ring_case[m][0] === 1'b0)
+      ring_held = {ring_out_valid, ring_out_sop, ring_out_data};
     ring_rst_n = ring_case[m][0];
     ring_in_valid = word[17];
     ring_in_sop = word[16];
@@ -378,6 +426,11 @@ initial begin
     join_any
     disable fork;
 
+    // a reset check that never met a valid word has not run
+    if (ring_holds != int'(info[11]))
+      mismatch($sformatf("ring_rst_n fell %0d times with ring_out_valid high, the case has %0d", ring_holds,
+                         info[11]));
+
     if (info[3][0]) begin
       if (full_frames == 0)
         mismatch("no full output frame seen");
@@ -389,6 +442,7 @@ initial begin
   end
   $display("%s: %0d core cycles, %0d ring cycles, %0d packets, %0d full frames, open outcomes %0d served %0d refused",
            test_name, core_cycles, ring_cycles, packet_count, full_frames, open_served, open_refused);
+  $display("%s: ring_rst_n fell %0d times on a valid ring_out word", test_name, ring_holds);
   if (mismatches == 0)
     $display("BENCH PASS");
   else
