@@ -1014,6 +1014,17 @@ def ring_holds(result):
     return count
 
 
+def core_holds(result):
+    """Falls of core_rst_n in the run that meet a valid sample on dn_*."""
+    count = 0
+    for cycle in result.timeline.resets:
+        check, valid, _, _, _ = result.outputs[cycle]
+        if not check:
+            raise TimingError(f"core_rst_n falls in cycle {cycle}, where dn_* are not checked")
+        count += valid
+    return count
+
+
 def case_files(result, generator):
     """Text of the four case files of one run, by file name."""
     stim = result.stim
@@ -1028,6 +1039,7 @@ def case_files(result, generator):
     files[f"{stim.name}.master.hex"] = banner + "".join(lines)
     start_a, start_b, length = stim.compare
     info = [stim.core_cycles, stim.ring_cycles, len(stim.packets), int(stim.figures),
-            start_a, start_b, length, stim.ring_return_delay, stim.terms, *stim.sustained, ring_holds(result)]
+            start_a, start_b, length, stim.ring_return_delay, stim.terms, *stim.sustained, ring_holds(result),
+            core_holds(result)]
     files[f"{stim.name}.info.hex"] = banner + "".join(f"{v:08x}\n" for v in info)
     return files

@@ -164,6 +164,14 @@ class Builder:
                 raise TimingError(f"{self.stim.name}: ring_rst_n falls in ring cycle {fall} without the word")
         self.checks.append(check)
 
+    def core_fall_on_sample(self, down):
+        """core_rst_n falls in cycle down while dn_* carry a traffic sample other than zero."""
+        def check(result):
+            _, valid, _, y_i, y_q = result.outputs[down]
+            if not valid or not (y_i or y_q):
+                raise TimingError(f"{self.stim.name}: core_rst_n falls in cycle {down} without a sample")
+        self.checks.append(check)
+
     def finish(self):
         self.stim.packets.sort(key=lambda p: p.not_before)
         return self.stim
@@ -623,6 +631,10 @@ def core_reset():
 
     entries = [(s, random_entry(rng, b.terms)) for s in (0, 1, 2, 7, 100)]
     entries.append((50, Entry([Term(1, 3, 5, 5), Term(1, 4, 5, 5)] + [Term() for _ in range(b.terms - 2)], 0)))
+
+    # slot 148 is on dn_* as core_rst_n falls
+    entries.append((148, Entry([Term(u, 40 * u, 1500 - 400 * u, 600 + 100 * u) for u in range(b.terms)], 2)))
+    b.core_fall_on_sample(down)
     m = b.table(ring_cycle_of(base + FRAME + 10), entries)
     m = b.register(m, ADDR_CTRL, 1, "enable")
     m = b.read_at_core(b.applied_by + FRAME + 150, ADDR_STATUS, "status before the reset")

@@ -1,5 +1,5 @@
 # ==============================================================================
-# test_model.py : unit tests of the model arithmetic and entry
+# test_model.py : unit tests of the model arithmetic, entry and ready
 # ==============================================================================
 
 import os
@@ -10,8 +10,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from combiner_model import (  # noqa: E402
-    Entry, Term, entry_bits, entry_data_words, entry_words, macro_fields, pack_entry, round_shift,
-    saturate, slot_output, unpack_entry)
+    CORE_PERIOD, Entry, Stimulus, Term, Timeline, entry_bits, entry_data_words, entry_words, macro_fields,
+    pack_entry, round_shift, saturate, slot_output, unpack_entry)
 
 
 class Rounding(unittest.TestCase):
@@ -139,6 +139,22 @@ class Packing(unittest.TestCase):
         entry = unpack_entry(value, 5)
         self.assertEqual([term.source for term in entry.terms], [7] * 5)
         self.assertEqual(entry.shift, 7)
+
+
+class Ready(unittest.TestCase):
+
+    def test_core_reset_clears_ready_at_once(self):
+        stim = Stimulus("ready", 4096)
+        down = 3000
+        for c in list(range(20)) + list(range(down, down + 20)):
+            stim.core_reset[c] = 0
+        timeline = Timeline(stim)
+        fall = (down + 1) * CORE_PERIOD
+        self.assertEqual(timeline.ready(fall - 6.0, []), "yes")
+        self.assertEqual(timeline.ready(fall - 4.0, []), "clearing")
+        self.assertEqual(timeline.ready(fall + 4.0, []), "clearing")
+        self.assertEqual(timeline.ready(fall + 6.0, []), "no")
+        self.assertEqual(timeline.ready(fall + 1000.0, []), "no")
 
 
 if __name__ == "__main__":

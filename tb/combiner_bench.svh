@@ -148,20 +148,56 @@ task automatic check_core(input int cycle, input logic [159:0] record);
     frame_samples++;
 endtask
 
-// The core reset acts at once, so dn_* are checked a quarter period after
-// core_rst_n falls, before the next clock edge could clear them.
-always @(negedge core_rst_n) begin
-  #(period_ns / 4.0);
-  if ({dn_valid, dn_sof, dn_i, dn_q} !== 26'd0)
-    mismatch($sformatf("%0.1f ns: dn valid %b sof %b i %0d q %0d while core_rst_n is low", $realtime, dn_valid,
-                       dn_sof, $signed(dn_i), $signed(dn_q)));
-end
+// core_rst_n falls between core edges, so dn_* keep the sample of the last
+// edge until the next one, and are zero from that edge while the pin is low.
+logic [25:0] core_held;
+int core_holds = 0;
+
+task automatic core_fall();
+  real edge_ns;
+  int c;
+  edge_ns = next_edge($realtime, period_ns / 2.0, period_ns);
+  c = $rtoi((edge_ns - period_ns / 2.0) / period_ns + 0.5) - 1;
+  if (core_held[25])
+    core_holds++;
+
+  // held until the next edge
+  #(EDGE_GUARD_NS);
+  if ({dn_valid, dn_sof, dn_i, dn_q} !== core_held)
+    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d as core_rst_n falls, expected %b %b %0d %0d",
+                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), core_held[25], core_held[24],
+                       $signed(core_held[23:12]), $signed(core_held[11:0])));
+  #(edge_ns - EDGE_GUARD_NS - $realtime);
+  if ({dn_valid, dn_sof, dn_i, dn_q} !== core_held)
+    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d before the next edge, expected %b %b %0d %0d",
+                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), core_held[25], core_held[24],
+                       $signed(core_held[23:12]), $signed(core_held[11:0])));
+
+  // zero from that edge on
+  @(posedge core_clk);
+  if ($realtime > edge_ns + 0.001 || $realtime < edge_ns - 0.001)
+    mismatch($sformatf("core edge at %0.3f ns, the testbench expected it at %0.3f ns", $realtime, edge_ns));
+  while (core_rst_n === 1'b0) begin
+    c++;
+    #(EDGE_GUARD_NS);
+    if ({dn_valid, dn_sof, dn_i, dn_q} !== 26'd0)
+      mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d while core_rst_n is low", c, dn_valid,
+                         dn_sof, $signed(dn_i), $signed(dn_q)));
+    @(posedge core_clk);
+  end
+endtask
+
+always @(negedge core_rst_n)
+  if ($realtime > 0.0)
+    core_fall();
 
 task automatic run_core();
   drive_core(core_case[0]);
   for (int c = 0; c < core_cycles; c++) begin
     @(negedge core_clk);
     check_core(c, core_case[c]);
+    if (core_rst_n === 1'b1 && core_case[c][0] === 1'b0)
+      core_held = {dn_valid, dn_sof, dn_i, dn_q};
     drive_core(core_case[c]);
     if (core_case[c][1])
       last_frame = c;
@@ -326,7 +362,7 @@ task automatic ring_fall();
   real edge_ns;
   int m;
   edge_ns = next_edge($realtime, RING_PHASE_NS, 2.0 * RING_HALF_NS);
-  m = $rtoi((edge_ns - RING_PHASE_NS) / (2.0 * RING_HALF_NS)) - 1;
+  m = $rtoi((edge_ns - RING_PHASE_NS) / (2.0 * RING_HALF_NS) + 0.5) - 1;
   if (ring_held[17])
     ring_holds++;
 
@@ -430,6 +466,8 @@ initial begin
     if (ring_holds != int'(info[11]))
       mismatch($sformatf("ring_rst_n fell %0d times with ring_out_valid high, the case has %0d", ring_holds,
                          info[11]));
+    if (core_holds != int'(info[12]))
+      mismatch($sformatf("core_rst_n fell %0d times with dn_valid high, the case has %0d", core_holds, info[12]));
 
     if (info[3][0]) begin
       if (full_frames == 0)
@@ -442,7 +480,8 @@ initial begin
   end
   $display("%s: %0d core cycles, %0d ring cycles, %0d packets, %0d full frames, open outcomes %0d served %0d refused",
            test_name, core_cycles, ring_cycles, packet_count, full_frames, open_served, open_refused);
-  $display("%s: ring_rst_n fell %0d times on a valid ring_out word", test_name, ring_holds);
+  $display("%s: ring_rst_n fell %0d times on a valid ring_out word, core_rst_n %0d times on a valid dn sample",
+           test_name, ring_holds, core_holds);
   if (mismatches == 0)
     $display("BENCH PASS");
   else
