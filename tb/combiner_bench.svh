@@ -155,19 +155,30 @@ int core_holds = 0;
 
 task automatic core_fall();
   real edge_ns;
+  real changed_ns;
   int c;
   edge_ns = next_edge($realtime, period_ns / 2.0, period_ns);
   c = $rtoi((edge_ns - period_ns / 2.0) / period_ns + 0.5) - 1;
   if (core_held[25])
     core_holds++;
 
-  // held until the next edge
+  // held until 100 ps before the next edge
   #(EDGE_GUARD_NS);
   if ({dn_valid, dn_sof, dn_i, dn_q} !== core_held)
     mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d as core_rst_n falls, expected %b %b %0d %0d",
                        c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), core_held[25], core_held[24],
                        $signed(core_held[23:12]), $signed(core_held[11:0])));
+  changed_ns = 0.0;
+  fork
+    begin
+      @(dn_valid or dn_sof or dn_i or dn_q);
+      changed_ns = $realtime;
+    end
+  join_none
   #(edge_ns - EDGE_GUARD_NS - $realtime);
+  disable fork;
+  if (changed_ns > 0.0)
+    mismatch($sformatf("core cycle %0d: dn_* changed at %0.3f ns, before the next edge", c, changed_ns));
   if ({dn_valid, dn_sof, dn_i, dn_q} !== core_held)
     mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d before the next edge, expected %b %b %0d %0d",
                        c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), core_held[25], core_held[24],
@@ -360,18 +371,29 @@ int ring_holds = 0;
 
 task automatic ring_fall();
   real edge_ns;
+  real changed_ns;
   int m;
   edge_ns = next_edge($realtime, RING_PHASE_NS, 2.0 * RING_HALF_NS);
   m = $rtoi((edge_ns - RING_PHASE_NS) / (2.0 * RING_HALF_NS) + 0.5) - 1;
   if (ring_held[17])
     ring_holds++;
 
-  // held until the next edge
+  // held until 100 ps before the next edge
   #(EDGE_GUARD_NS);
   if ({ring_out_valid, ring_out_sop, ring_out_data} !== ring_held)
     mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h as ring_rst_n falls, expected %b %b %04h",
                        m, ring_out_valid, ring_out_sop, ring_out_data, ring_held[17], ring_held[16], ring_held[15:0]));
+  changed_ns = 0.0;
+  fork
+    begin
+      @(ring_out_valid or ring_out_sop or ring_out_data);
+      changed_ns = $realtime;
+    end
+  join_none
   #(edge_ns - EDGE_GUARD_NS - $realtime);
+  disable fork;
+  if (changed_ns > 0.0)
+    mismatch($sformatf("ring cycle %0d: ring_out_* changed at %0.3f ns, before the next edge", m, changed_ns));
   if ({ring_out_valid, ring_out_sop, ring_out_data} !== ring_held)
     mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h before the next edge, expected %b %b %04h",
                        m, ring_out_valid, ring_out_sop, ring_out_data, ring_held[17], ring_held[16], ring_held[15:0]));
