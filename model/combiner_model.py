@@ -26,7 +26,6 @@ OPCODE_RESERVED = 3
 # Windows that the interface leaves open, widened by a margin. A header is
 # decided at the ring edge that registers it.
 READY_WINDOW = 16 * RING_PERIOD
-CLEAR_WINDOW = 3 * RING_PERIOD
 RESET_WIDTH = 3 * RING_PERIOD
 STATUS_AGE = 13 * RING_PERIOD
 ROOM_DELAY = 4 * RING_PERIOD
@@ -330,8 +329,8 @@ class Timeline:
         return core_edge(epoch.release + FRAME)
 
     def ready(self, t, ring_releases):
-        """'yes', 'no', 'maybe' (rising) or 'clearing' (falling) for the ring side's ready state at time t."""
-        if any(fall - RESET_MARGIN < t < fall + CLEAR_WINDOW + RESET_MARGIN for fall in self.fall_times()):
+        """'yes', 'no', 'maybe' (rising) or 'clearing' (at a core reset fall) for the ready state at time t."""
+        if any(abs(t - fall) < RESET_MARGIN for fall in self.fall_times()):
             return "clearing"
         current = None
         for epoch in self.epochs:
@@ -1002,6 +1001,30 @@ def packet_record(packet):
     return value
 
 
+def ring_holds(result):
+    """Falls of ring_rst_n in the run that meet a valid word on ring_out."""
+    count = 0
+    for fall, release in result.ring.ring_down:
+        if fall == 0:
+            continue
+        word = result.ring_out[fall]
+        if not word.check:
+            raise TimingError(f"ring_rst_n falls in ring cycle {fall}, where ring_out is not checked")
+        count += word.valid
+    return count
+
+
+def core_holds(result):
+    """Falls of core_rst_n in the run that meet a valid sample on dn_*."""
+    count = 0
+    for cycle in result.timeline.resets:
+        check, valid, _, _, _ = result.outputs[cycle]
+        if not check:
+            raise TimingError(f"core_rst_n falls in cycle {cycle}, where dn_* are not checked")
+        count += valid
+    return count
+
+
 def case_files(result, generator):
     """Text of the four case files of one run, by file name."""
     stim = result.stim
@@ -1016,6 +1039,7 @@ def case_files(result, generator):
     files[f"{stim.name}.master.hex"] = banner + "".join(lines)
     start_a, start_b, length = stim.compare
     info = [stim.core_cycles, stim.ring_cycles, len(stim.packets), int(stim.figures),
-            start_a, start_b, length, stim.ring_return_delay, stim.terms, *stim.sustained]
+            start_a, start_b, length, stim.ring_return_delay, stim.terms, *stim.sustained, ring_holds(result),
+            core_holds(result)]
     files[f"{stim.name}.info.hex"] = banner + "".join(f"{v:08x}\n" for v in info)
     return files

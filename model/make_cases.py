@@ -11,10 +11,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from combiner_model import (  # noqa: E402
-    ADDR_CONFIG, ADDR_CTRL, ADDR_REJECTS, ADDR_STATUS, FRAME, MARGIN, OPCODE_REG_READ,
-    OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, READY_WINDOW, ROOM_DELAY, Entry, Packet,
-    Stimulus, Term, Timeline, TimingError, case_files, core_edge, entry_data_words, entry_words, header,
-    pack_entry, register_read_packet, register_write_packet, ring_edge, simulate, table_write_packet)
+    ADDR_CONFIG, ADDR_CTRL, ADDR_REJECTS, ADDR_STATUS, CORE_PERIOD, FRAME, MARGIN, OPCODE_REG_READ,
+    OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, READY_WINDOW, RESET_MARGIN, ROOM_DELAY, Entry,
+    Packet, Stimulus, Term, Timeline, TimingError, case_files, core_edge, entry_data_words, entry_words,
+    header, pack_entry, register_read_packet, register_write_packet, ring_edge, simulate, table_write_packet)
 
 GENERATOR = "model/make_cases.py"
 RESET_LOW = 20                 # core_rst_n low in cycles 0 to 19, so R = 22
@@ -44,6 +44,7 @@ class Builder:
             self.stim.ring_reset[m] = 0
         self.counts = {}
         self.busy_until = 0
+        self.checks = []
         self.check_terms()
 
     # core pins
@@ -136,9 +137,48 @@ class Builder:
     def read_at_core(self, c, addr, note=""):
         return self.read(ring_cycle_of(c), addr, note)
 
+    def after_core_fall(self, down, packet):
+        """Header registered at the first ring edge after core_rst_n falls in cycle down."""
+        fall = (down + 1) * CORE_PERIOD
+        m = 0
+        while ring_edge(m + 1) <= fall:
+            m += 1
+        if ring_edge(m + 1) - fall < RESET_MARGIN:
+            raise TimingError(f"{self.stim.name}: '{packet.note}' meets the core reset fall")
+        packet.not_before = m
+        self.exact(packet)
+        return self.add(packet)
+
+    def exact(self, packet):
+        """The master must send this header in its own cycle, not later."""
+        def check(result):
+            if result.ring_in[packet.not_before] != packet.words[0]:
+                raise TimingError(f"{self.stim.name}: '{packet.note}' not sent in ring cycle {packet.not_before}")
+        self.checks.append(check)
+
+    def ring_fall_on_word(self, fall, sop=0):
+        """ring_rst_n falls in ring cycle fall while ring_out carries a word, a header if sop is set."""
+        def check(result):
+            word = result.ring_out[fall]
+            if not word.valid or word.sop < sop:
+                raise TimingError(f"{self.stim.name}: ring_rst_n falls in ring cycle {fall} without the word")
+        self.checks.append(check)
+
+    def core_fall_on_sample(self, down):
+        """core_rst_n falls in cycle down while dn_* carry a traffic sample other than zero."""
+        def check(result):
+            _, valid, _, y_i, y_q = result.outputs[down]
+            if not valid or not (y_i or y_q):
+                raise TimingError(f"{self.stim.name}: core_rst_n falls in cycle {down} without a sample")
+        self.checks.append(check)
+
     def finish(self):
         self.stim.packets.sort(key=lambda p: p.not_before)
         return self.stim
+
+    def verify(self, result):
+        for check in self.checks:
+            check(result)
 
 
 def random_entry(rng, terms, shift=None, sources=None):
@@ -591,6 +631,10 @@ def core_reset():
 
     entries = [(s, random_entry(rng, b.terms)) for s in (0, 1, 2, 7, 100)]
     entries.append((50, Entry([Term(1, 3, 5, 5), Term(1, 4, 5, 5)] + [Term() for _ in range(b.terms - 2)], 0)))
+
+    # slot 148 is on dn_* as core_rst_n falls
+    entries.append((148, Entry([Term(u, 40 * u, 1500 - 400 * u, 600 + 100 * u) for u in range(b.terms)], 2)))
+    b.core_fall_on_sample(down)
     m = b.table(ring_cycle_of(base + FRAME + 10), entries)
     m = b.register(m, ADDR_CTRL, 1, "enable")
     m = b.read_at_core(b.applied_by + FRAME + 150, ADDR_STATUS, "status before the reset")
@@ -601,12 +645,11 @@ def core_reset():
     if b.applied_by - 16 <= down:
         raise TimingError("core_reset: the waiting write lands before the reset")
 
-    # packets during reset and initialization, one in the first ring cycle after the release
+    # packets during reset and initialization, the first at the first ring edge after the fall and
+    # one in the first ring cycle after the release
     rise = ring_cycle_of(down + 100) + 1
-    m = ring_cycle_of(down)
-    while Timeline(b.stim).ready(ring_edge(m + 1), []) != "no":
-        m += 1
-    b.read(m, ADDR_STATUS, "read once the reset has cleared ready")
+    b.after_core_fall(down, register_read_packet(0, ADDR_STATUS, 0x0F0F_F0F0,
+                                                 note="read at the first ring edge after the fall"))
     b.add(Packet(rise, [(1, 1, header(OPCODE_REG_WRITE, ADDR_CTRL)), (1, 0, 0), (1, 0, 1)],
                  note="enable in the first ring cycle after the release"))
     m = b.read(rise + 4, ADDR_STATUS, "read during initialization")
@@ -645,6 +688,8 @@ def core_reset():
     down = second
     b.core_reset(down, down + 20)
     done = down + 22 + FRAME
+    b.after_core_fall(down, Packet(0, [(1, 1, header(OPCODE_REG_WRITE, ADDR_CTRL)), (1, 0, 0), (1, 0, 1)],
+                                   note="enable at the first ring edge after the fall"))
 
     # frame starts in cycle R + 254 on uplinks 0, 1 and 3 (dropped, the uplink never aligns) and in
     # R + 255 on 2 and 4 (kept), the last two followed by part of a frame only
@@ -692,6 +737,7 @@ def ring_reset():
     fall = third.not_before + 5
     release = fall + 22
     b.ring_reset(fall, release)
+    b.ring_fall_on_word(fall)
     b.read(fall + 6, ADDR_STATUS, "read during ring reset")
     first = release + 2
     b.add(Packet(first - 3, [(1, 1, header(OPCODE_REG_WRITE, ADDR_CTRL)), (1, 0, 0), (1, 0, 0)],
@@ -704,7 +750,8 @@ def ring_reset():
     m = b.table(m + 1, waiting)
 
     # ring resets that meet the application of two queued writes to an unlisted address, at
-    # fall times stepping through the idle region, with an old value of table 3 in FIFO entry 0
+    # fall times stepping through the idle region, with an old value of table 3 in FIFO entry 0;
+    # the first falls while the header of a packet for the next slave is on ring_out
     m += 40
     for step in range(12):
         m = b.table(m, [(3, random_entry(rng, b.terms)), (3, random_entry(rng, b.terms))])
@@ -715,6 +762,11 @@ def ring_reset():
         while ring_edge(fall) + 20 < core_edge(start) - 35 + 5 * step:
             fall += 1
         b.ring_reset(fall, fall + 3)
+        if step == 0:
+            foreign = b.add(Packet(fall - 1, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x1234),
+                                              (1, 0, 0x5678)], note="read for the next slave, cut by the ring reset"))
+            b.exact(foreign)
+            b.ring_fall_on_word(fall, sop=1)
         m = fall + 5 + int(READY_WINDOW / 40) + 2
     b.read(m, ADDR_STATUS, "lost after the last ring reset")
     return b
@@ -824,6 +876,7 @@ def main():
         builder = BUILDERS[name]()
         stim = builder.finish()
         result = simulate(stim)
+        builder.verify(result)
         for file_name, text in case_files(result, GENERATOR).items():
             with open(os.path.join(args.out, file_name), "w") as handle:
                 handle.write(text)

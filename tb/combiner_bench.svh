@@ -13,6 +13,7 @@ localparam int PACKET_DEPTH   = 1024;
 localparam int MISMATCH_LIMIT = 10;
 localparam real RING_PHASE_NS = 13.0;
 localparam real RING_HALF_NS  = 20.0;
+localparam real EDGE_GUARD_NS = 0.1;
 
 logic [159:0] core_case   [CORE_DEPTH];
 logic [59:0]  ring_case   [RING_DEPTH];
@@ -82,6 +83,10 @@ task automatic mismatch(input string message);
     $display("BENCH FAIL %s: further mismatches not shown", test_name);
 endtask
 
+function automatic real next_edge(input real now, input real first, input real period);
+  return first + period * real'($rtoi((now - first) / period) + 1);
+endfunction
+
 // ------------------------------------------------------------------------------
 // Core side
 // ------------------------------------------------------------------------------
@@ -143,20 +148,67 @@ task automatic check_core(input int cycle, input logic [159:0] record);
     frame_samples++;
 endtask
 
-// The core reset acts at once, so dn_* are checked a quarter period after
-// core_rst_n falls, before the next clock edge could clear them.
-always @(negedge core_rst_n) begin
-  #(period_ns / 4.0);
-  if ({dn_valid, dn_sof, dn_i, dn_q} !== 26'd0)
-    mismatch($sformatf("%0.1f ns: dn valid %b sof %b i %0d q %0d while core_rst_n is low", $realtime, dn_valid,
-                       dn_sof, $signed(dn_i), $signed(dn_q)));
-end
+// core_rst_n falls between core edges, so dn_* keep the sample of the last
+// edge until the next one, and are zero from that edge while the pin is low.
+logic [25:0] core_held;
+int core_holds = 0;
+
+task automatic core_fall();
+  real edge_ns;
+  real changed_ns;
+  int c;
+  edge_ns = next_edge($realtime, period_ns / 2.0, period_ns);
+  c = $rtoi((edge_ns - period_ns / 2.0) / period_ns + 0.5) - 1;
+  if (core_held[25])
+    core_holds++;
+
+  // held until 100 ps before the next edge
+  #(EDGE_GUARD_NS);
+  if ({dn_valid, dn_sof, dn_i, dn_q} !== core_held)
+    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d as core_rst_n falls, expected %b %b %0d %0d",
+                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), core_held[25], core_held[24],
+                       $signed(core_held[23:12]), $signed(core_held[11:0])));
+  changed_ns = 0.0;
+  fork
+    begin
+      @(dn_valid or dn_sof or dn_i or dn_q);
+      changed_ns = $realtime;
+    end
+  join_none
+  #(edge_ns - EDGE_GUARD_NS - $realtime);
+  disable fork;
+  if (changed_ns > 0.0)
+    mismatch($sformatf("core cycle %0d: dn_* changed at %0.3f ns, before the next edge", c, changed_ns));
+  if ({dn_valid, dn_sof, dn_i, dn_q} !== core_held)
+    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d before the next edge, expected %b %b %0d %0d",
+                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), core_held[25], core_held[24],
+                       $signed(core_held[23:12]), $signed(core_held[11:0])));
+
+  // zero from that edge on
+  @(posedge core_clk);
+  if ($realtime > edge_ns + 0.001 || $realtime < edge_ns - 0.001)
+    mismatch($sformatf("core edge at %0.3f ns, the testbench expected it at %0.3f ns", $realtime, edge_ns));
+  while (core_rst_n === 1'b0) begin
+    c++;
+    #(EDGE_GUARD_NS);
+    if ({dn_valid, dn_sof, dn_i, dn_q} !== 26'd0)
+      mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d while core_rst_n is low", c, dn_valid,
+                         dn_sof, $signed(dn_i), $signed(dn_q)));
+    @(posedge core_clk);
+  end
+endtask
+
+always @(negedge core_rst_n)
+  if ($realtime > 0.0)
+    core_fall();
 
 task automatic run_core();
   drive_core(core_case[0]);
   for (int c = 0; c < core_cycles; c++) begin
     @(negedge core_clk);
     check_core(c, core_case[c]);
+    if (core_rst_n === 1'b1 && core_case[c][0] === 1'b0)
+      core_held = {dn_valid, dn_sof, dn_i, dn_q};
     drive_core(core_case[c]);
     if (core_case[c][1])
       last_frame = c;
@@ -312,6 +364,58 @@ task automatic check_ring(input int m, input logic [59:0] record);
                        packet_variant ? other : expected));
 endtask
 
+// ring_rst_n falls between ring edges, so ring_out_* keep the word of the last
+// edge until the next one, and are zero from that edge while the pin is low.
+logic [17:0] ring_held;
+int ring_holds = 0;
+
+task automatic ring_fall();
+  real edge_ns;
+  real changed_ns;
+  int m;
+  edge_ns = next_edge($realtime, RING_PHASE_NS, 2.0 * RING_HALF_NS);
+  m = $rtoi((edge_ns - RING_PHASE_NS) / (2.0 * RING_HALF_NS) + 0.5) - 1;
+  if (ring_held[17])
+    ring_holds++;
+
+  // held until 100 ps before the next edge
+  #(EDGE_GUARD_NS);
+  if ({ring_out_valid, ring_out_sop, ring_out_data} !== ring_held)
+    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h as ring_rst_n falls, expected %b %b %04h",
+                       m, ring_out_valid, ring_out_sop, ring_out_data, ring_held[17], ring_held[16], ring_held[15:0]));
+  changed_ns = 0.0;
+  fork
+    begin
+      @(ring_out_valid or ring_out_sop or ring_out_data);
+      changed_ns = $realtime;
+    end
+  join_none
+  #(edge_ns - EDGE_GUARD_NS - $realtime);
+  disable fork;
+  if (changed_ns > 0.0)
+    mismatch($sformatf("ring cycle %0d: ring_out_* changed at %0.3f ns, before the next edge", m, changed_ns));
+  if ({ring_out_valid, ring_out_sop, ring_out_data} !== ring_held)
+    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h before the next edge, expected %b %b %04h",
+                       m, ring_out_valid, ring_out_sop, ring_out_data, ring_held[17], ring_held[16], ring_held[15:0]));
+
+  // zero from that edge on
+  @(posedge ring_clk);
+  if ($realtime > edge_ns + 0.001 || $realtime < edge_ns - 0.001)
+    mismatch($sformatf("ring edge at %0.3f ns, the testbench expected it at %0.3f ns", $realtime, edge_ns));
+  while (ring_rst_n === 1'b0) begin
+    m++;
+    #(EDGE_GUARD_NS);
+    if ({ring_out_valid, ring_out_sop, ring_out_data} !== 18'd0)
+      mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h while ring_rst_n is low", m,
+                         ring_out_valid, ring_out_sop, ring_out_data));
+    @(posedge ring_clk);
+  end
+endtask
+
+always @(negedge ring_rst_n)
+  if ($realtime > 0.0)
+    ring_fall();
+
 task automatic run_ring();
   logic [17:0] word;
   ring_rst_n = ring_case[0][0];
@@ -322,6 +426,8 @@ task automatic run_ring();
     if (word !== {ring_case[m][1], ring_case[m][2], ring_case[m][18:3]})
       mismatch($sformatf("ring cycle %0d: master drives %05h, the model expected %05h", m, word,
                          {ring_case[m][1], ring_case[m][2], ring_case[m][18:3]}));
+    if (ring_rst_n === 1'b1 && ring_case[m][0] === 1'b0)
+      ring_held = {ring_out_valid, ring_out_sop, ring_out_data};
     ring_rst_n = ring_case[m][0];
     ring_in_valid = word[17];
     ring_in_sop = word[16];
@@ -378,6 +484,13 @@ initial begin
     join_any
     disable fork;
 
+    // a reset check that never met a valid word has not run
+    if (ring_holds != int'(info[11]))
+      mismatch($sformatf("ring_rst_n fell %0d times with ring_out_valid high, the case has %0d", ring_holds,
+                         info[11]));
+    if (core_holds != int'(info[12]))
+      mismatch($sformatf("core_rst_n fell %0d times with dn_valid high, the case has %0d", core_holds, info[12]));
+
     if (info[3][0]) begin
       if (full_frames == 0)
         mismatch("no full output frame seen");
@@ -389,6 +502,8 @@ initial begin
   end
   $display("%s: %0d core cycles, %0d ring cycles, %0d packets, %0d full frames, open outcomes %0d served %0d refused",
            test_name, core_cycles, ring_cycles, packet_count, full_frames, open_served, open_refused);
+  $display("%s: ring_rst_n fell %0d times on a valid ring_out word, core_rst_n %0d times on a valid dn sample",
+           test_name, ring_holds, core_holds);
   if (mismatches == 0)
     $display("BENCH PASS");
   else
