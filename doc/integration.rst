@@ -57,9 +57,17 @@ directly. The budgets of section 6 leave 18 ns outside the block on each side,
 which two blocks back to back do not cover together, so the chip times this
 connection with the Liberty views of both instances.
 
-A ring reset of the first instance holds its ``ring_out_valid`` low until the
-release, and the second instance sees no ring traffic meanwhile. A core reset
-of either instance leaves its ring forwarding (Combiner Interface, section 11).
+A ring reset of the first instance clears its ``ring_out_*`` at the next ring
+edge, never between edges, and holds them low until the release, so the
+second instance sees either a whole word or a clean gap and then no traffic.
+The reset cuts short any packet in flight through the first instance to the
+second. The second discards that write as a master error, although its header
+has already left with ``accepted`` set, and its own ``STATUS.lost`` stays
+clear. On ``STATUS.lost`` of one instance the master therefore repeats every
+write whose effect it has not seen, to that instance and to every later slave
+(Combiner Interface, section 9). A core reset of either instance leaves its
+ring forwarding and refuses writes from the fall of ``core_rst_n`` (Combiner
+Interface, sections 8.3 and 11).
 
 3. Outline and Pins
 ===================
@@ -424,13 +432,17 @@ section 6.2. The following table gives what each means for the processor.
 ==================  ====================================  ====================================  ====================================
 Reset alone         Downlink                              Ring                                  Software
 ==================  ====================================  ====================================  ====================================
-core reset          ``dn_*`` low, since ``CTRL`` is       keeps forwarding, refuses writes      reloads the table, sets
-                    cleared, table reinitialized,         and leaves reads unanswered until     ``CTRL.enable`` again
-                    uplinks realign at their next         ready
+core reset          ``dn_*`` zero from the next core      keeps forwarding; from the fall of    reloads the table, sets
+                    edge, never between edges, and        ``core_rst_n`` refuses writes and     ``CTRL.enable`` again
+                    after the release since ``CTRL``      leaves reads unanswered until ready
+                    is cleared; table reinitialized;
+                    uplinks realign at their next
                     ``sof``
-ring reset          traffic continues with the current    ``ring_out_valid`` low until the      finds ``STATUS.lost`` set and
-                    table and registers                   release, so later slaves see no       repeats every write whose effect
-                                                          traffic                               it has not seen
+ring reset          traffic continues with the current    ``ring_out_*`` low from the next      finds ``STATUS.lost`` set and
+                    table and registers                   ring edge until the release, so       repeats every write whose effect
+                                                          later slaves see no traffic; a        it has not seen, to this slave
+                                                          packet in flight to a later slave     and to every later one
+                                                          is cut short
 ==================  ====================================  ====================================  ====================================
 
 8. Frame Alignment

@@ -69,6 +69,14 @@ output that changes at edge n is seen on the pin in cycle n.
 synchronizer. If ``core_rst_n`` rises in cycle k - 1, the core leaves reset
 at edge k + 1, and cycle R = k + 1 is the first cycle out of reset.
 
+The downlink pins change only at a rising edge of ``core_clk``, also when the
+reset is asserted. When ``core_rst_n`` falls, ``dn_i``, ``dn_q``, ``dn_valid``
+and ``dn_sof`` keep the value registered at the last core edge and are zero
+from the next core edge until cycle R. With ``core_rst_n`` low from power-up
+they are zero from the first core edge. A fall within the setup and hold
+window of that edge can leave some of these bits at their old value for one
+more cycle. The ring side refuses writes from the fall (section 8.3).
+
 Cycles R to R + 255 are the initialization frame. In these 256 cycles every
 skew bank word is written with zero and every schedule entry with all sources
 7 (terms disabled) and all other fields zero. Uplink samples are dropped and
@@ -77,9 +85,15 @@ the write FIFO is not read.
 3.2 Ring reset
 --------------
 
-``ring_rst_n`` works in the same way on ``ring_clk``. Ring words on the pins
-before the ring side's first cycle out of reset are neither forwarded nor
-decoded, and ``ring_out_valid`` is low until then.
+``ring_rst_n`` works in the same way on ``ring_clk``. ``ring_out_data``,
+``ring_out_valid`` and ``ring_out_sop`` change only at a rising edge of
+``ring_clk``. When ``ring_rst_n`` falls they keep the word registered at the
+last ring edge and are low from the next ring edge, so a later slave sees
+either a whole word or a clean gap. With ``ring_rst_n`` low from power-up
+they are low from the first ring edge. A fall within the setup and hold window of
+that edge can leave some bits of the word at their old value for one more
+cycle. Ring words on the pins before the ring side's first cycle out of reset
+are neither forwarded nor decoded, and ``ring_out_*`` stay low until then.
 
 Each reset must be held low for at least three ring cycles (120 ns), so that
 the other domain sees it through its synchronizer.
@@ -101,8 +115,9 @@ cycle, modulo 256. When ``up_frame`` is high on the pins in cycle P, the
 counter holds slot 0 in cycle P + 2 and counts on from there. Slots 0 to 239
 are traffic slots and slots 240 to 255 are idle slots.
 
-``up_frame`` is expected every 256 cycles, in phase with the counter. The
-first pulse after a core reset aligns the counter without comment. A later
+``up_frame`` is expected every 256 cycles, in phase with the counter. A pulse
+on the pins before cycle R is ignored. The first pulse after a core reset
+aligns the counter without comment. A later
 pulse that arrives in any other phase restarts the frame and sets
 ``STATUS.slip``.
 
@@ -147,7 +162,7 @@ registered.
 =====================================================  ===========================================================
 Sample                                                 Outcome
 =====================================================  ===========================================================
-any sample during reset or initialization              dropped
+on the pins in cycle R + 254 or earlier                dropped (reset or initialization)
 ``valid`` low                                          nothing written, pointer kept
 after initialization, before the first ``sof``         dropped (uplink not yet aligned)
 ``valid`` and ``sof`` (aligning or in phase)           written at address 0, pointer set to 1
@@ -270,10 +285,12 @@ A packet that this slave did not take has no other effect on it.
 
 The slave is ready once a status snapshot taken after initialization has
 reached the ring side, which is at most 16 ring cycles after the end of
-initialization. A core reset clears the ready state within 3 ring cycles
-(through the core reset synchronized into the ring domain), and a ring reset
-clears it at once. After a ring reset alone the slave is ready again at most
-16 ring cycles after its release. The outcome of a taken packet is given
+initialization. Either reset clears the ready state at once. A header
+registered at a ring edge after ``core_rst_n`` falls is therefore refused, or
+left unanswered, as for a slave that is not ready. Only a header registered
+at an edge less than 7.52 ns after the fall may still be decided as before
+it. After a ring reset alone the slave is ready again at most 16 ring cycles
+after its release. The outcome of a taken packet is given
 below.
 
 ================================  ==============================================================  ==================================
@@ -305,7 +322,7 @@ arrived. A packet whose words are not on consecutive cycles, or that a new
 Registers are 32 bits wide and addressed by the header's ``addr``. The
 following table lists them. Reads return the ring side's copy of the status,
 which is refreshed continuously and is never more than 12 ring cycles old when
-it is read. Addresses not listed read as zero and ignore writes.
+it is read. Addresses and bits not listed read as zero and ignore writes.
 
 =======  ===========  ======  ======  ==============================================================
 Addr     Name         Bits    Access  Function
@@ -321,9 +338,17 @@ Addr     Name         Bits    Access  Function
 
 Every register is cleared by a core reset. ``lost`` is set when the ring
 reset, synchronized into the core domain, becomes asserted while the core is out
-of reset. The master must then repeat every write whose effect it has not yet
-seen, because writes accepted shortly before the ring reset may be lost
-whether or not they had reached the FIFO.
+of reset. Writes accepted shortly before the ring reset may be applied or lost,
+whether or not they had reached the FIFO. The reset also cuts short a packet
+in flight through this slave to a later one. The later slave discards that
+write as a master error (section 8.3), although its header has already left
+with ``accepted`` set, and its own ``lost`` stays clear. On ``lost`` of one
+slave the master therefore repeats every write whose effect it has not seen,
+to that slave and to every later one.
+
+A rejected slot s is counted in ``REJECTS`` in the cycle in which the counter
+holds s + 3, after a clear applied in that cycle, so a clear in idle slot 240
+keeps slots 237 to 239 of the frame that has just ended.
 
 10. Write FIFO
 ==============
@@ -336,12 +361,13 @@ A frame therefore never sees half an entry, and frame f + 1 sees every write
 applied in the idle slots of frame f.
 
 A write reaches the core no earlier than the ring edge after the one that
-registers its last word, and no later than 3 ring cycles after that edge. A
+registers its last word, and no later than 3 ring cycles after the edge that
+registers its last word. A
 write that reaches the core before or during an idle region is applied in that
 region. One that reaches it later waits for the next region.
 
 Either reset empties the FIFO. Each side's reset is synchronized into the
-other domain and clears that side's pointer there too.
+other domain and clears that domain's own pointer too.
 
 11. Resets Alone
 ================
@@ -351,11 +377,12 @@ The following table gives what a reset of one domain alone does.
 =====================  ==================================================================  ==================================================
 Reset                  Core domain                                                         Ring domain
 =====================  ==================================================================  ==================================================
-core reset alone       datapath, registers and FIFO read side cleared; initialization      keeps forwarding; not ready, so writes are refused
-                       frame follows; uplinks realign at their next ``sof``                and reads go unanswered until the first snapshot
-                                                                                           after initialization
-ring reset alone       traffic continues with the current table and registers; FIFO read   slave and FIFO write side cleared;
-                       side cleared; ``STATUS.lost`` set                                   ``ring_out_valid`` low until the release
+core reset alone       datapath, registers and FIFO read side cleared; ``dn_*`` zero from  keeps forwarding; not ready from the fall of
+                       the next core edge; initialization frame follows; uplinks realign   ``core_rst_n``, so writes are refused and reads go
+                       at their next ``sof``                                               unanswered until the first snapshot after
+                                                                                           initialization
+ring reset alone       traffic continues with the current table and registers; FIFO read   slave and FIFO write side cleared; ``ring_out_*``
+                       side cleared; ``STATUS.lost`` set                                   low from the next ring edge until the release
 =====================  ==================================================================  ==================================================
 
 12. Where Requests Meet
@@ -377,6 +404,11 @@ register write and register read                       order free: a read return
 enable written                                         takes effect at the next slot 0, in both directions
 ``up_frame`` out of phase                              frame restarts at slot 0, ``STATUS.slip`` set
 write refused, later writes before the resend          every one refused (section 8.3)
-ring reset with writes in flight                       writes lost, ``STATUS.lost`` set
-core reset with writes in flight                       writes lost, table reinitialized, slave not ready
+W1C clear of a ``STATUS`` bit and a new event of it    the event is kept: with the clear applied in the idle slot that the
+                                                       counter holds in cycle C, an event caused by an uplink sample or an
+                                                       ``up_frame`` pulse on the pins in cycle C - 2 or later is kept
+ring reset with writes in flight                       each write in flight is applied or lost, in the order accepted;
+                                                       ``STATUS.lost`` set
+core reset with writes in flight                       writes lost, table reinitialized; every header registered after the
+                                                       fall of ``core_rst_n`` refused (section 8.3)
 =====================================================  =====================================================================

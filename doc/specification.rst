@@ -357,22 +357,43 @@ section 11.2.
 6.2 Resets
 ----------
 
-Both resets are asserted asynchronously and released through two-stage
-synchronizers. Each is synchronized into its own domain and into the other, so
-the block holds four reset synchronizers, which the following table lists.
+Each reset is asserted asynchronously in its own domain and released through a
+two-stage synchronizer. Each also reaches the other domain, so the block holds
+four reset synchronizers, which the following table lists.
 
-======================  ============  ======================================================================
-Synchronizer            Clock         Resets
-======================  ============  ======================================================================
-core reset in core      ``core_clk``  datapath, slot timer, uplink alignment, registers, FIFO read pointer,
-                                      head flag and copy of the write pointer, then starts initialization
-core reset in ring      ``ring_clk``  ready bit and status copy, FIFO write pointer and its copy of the read
-                                      pointer
-ring reset in ring      ``ring_clk``  ring slave, FIFO write pointer and its copy of the read pointer,
-                                      ``ring_out_*``
-ring reset in core      ``core_clk``  FIFO read pointer, head flag and copy of the write pointer, and sets
-                                      ``STATUS.lost``
-======================  ============  ======================================================================
+======================  ============  ===========================  ===========================================================
+Synchronizer            Clock         Assertion and release        Clears
+======================  ============  ===========================  ===========================================================
+core reset in core      ``core_clk``  at once, two stages          datapath, slot timer, uplink alignment, registers, FIFO read
+                                                                   pointer, head flag and copy of the write pointer, then
+                                                                   starts initialization
+core reset in ring      ``ring_clk``  at once, two stages          ready bit and status copy, FIFO write pointer; masks room
+                                                                   while low
+ring reset in ring      ``ring_clk``  at once, two stages          ring slave, FIFO write pointer and its copy of the read
+                                                                   pointer, ``ring_out_*`` at the next ring edge
+ring reset in core      ``core_clk``  two stages, two stages       FIFO read pointer and head flag; masks the head flag while
+                                                                   low; sets ``STATUS.lost``
+======================  ============  ===========================  ===========================================================
+
+The core reset in ring is cleared by ``core_rst_n`` itself, so the ring side
+refuses writes and leaves reads unanswered from the fall, as the requirements
+ask of a port whose logic is in reset. Its release also waits for the ring
+reset, so it stays low until two ring edges after a ring reset ends, as the
+other ring-side flags do. A flag that clears the other side's pointer acts as
+a synchronous clear. The copy of the other side's pointer is reset only by its
+own domain's reset.
+
+The ``ring_out_*`` and ``dn_*`` registers have no asynchronous clear, because
+the next slave and the downlink multiplexer sample them on their own clocks.
+``ring_out_*`` are cleared at the ring edge that first sees the ring reset.
+``dn_*`` take no reset of their own: the reset clears the stages before them,
+and they load that zero at the next core edge. The output data gate is held
+open in reset for that load. Both thus change only at an edge of their clock
+(Combiner Interface, sections 3.1 and 3.2). A reset that falls within the
+setup and hold window of that edge can leave some bits of the word at their
+old value for one more cycle, and the neighbour then samples a word that mixes
+the two. Only an output stage with its own fully synchronized clear and a
+clean cone before it would remove this, and none was built.
 
 Either reset therefore empties the FIFO from both sides. A core reset alone
 leaves the ring forwarding and refuses writes until the core is ready again,
@@ -389,8 +410,9 @@ address, writing zero into each bank and the initial entry into the table
 ``up_frame`` pulse during initialization realigns the slot counter without
 cutting the sweep short.
 
-In ``test_mode`` every synchronized reset follows its reset port directly, so
-that scan controls it.
+In ``test_mode`` the core reset in core and the ring reset in ring follow
+their reset ports directly, so that scan controls them. The two flags that
+cross take their clears from the reset ports as well.
 
 6.3 Crossings
 -------------
@@ -401,14 +423,17 @@ table gives each one and how it is held in the constraints.
 ==========================  ==============================================  ============================================================
 Crossing                    Synchronization                                 Constraint
 ==========================  ==============================================  ============================================================
-write FIFO, ring to core    Gray pointers through two-stage synchronizers,  entry data limited to a maximum delay of one core period,
-                            entries read only behind the synchronized       because an entry is stable for at least two core cycles
-                            pointer                                         before it is read
+write FIFO, ring to core    Gray pointers through three-stage               entry data limited to a maximum delay of one core period,
+                            synchronizers, one stage more than the reset    because an entry is stable for at least two core cycles
+                            flags, so that a pointer jump from the other    before it is read
+                            side's reset arrives no earlier than the flag
+                            that masks it; entries read only behind the
+                            synchronized pointer
 status, core to ring        snapshot behind a toggle handshake              snapshot data limited to a maximum delay of one core period,
                                                                             because it is stable for at least one ring cycle before it
                                                                             is captured
-resets, both ways           section 6.2                                     asynchronous assertion, release timed in the receiving
-                                                                            domain
+resets, both ways           section 6.2                                     assertion from the reset pins within one core period,
+                                                                            release timed in the receiving domain
 ==========================  ==============================================  ============================================================
 
 Every other path between the clocks is an error in the constraints.
