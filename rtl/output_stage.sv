@@ -76,10 +76,10 @@ module output_stage #(
 
   // Disabled, rejected and idle slots reach here as a zero sum. The data gate
   // stays open for one slot after the last valid one to load that zero.
-  // The downlink multiplexer samples these on core_clk, so they take no
-  // reset of their own: the reset clears the stages before them, and they
-  // load that zero at the next core edge, never between edges. The gate is
-  // held open in reset for that load.
+  // The downlink multiplexer samples these on core_clk, so the core reset
+  // clears them at a core edge and never between edges. The clear acts on
+  // their inputs, which then ignore the stages before them while those are
+  // being cleared. The gate is held open in reset for the clear.
   logic data_clk;
 
   clock_gate u_data_gate (
@@ -90,13 +90,23 @@ module output_stage #(
   );
 
   always_ff @(posedge data_clk) begin
-    dn_i <= scale(sum_i, shift_delay[6]);
-    dn_q <= scale(sum_q, shift_delay[6]);
+    if (!reset_n) begin
+      dn_i <= '0;
+      dn_q <= '0;
+    end else begin
+      dn_i <= scale(sum_i, shift_delay[6]);
+      dn_q <= scale(sum_q, shift_delay[6]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    dn_valid <= valid_delay[7];
-    dn_sof   <= start_delay[7];
+    if (!reset_n) begin
+      dn_valid <= 1'b0;
+      dn_sof   <= 1'b0;
+    end else begin
+      dn_valid <= valid_delay[7];
+      dn_sof   <= start_delay[7];
+    end
   end
 
 endmodule

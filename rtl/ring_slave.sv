@@ -57,6 +57,7 @@ module ring_slave #(
   logic refusing;
   logic write_accepted;
   logic accepted;
+  logic granted;
 
   assign is_write       = (opcode == OP_REGISTER_WRITE) | (opcode == OP_TABLE_WRITE);
   assign is_read        = opcode == OP_REGISTER_READ;
@@ -67,11 +68,11 @@ module ring_slave #(
   // Packet state
   // --------------------------------------------------------------------------
 
-  // Data words still expected from a queued write or an answered read.
-  // A valid gap or a new header clears the count, which discards a write
-  // that has not yet been pushed. A write whose last word arrives after a
-  // core reset has cleared the ready state is dropped as well, so that it
-  // is not applied after the initialization that follows.
+  // Data words still expected from a taken packet, which count only once
+  // it was accepted. A valid gap or a new header clears the count, which
+  // discards a write that has not yet been pushed. A write whose last word
+  // arrives after a core reset has cleared the ready state is dropped as
+  // well, so that it is not applied after the initialization that follows.
   logic [3:0] remaining;
   logic [3:0] packet_words;
   logic       reading;
@@ -79,17 +80,32 @@ module ring_slave #(
   logic       last_word;
 
   assign packet_words = (opcode == OP_TABLE_WRITE) ? 4'(TABLE_WORDS) : 4'd2;
-  assign busy         = remaining != 4'd0;
-  assign last_word    = data_word & (remaining == 4'd1);
+  assign busy         = (remaining != 4'd0) & granted;
+  assign last_word    = data_word & (remaining == 4'd1) & granted;
+
+  // Ready falls with core_rst_n at any time, so one register alone samples
+  // the accept decision: the accepted bit of the leaving header. The packet
+  // state and the refusal state read the decision back from it, and can
+  // never disagree with what the master is told.
+  logic taken_here;
+  logic write_here;
+  logic granted_held;
+  logic refusing_held;
+
+  assign granted  = taken_here ? ring_out_data[9] : granted_held;
+  assign refusing = (taken_here & write_here) ? ~ring_out_data[9] : refusing_held;
 
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
-      remaining <= '0;
-      reading   <= 1'b0;
-      refusing  <= 1'b0;
-      fifo_push <= 1'b0;
+      remaining     <= '0;
+      reading       <= 1'b0;
+      taken_here    <= 1'b0;
+      write_here    <= 1'b0;
+      granted_held  <= 1'b0;
+      refusing_held <= 1'b0;
+      fifo_push     <= 1'b0;
     end else begin
-      if (take & accepted) begin
+      if (take) begin
         remaining <= packet_words;
       end else if (data_word & busy) begin
         remaining <= remaining - 4'd1;
@@ -101,9 +117,10 @@ module ring_slave #(
         reading <= is_read;
       end
 
-      if (take & is_write) begin
-        refusing <= ~write_accepted;
-      end
+      taken_here    <= take;
+      write_here    <= take & is_write;
+      granted_held  <= granted;
+      refusing_held <= refusing;
 
       fifo_push <= last_word & ~reading & ready;
     end
