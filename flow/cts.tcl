@@ -649,7 +649,11 @@ puts "parents of register leaves: [dict size $parents]"
 # hangs on the SRAM buffer alone. The parent whose driver lies nearest the
 # pins is taken, on the pin side of the macro and not across another macro,
 # since the distance in x plus y does not see a route round a macro.
-set graft_reach  650.0
+# Schedule macro 0's nearest parent lay 794 um away in the first trial of
+# release 1.4, so the reach is 850 um. The reach only stops a choice that has
+# gone wrong; the SRAM pin balance below holds every clock pin within 0.1 ns
+# of the register mean.
+set graft_reach  850.0
 set graft_master sg13g2_buf_16
 set macro_pins {}
 foreach iterm $sram_pins {
