@@ -32,11 +32,15 @@ int    mismatches = 0;
 // Design ports
 // ------------------------------------------------------------------------------
 
+// Both reset pins start high and fall at time 0, once the design has settled,
+// and test_mode is high for the first 100 ps so that the synchronized resets
+// follow the pins. A simulator applies an asynchronous clear only on an edge,
+// which a synchronizer that starts at zero would not give.
 logic        core_clk = 1'b0;
-logic        core_rst_n = 1'b0;
+logic        core_rst_n = 1'b1;
 logic        ring_clk = 1'b0;
-logic        ring_rst_n = 1'b0;
-logic        test_mode = 1'b0;
+logic        ring_rst_n = 1'b1;
+logic        test_mode = 1'b1;
 logic        scan_en = 1'b0;
 logic [7:0]  scan_in = 8'd0;
 logic [7:0]  scan_out;
@@ -55,6 +59,9 @@ logic        ring_in_sop = 1'b0;
 logic [15:0] ring_out_data;
 logic        ring_out_valid;
 logic        ring_out_sop;
+
+initial
+  #(EDGE_GUARD_NS) test_mode = 1'b0;
 
 // ------------------------------------------------------------------------------
 // Clocks
@@ -202,7 +209,30 @@ always @(negedge core_rst_n)
   if ($realtime > 0.0)
     core_fall();
 
+// The fall at time 0 starts no check above. dn_* must be zero from the first
+// core edge until the pin first rises.
+int core_start_samples = 0;
+
+task automatic core_start();
+  int c;
+  c = 0;
+  @(posedge core_clk);
+  while (core_rst_n === 1'b0) begin
+    #(EDGE_GUARD_NS);
+    core_start_samples++;
+    if ({dn_valid, dn_sof, dn_i, dn_q} !== 26'd0)
+      mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d in the reset from power-up", c, dn_valid,
+                         dn_sof, $signed(dn_i), $signed(dn_q)));
+    c++;
+    @(posedge core_clk);
+  end
+endtask
+
+initial
+  core_start();
+
 task automatic run_core();
+  #0;
   drive_core(core_case[0]);
   for (int c = 0; c < core_cycles; c++) begin
     @(negedge core_clk);
@@ -416,8 +446,30 @@ always @(negedge ring_rst_n)
   if ($realtime > 0.0)
     ring_fall();
 
+// The same for ring_out_* in the ring reset from power-up
+int ring_start_samples = 0;
+
+task automatic ring_start();
+  int m;
+  m = 0;
+  @(posedge ring_clk);
+  while (ring_rst_n === 1'b0) begin
+    #(EDGE_GUARD_NS);
+    ring_start_samples++;
+    if ({ring_out_valid, ring_out_sop, ring_out_data} !== 18'd0)
+      mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h in the reset from power-up", m,
+                         ring_out_valid, ring_out_sop, ring_out_data));
+    m++;
+    @(posedge ring_clk);
+  end
+endtask
+
+initial
+  ring_start();
+
 task automatic run_ring();
   logic [17:0] word;
+  #0;
   ring_rst_n = ring_case[0][0];
   for (int m = 0; m < ring_cycles; m++) begin
     @(negedge ring_clk);
@@ -490,6 +542,10 @@ initial begin
                          info[11]));
     if (core_holds != int'(info[12]))
       mismatch($sformatf("core_rst_n fell %0d times with dn_valid high, the case has %0d", core_holds, info[12]));
+    if (core_start_samples == 0)
+      mismatch("dn_* never sampled in the reset from power-up");
+    if (ring_start_samples == 0)
+      mismatch("ring_out_* never sampled in the reset from power-up");
 
     if (info[3][0]) begin
       if (full_frames == 0)
@@ -504,6 +560,8 @@ initial begin
            test_name, core_cycles, ring_cycles, packet_count, full_frames, open_served, open_refused);
   $display("%s: ring_rst_n fell %0d times on a valid ring_out word, core_rst_n %0d times on a valid dn sample",
            test_name, ring_holds, core_holds);
+  $display("%s: reset from power-up sampled on %0d core edges and %0d ring edges", test_name, core_start_samples,
+           ring_start_samples);
   if (mismatches == 0)
     $display("BENCH PASS");
   else
