@@ -418,13 +418,14 @@ D5    Section 11.3 called the whole run's figures those   minor      Specificati
 D6    The ``peak`` case was called the highest            minor      Reworded as every term active. Its data       ``tb/README.rst``; run record, section 5
       switching activity. Its samples toggle each bit                toggles as the workload's, so it adds 1.2 %
       with probability one half, as the workload's do.               of power.
-D7    The finish prints the place of a wide plain-fill    minor      Not fixed in release 1.3, whose finish found  the finish log of run ``release_1_3``
-      run at the cell after it, or at x = 0 for a run                no such run, so nothing was printed. To be
-      that ends a row.                                               mended before the next build.
-D8    ``pin_access`` in the decap stage repeats what      minor      Not fixed in release 1.3. The call costs      ``flow/decap.tcl``
-      detailed routing does itself, and the stage                    73 s and every blockage of this floorplan
-      removes every placement blockage, not only the                 is a partial one. To be mended before the
-      partial ones its comment names.                                next build.
+D7    The finish prints the place of a wide plain-fill    minor      Not fixed in releases 1.3 and 1.4. Release    the finish logs of runs ``release_1_3`` and
+      run at the cell after it, or at x = 0 for a run                1.3 found no such run, so nothing was         ``release_1_4``
+      that ends a row.                                               printed, and release 1.4 changed only the
+                                                                     resets.
+D8    ``pin_access`` in the decap stage repeats what      minor      Not fixed in releases 1.3 and 1.4. The call   ``flow/decap.tcl``
+      detailed routing does itself, and the stage                    costs 73 s and every blockage of this
+      removes every placement blockage, not only the                 floorplan is a partial one. Release 1.4
+      partial ones its comment names.                                changed only the resets.
 D9    The specification's sections 10 and 11.4 were not   minor      Committed with the checks (commit 5dd2ac2),   specification, sections 10 and 11.4
       committed when ``flow/checks.mk`` cited them, and              and the sentence on plain filler names the
       plain filler also takes the remainder of wide                  remainders.
@@ -447,3 +448,64 @@ script. Each supply reading names its corner and run, and a failed reading
 skips its budget and fails the sign-off target. The reviewer did not check
 DRC, LVS or density, the class figures of the decap stage, diode room for
 ``repair_antennas`` beside the decap, or any slow-corner reading.
+
+11. Review of the Resets at the Ports
+=====================================
+
+Release 1.4 changes what the ports do when a reset is asserted. The ring
+side's core reset flag is cleared by ``core_rst_n`` itself, and ``ring_out_*``
+and ``dn_*`` lose their asynchronous clear (Combiner Specification, section
+6.2). The first form of the change was reviewed by a reviewer who had no part
+in it, from the requirements, the RTL, the constraints and the documents. The
+reviewer ran the testbench and small benches of its own on the RTL, and ran
+no gate-level simulation and no layout. The following table gives the faults
+found.
+
+====  ==================================================  =========  ============================================  ==================================================
+No.   Failing case                                        Severity   Fix                                           Covered by
+====  ==================================================  =========  ============================================  ==================================================
+P1    The bench still checked ``dn_*`` a quarter period   serious    The check now requires ``dn_*`` unchanged     runs ``core_reset`` and ``align``
+      after ``core_rst_n`` falls and found them held,                until the next core edge and zero after it.
+      so runs ``core_reset`` and ``align`` failed.
+P2    With no reset the 44 output registers take a tie    serious    None that keeps the fix. The miss is listed   ``make utilization`` of run ``release_1_4``
+      cell each, and the netlist fills 48.010 % of the               in ``signoff/pending`` and the README, and
+      frozen core against the 48 % of RTL freeze. The                ``make signoff`` fails on it. The outline
+      floorplan stage no longer stops on it.                         is unchanged.
+P3    ``dn_*`` loaded the stages before them, which the   moderate   ``dn_*`` are cleared on their inputs again,   ``make reset-assertion``; runs ``core_reset``
+      reset clears asynchronously. With the shift                    so a settled clear loads zero. The            and ``align``
+      cleared before the sum, ``dn_i`` took 2047 with                remaining window is stated.
+      ``dn_valid`` high.
+P4    Ready falls with ``core_rst_n`` at any time, and    moderate   One register, the ``accepted`` bit of the     ``make reset-assertion``; every bench run
+      the accepted bit, the word count and the refusal               leaving header, samples the decision, and
+      state sampled it apart, so a read could leave                  the slave reads it back from there.
+      accepted with the master's own words.
+P5    The model still kept 3 ring cycles after the fall   moderate   The model refuses from the fall, and a        runs ``core_reset`` and ``ring_reset``
+      clear, and no test put a header at the first ring              write and a read sit at the first ring edge
+      edge after it or looked at the outputs between                 after a fall. The outputs are watched from
+      edges, so the old RTL passed.                                  the fall to the next edge.
+P6    A ring reset that meets a core reset of the same    moderate   Integration notes, section 2: the chip's      integration notes, section 2
+      instance sets no ``STATUS.lost``, so a write cut               reset control tells the master of every
+      short on its way to the second instance is lost                ring reset.
+      unseen.
+P7    Interface section 3.3 said every synchronized       minor      Section 3.3 names the two that follow their   interface, section 3.3
+      reset follows its port in test mode, but the two               ports.
+      flags that cross stay scan registers.
+P8    Interface section 9 let a write cut short by a      minor      A write whose last word was not received is   interface, section 9
+      ring reset be applied.                                         lost.
+====  ==================================================  =========  ============================================  ==================================================
+
+The review also worked through the following cases, and they held. A read
+header 2 ns after the fall of ``core_rst_n`` left refused with its data words
+unchanged. With two writes queued, both resets together, either released
+first, a short reset of either inside the other and each alone at 121 ns all
+lost the queued writes with no pop afterwards, and a later write popped once.
+The FIFO write pointer can take a value out of Gray order, and the entry
+select two bits or none, at the edge of the fall, while the core is held in
+reset for at least 120 ns and the ring side writes zero at the next ring edge.
+The flag still arrives no later than a pointer jump from the other side's
+reset. ``ring_out_*`` clear at the next ring edge, ``dn_*`` are zero from the
+first core edge in reset, and the four-state check passes on RTL and fails
+with ``+skip_reset``. The interface's rules on ``REJECTS``, W1C clears,
+samples up to R + 254 and ``up_frame`` before R match the RTL. The reviewer
+did not review the second form of ``dn_*`` and of the ring slave that these
+findings led to.

@@ -65,7 +65,10 @@ second. The second discards that write as a master error, although its header
 has already left with ``accepted`` set, and its own ``STATUS.lost`` stays
 clear. On ``STATUS.lost`` of one instance the master therefore repeats every
 write whose effect it has not seen, to that instance and to every later slave
-(Combiner Interface, section 9). A core reset of either instance leaves its
+(Combiner Interface, section 9). A ring reset that meets a core reset of the
+same instance sets no ``STATUS.lost``, since the core reset clears it, so the
+chip's reset control must tell the master of every ring reset it applies, and
+the master then does the same. A core reset of either instance leaves its
 ring forwarding and refuses writes from the fall of ``core_rst_n`` (Combiner
 Interface, sections 8.3 and 11).
 

@@ -73,9 +73,9 @@ The downlink pins change only at a rising edge of ``core_clk``, also when the
 reset is asserted. When ``core_rst_n`` falls, ``dn_i``, ``dn_q``, ``dn_valid``
 and ``dn_sof`` keep the value registered at the last core edge and are zero
 from the next core edge until cycle R. With ``core_rst_n`` low from power-up
-they are zero from the first core edge. A fall within the setup and hold
-window of that edge can leave some of these bits at their old value for one
-more cycle. The ring side refuses writes from the fall (section 8.3).
+they are zero from the first core edge. A fall just before that edge can
+leave some of these bits unsettled for one more cycle (Combiner
+Specification, section 6.2). The ring side refuses writes from the fall (section 8.3).
 
 Cycles R to R + 255 are the initialization frame. In these 256 cycles every
 skew bank word is written with zero and every schedule entry with all sources
@@ -90,9 +90,8 @@ the write FIFO is not read.
 ``ring_clk``. When ``ring_rst_n`` falls they keep the word registered at the
 last ring edge and are low from the next ring edge, so a later slave sees
 either a whole word or a clean gap. With ``ring_rst_n`` low from power-up
-they are low from the first ring edge. A fall within the setup and hold window of
-that edge can leave some bits of the word at their old value for one more
-cycle. Ring words on the pins before the ring side's first cycle out of reset
+they are low from the first ring edge. A fall just before that edge can
+leave some bits of the word at their old value for one more cycle. Ring words on the pins before the ring side's first cycle out of reset
 are neither forwarded nor decoded, and ``ring_out_*`` stay low until then.
 
 Each reset must be held low for at least three ring cycles (120 ns), so that
@@ -101,8 +100,10 @@ the other domain sees it through its synchronizer.
 3.3 Test mode
 -------------
 
-With ``test_mode`` at 1 the synchronized resets follow the reset ports
-directly, so that scan controls them.
+With ``test_mode`` at 1 the core reset in the core domain and the ring reset
+in the ring domain follow their reset ports directly, so that scan controls
+them. The flags by which each reset reaches the other domain stay scan
+registers (Combiner Specification, section 6.2).
 
 4. Frame Timing
 ===============
@@ -289,7 +290,8 @@ initialization. Either reset clears the ready state at once. A header
 registered at a ring edge after ``core_rst_n`` falls is therefore refused, or
 left unanswered, as for a slave that is not ready. Only a header registered
 at an edge less than 7.52 ns after the fall may still be decided as before
-it. After a ring reset alone the slave is ready again at most 16 ring cycles
+it, and it is then decided wholly one way: the ``accepted`` bit that leaves
+with the header is the decision that the slave acts on. After a ring reset alone the slave is ready again at most 16 ring cycles
 after its release. The outcome of a taken packet is given
 below.
 
@@ -338,8 +340,8 @@ Addr     Name         Bits    Access  Function
 
 Every register is cleared by a core reset. ``lost`` is set when the ring
 reset, synchronized into the core domain, becomes asserted while the core is out
-of reset. Writes accepted shortly before the ring reset may be applied or lost,
-whether or not they had reached the FIFO. The reset also cuts short a packet
+of reset. A write accepted shortly before the ring reset is lost if its last
+word had not been received, and otherwise may be applied or lost. The reset also cuts short a packet
 in flight through this slave to a later one. The later slave discards that
 write as a master error (section 8.3), although its header has already left
 with ``accepted`` set, and its own ``lost`` stays clear. On ``lost`` of one

@@ -385,15 +385,24 @@ own domain's reset.
 
 The ``ring_out_*`` and ``dn_*`` registers have no asynchronous clear, because
 the next slave and the downlink multiplexer sample them on their own clocks.
-``ring_out_*`` are cleared at the ring edge that first sees the ring reset.
-``dn_*`` take no reset of their own: the reset clears the stages before them,
-and they load that zero at the next core edge. The output data gate is held
-open in reset for that load. Both thus change only at an edge of their clock
-(Combiner Interface, sections 3.1 and 3.2). A reset that falls within the
-setup and hold window of that edge can leave some bits of the word at their
-old value for one more cycle, and the neighbour then samples a word that mixes
-the two. Only an output stage with its own fully synchronized clear and a
-clean cone before it would remove this, and none was built.
+Both are cleared on their inputs at the edge that first sees the reset of
+their domain, and the output data gate is held open in reset for the clear,
+so they change only at an edge of their clock (Combiner Interface, sections
+3.1 and 3.2). The clear makes their inputs ignore the stages before them,
+which the same reset clears asynchronously. A reset that falls just before
+that edge can still leave some bits of the word at their old value, or at a
+value that the stages before them pass through while they are cleared, for
+one more cycle, and the neighbour then samples a word that mixes the two. The
+window is the aperture of the registers plus any lead of the reset's arrival
+at the stages before them over its arrival at the clear, which no timing
+check bounds. Only output stages fed from registers with a synchronized clear
+of their own would remove it, and none were built.
+
+The ring slave's accept decision can meet the fall of ``core_rst_n``, since
+ready falls with it. The decision is therefore sampled by one register, the
+``accepted`` bit of the leaving header, and the slave's word count, push and
+refusal state read it back from there, so they never disagree with the
+header that the master receives.
 
 Either reset therefore empties the FIFO from both sides. A core reset alone
 leaves the ring forwarding and refuses writes until the core is ready again,

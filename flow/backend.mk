@@ -116,6 +116,19 @@ $(BUILD)/final.figures: $(BUILD)/final_func.figures $(BUILD)/final_shift.figures
 	cat $^ > $@
 	@cat $@
 
+# The reset pins to the registers that act at the fall, through the clear of
+# the reset flags, which sign-off does not time. The bad run holds them to
+# 1 ns, which they must fail.
+.PHONY: reset-assertion reset-assertion-bad
+reset-assertion: $(BUILD)/final.odb $(BUILD)/final.spef scripts/reset_assertion.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/reset_assertion.log scripts/reset_assertion.tcl > /dev/null 2>&1 ; \
+	  status=$$? ; grep -E "^(reset_assertion|RESET|Error)" $(BUILD)/reset_assertion.log ; exit $$status
+
+reset-assertion-bad: $(BUILD)/final.odb $(BUILD)/final.spef scripts/reset_assertion.tcl
+	! $(FLOW_ENV) RESET_BOUND=1.0 $(OPENROAD) -log $(BUILD)/reset_assertion_bad.log scripts/reset_assertion.tcl > /dev/null 2>&1
+	grep -E "^(reset_assertion|RESET)" $(BUILD)/reset_assertion_bad.log
+	grep -q "^RESET ASSERTION FAIL" $(BUILD)/reset_assertion_bad.log
+
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
@@ -437,7 +450,7 @@ SUPPLY_READINGS := typ_1p20V_25C:workload typ_1p20V_25C:peak fast_1p32V_m40C:wor
 
 signoff: $(BUILD)/final.gds handoff
 	@status=0 ; \
-	for check in final_timing check-floorplan utilization clock_report clock_report-bad bank_report scan_shift four_state scan_shift-bad \
+	for check in final_timing reset-assertion reset-assertion-bad check-floorplan utilization clock_report clock_report-bad bank_report scan_shift four_state scan_shift-bad \
 	             four_state-bad view-check view-check-bad lef-gds lef-gds-bad ; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check" ; status=1 ; } ; \
 	done ; \
