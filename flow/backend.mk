@@ -2,7 +2,7 @@
 # backend.mk: clock tree, routing, views and sign-off
 # ==============================================================================
 
-.PHONY: cts groute decap droute eco eco2 eco3 finish final_timing gds views handoff clock_report clock_report-bad bank_report bank_paths \
+.PHONY: cts groute decap droute eco eco2 eco3 eco4 finish final_timing gds views handoff clock_report clock_report-bad bank_report bank_paths \
         extra-decks decap-evidence scan_shift four_state scan_shift-bad four_state-bad reports signoff
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -26,7 +26,8 @@ UPSTREAM_droute = decap
 UPSTREAM_eco    = droute
 UPSTREAM_eco2   = eco
 UPSTREAM_eco3   = eco2
-UPSTREAM_finish = eco3
+UPSTREAM_eco4   = eco3
+UPSTREAM_finish = eco4
 
 SCRIPTS_cts    = flow/cts.tcl flow/capture.tcl
 SCRIPTS_groute = flow/groute.tcl
@@ -35,13 +36,14 @@ SCRIPTS_droute = flow/droute.tcl
 SCRIPTS_eco    = flow/eco.tcl flow/capture.tcl flow/extract.tcl
 SCRIPTS_eco2   = flow/eco.tcl flow/capture.tcl flow/extract.tcl
 SCRIPTS_eco3   = flow/eco.tcl flow/capture.tcl flow/extract.tcl
+SCRIPTS_eco4   = flow/eco_sizing.tcl flow/eco.tcl flow/capture.tcl flow/extract.tcl
 SCRIPTS_finish = flow/finish.tcl
 
 define backend_stamp
 $(BUILD)/stamps/$(1): FORCE $(BUILD)/stamps/$(UPSTREAM_$(1))
 	$$(call stamp,$(1),$$(BACKEND_COMMON) $$(SCRIPTS_$(1)) $$(BUILD)/stamps/$$(UPSTREAM_$(1)),)
 endef
-$(foreach stage,cts groute decap droute eco eco2 eco3 finish,$(eval $(call backend_stamp,$(stage))))
+$(foreach stage,cts groute decap droute eco eco2 eco3 eco4 finish,$(eval $(call backend_stamp,$(stage))))
 
 # Run one OpenROAD stage script, keep its log and its run time in seconds.
 define run_stage
@@ -59,6 +61,7 @@ droute: $(BUILD)/droute.odb
 eco:    $(BUILD)/eco.odb
 eco2:   $(BUILD)/eco2.odb
 eco3:   $(BUILD)/eco3.odb
+eco4:   $(BUILD)/eco4.odb
 finish: $(BUILD)/final.odb
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts | $(BUILD)/place.odb
@@ -94,7 +97,15 @@ $(BUILD)/eco2.spef: $(BUILD)/eco2.odb flow/extract.tcl
 $(BUILD)/eco3.odb: $(BUILD)/stamps/eco3 $(BUILD)/eco2.spef | $(BUILD)/eco2.odb
 	$(call run_stage,eco3,flow/eco.tcl,ECO_FROM=eco2 ECO_TO=eco3)
 
-$(BUILD)/final.odb: $(BUILD)/stamps/finish | $(BUILD)/eco3.odb
+# A fourth round sizes only, so that it makes no net whose parasitics it
+# cannot read (flow/eco_sizing.tcl).
+$(BUILD)/eco3.spef: $(BUILD)/eco3.odb flow/extract.tcl
+	$(FLOW_ENV) EXTRACT_STAGE=eco3 $(OPENROAD) -log $(BUILD)/eco3_extract.log flow/extract.tcl > /dev/null
+
+$(BUILD)/eco4.odb: $(BUILD)/stamps/eco4 $(BUILD)/eco3.spef | $(BUILD)/eco3.odb
+	$(call run_stage,eco4,flow/eco_sizing.tcl,ECO_FROM=eco3 ECO_TO=eco4)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/finish | $(BUILD)/eco4.odb
 	$(call run_stage,finish,flow/finish.tcl)
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc: $(BUILD)/final.odb

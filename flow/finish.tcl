@@ -4,7 +4,7 @@
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
-read_stage eco3
+read_stage eco4
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -163,7 +163,17 @@ if {$view eq "model"} {
     }
     foreach from_edge {rise fall} {
       set worst {}
-      foreach path_end [find_timing_paths -${from_edge}_from $port -path_delay min_max \
+      # Each clock is asked apart as well, since in mode shift core_rst_n
+      # clears thousands of core_clk registers and the 20 worst paths held
+      # none of its ring_clk ones. A search frees the paths of the one before,
+      # so each is read before the next.
+      set queries [list {}]
+      foreach capture_clock [all_clocks] {
+        set registers [all_registers -clock $capture_clock]
+        if {[llength $registers]} { lappend queries [list -to $registers] }
+      }
+      foreach query $queries {
+      foreach path_end [find_timing_paths -${from_edge}_from $port {*}$query -path_delay min_max \
                           -group_path_count 20 -endpoint_path_count 1] {
         if {[$path_end is_unconstrained]} continue
         set start [get_property [lindex [get_property $path_end points] 0] arrival]
@@ -196,6 +206,7 @@ if {$view eq "model"} {
         }
         set key [list $clock $kind $edge]
         if {![dict exists $worst $key] || $value > [dict get $worst $key]} { dict set worst $key $value }
+      }
       }
       dict for {key value} $worst {
         lappend lines [format "check %s %s %s %.5f" $name [join $key { }] $from_edge $value]

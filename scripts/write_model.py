@@ -341,11 +341,16 @@ def rewrite(library, figures, nominal, supplies):
         raise ModelError(f"checks of ports that the model lacks: {missing}")
 
     # A bound that ends without a clock has no arc, so it must never be the
-    # worst bound of its pin.
+    # worst bound of its pin. Since release 1.4 the fall of core_rst_n reaches
+    # no clocked pin, because its assertion acts only through clear pins
+    # (timed by make reset-assertion). An edge with no clocked bound of its
+    # own is held to the bounds of the pin's other edge.
     for port, endpoint, data_edge, value in figures["unclocked"]:
-        clocked = [values.get(data_edge) for (clock, kind, edge), values in checks.get(port, {}).items()
-                   if kind == "recovery"]
+        recoveries = [values for (clock, kind, edge), values in checks.get(port, {}).items() if kind == "recovery"]
+        clocked = [values.get(data_edge) for values in recoveries]
         clocked = [number for number in clocked if number is not None]
+        if not clocked:
+            clocked = [number for values in recoveries for number in values.values() if number is not None]
         if not clocked or value > max(clocked):
             raise ModelError(f"{port}: the bound to {endpoint} ({value:.3f} ns) has no clock and exceeds "
                              f"every clocked bound of the pin")
