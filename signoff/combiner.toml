@@ -58,7 +58,8 @@ reason = "the ring reset is asserted at once and released through a two-stage sy
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_ring.stage1", "u_core_reset_ring.stage2"]
+# The second stage drives q alone, and synthesis names it after q.
+to     = ["u_core_reset_ring.stage1", "u_core_reset_ring.q"]
 modes  = ["func"]
 reason = "the ring side's core reset flag is cleared at once by the pin, so writes are refused from the fall, and released through a two-stage synchronizer on ring_clk; it clears the ring side synchronously"
 
