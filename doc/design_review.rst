@@ -509,3 +509,11 @@ with ``+skip_reset``. The interface's rules on ``REJECTS``, W1C clears,
 samples up to R + 254 and ``up_frame`` before R match the RTL. The reviewer
 did not review the second form of ``dn_*`` and of the ring slave that these
 findings led to.
+
+Item L2 of section 8 returned in the build of release 1.4. Each of the three
+ECO rounds split a net of the FIFO head select with an ``sg13g2_buf_1`` sized
+without its wire, and the next extraction read -1.66, -1.44 and, after the
+third round, -0.93 ns of setup. A fourth round now repairs by sizing and pin
+swaps alone (``flow/eco_sizing.tcl``), so it makes no signal net whose
+parasitics it cannot read. The repair of the first three rounds still runs
+without parasitics, and this fourth round was not reviewed.

@@ -398,6 +398,19 @@ at the stages before them over its arrival at the clear, which no timing
 check bounds. Only output stages fed from registers with a synchronized clear
 of their own would remove it, and none were built.
 
+Sign-off times no path through a clear pin, so ``make reset-assertion``
+times each reset pin through the clear of its flags to the inputs that act at
+the fall, against the 7.52 ns bound of the constraints. The following table
+gives the worst of each in run ``release_1_4``, at slow with maximum RC.
+
+===========================================  ================  ================
+From the pin to                              Arrival (ns)      Slack (ns)
+===========================================  ================  ================
+the ring side's decision, ``core_rst_n``     3.269             +3.881
+``dn_*`` inputs, ``core_rst_n``              2.493             +4.660
+``ring_out_*`` inputs, ``ring_rst_n``        3.657             +3.491
+===========================================  ================  ================
+
 The ring slave's accept decision can meet the fall of ``core_rst_n``, since
 ready falls with it. The decision is therefore sampled by one register, the
 ``accepted`` bit of the leaving header, and the slave's word count, push and
