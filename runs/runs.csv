@@ -39,4 +39,4 @@ decap_trial,cf3f747,5,decap stage onwards on the global-routed database of relea
 release_1_3,889e591,5,full build from an empty folder; make signoff --record SIGNOFF PASS with the decap budget failing; signoff run --release SIGNOFF PASS; extra decks 0 markers,0.159,0.000,0.080,0,0,502905,659041,52.8,decoupling
 reset_trial,346c1bc,5,first form of the reset mend from an empty folder; floorplan stopped with the netlist at 48.031 % of the frozen core,,,,,,,,,reset_ports
 reset_trial2,d01b66e,5,same folder with the fill recorded as a miss; clock tree stage stopped on a load across schedule macro 1 then passed; global route estimate -0.007 ns; stopped for the review,-0.007,-0.010,0.149,0,,,658021,52.8,reset_ports
-release_1_4,94c7e2e,5,reviewed RTL rebuilt from synthesis in the same folder with four ECO rounds; signoff run --record SIGNOFF PASS at 94c7e2e; make signoff at 86c3d57 failing on utilization and the decap budget; extra decks pass,0.114,0.000,0.081,0,0,502268,660868,52.9,reset_ports
+release_1_4,94c7e2e,5,reviewed RTL rebuilt from synthesis in the same folder with four ECO rounds; signoff run --record SIGNOFF PASS at 94c7e2e; signoff run --release SIGNOFF PASS; make signoff at 86c3d57 failing on utilization and the decap budget; extra decks pass,0.114,0.000,0.081,0,0,502268,660868,52.9,reset_ports

@@ -12,32 +12,46 @@ SRAMs.
 
 ![Combiner layout](doc/layout_final.png)
 
-The picture shows the final database of run `release_1_3` with the
+The picture shows the final database of run `release_1_4` with the
 signal routing hidden: the five skew banks at the west, the three schedule
 macros at the east, the placed cells between and around them, the TopMetal1
 supply straps (vertical) and the Metal5 straps over the SRAMs (horizontal).
 
 ## Release
 
-Release 1.3 is the design of commit 889e591. It adds the kit's decap cells
-to every gap of four sites or more in the rows, placed by a stage of their
-own before detailed routing (Combiner Specification, sections 10 and 11.4).
-The RTL, outline, macro places, pins, power grid and clock structure are
-those of release 1.2. Run `release_1_3` built commit 889e591 from a clean
-checkout on an empty build folder. On that build `make signoff
-SIGNOFF_ARGS=--record`, which runs every own check as well, gave SIGNOFF
-PASS, and `signoff run signoff/combiner.toml --release`, with its own output
-folder, on the same build with the recorded figures and the pending list that
-land with it, ended in SIGNOFF PASS with 29 checks passed. The recorded figures are in
-`runs/signoff.csv`. A design is signed off only if both verdicts are SIGNOFF
-PASS and the project's own checks pass. One own check fails in release 1.3:
-the droop budget of the decap cells, which no decap that fits in the frozen
-outline can meet (run record "Decoupling and Switching Current", section 4).
-It is listed in `signoff/pending`, so release 1.3 is not signed off by that
-rule. Release 1.2, built before the budget existed, holds no decap and fails
-the same budget in every square.
-The run record "Decoupling and Switching Current" gives the figures of
-release 1.3 against release 1.2.
+Release 1.4 is the design of commit 94c7e2e. It mends three faults at the
+resets in the RTL and builds a new layout from it. The ring side now refuses
+writes and leaves reads unanswered from the fall of `core_rst_n`, and
+`ring_out_*` and `dn_*` change only at an edge of their own clock, also when
+a reset is asserted (Combiner Interface, sections 3.1, 3.2 and 8.3). Each
+fault was shown by a bench check that fails on the RTL of release 1.3, and a
+review of the change led to its second form (run record "Resets at the
+Ports", sections 2 and 3; Design Review, section 11). The outline, macro
+places, pins, power grid and clock structure are those of release 1.3. The
+flow gained a fourth ECO round that sizes only, and the clock tree stage and
+the view writer were mended for the new netlist (run record, section 4).
+Every ECO script of the flow serves the new layout, so none is left outside
+the build.
+
+Run `release_1_4` rebuilt every stage from synthesis for the RTL of commit
+702031b, in a build folder that a clean checkout had started empty, through
+the third ECO round at commit 8761e0a and the rest at commit 86c3d57. The
+stages rerun only when the content of their inputs changes, and `make signoff
+SIGNOFF_ARGS=--record` at 86c3d57 found every stage up to date. It was not
+rebuilt from an empty folder at the final commit. That `make signoff` ran
+every own check and failed on the utilization, the four decap budgets and one
+sign-off check, the crossings, whose entry named the second stage of the new
+flag `stage2` where the netlist has `q`. Commit 94c7e2e corrected the name,
+and `signoff run --record` on the same build then gave SIGNOFF PASS with 28
+checks passed, and `signoff run --release`, with its own output folder and
+the pending list and recorded figures that land with it, gave SIGNOFF PASS with 29 checks passed.
+The recorded figures are in `runs/signoff.csv`. A design is signed off only
+if both verdicts are SIGNOFF PASS and the project's own checks pass. Two own
+checks fail in release 1.4, both listed in `signoff/pending`: the droop budget
+of the decap cells, which no decap that fits in the frozen outline can meet,
+and the utilization, since the mended netlist fills 48.026 % of the frozen
+core against the 48 % of RTL freeze. Release 1.4 is therefore not signed off
+by that rule.
 
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
@@ -45,6 +59,7 @@ release 1.3 against release 1.2.
 | 1.1 | 03e2436 | `release_1_1` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 20 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.2 | 6989eba | `release_1_2_final` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.3 | 889e591 | `release_1_3` | SIGNOFF PASS, 28 checks passed, every project check passing but the decap droop budget (listed), view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open; the decap budget row of `signoff/pending` is the project's own |
+| 1.4 | 94c7e2e | `release_1_4` | SIGNOFF PASS, 28 checks passed (`signoff run --record` at 94c7e2e), every project check of `make signoff` at 86c3d57 passing but the decap droop budget and the utilization (both listed), view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open; the utilization and decap budget rows of `signoff/pending` are the project's own |
 
 Release 1.3 adds the decap stage (`flow/decap.tcl`) and changes the ECO
 (`flow/eco.tcl`), the finish (`flow/finish.tcl`), the detailed routing
@@ -66,39 +81,46 @@ fixes is 1,992.48 by 1,349.46 um of core in a die of 2,022.72 by 1,379.70 um
 (2,790,746.8 um2, within the specification's goal of 2,790,747 um2),
 derived in the Combiner Specification, section 11.1. From now on an RTL change
 needs a reason from a report, a review or a failing test, named in this file
-and in the run record. No RTL change has been made since.
+and in the run record. Release 1.4 changes the RTL of `combiner`,
+`ring_slave` and `output_stage` for the reset faults that the bench checks of
+run record "Resets at the Ports", section 2, show failing on release 1.3, and
+for findings P3 and P4 of the review of that change (Design Review, section
+11). It is the only RTL change since the freeze. Its netlist fills 48.026 %
+of the frozen core against the 48 % of RTL freeze, a miss listed in
+`signoff/pending`; the outline is unchanged.
 
-The figures below come from run `release_1_3`, the build of commit 889e591
-from an empty folder by `make signoff SIGNOFF_ARGS=--record` with its supply
-readings, and its `signoff run --release`. The traffic window is the part of
-the sustained workload's run in which every traffic slot is computed (3,531
-of its 34,816 cycles), and sign-off's own power and drop read the whole run,
-which is mostly table loading. The following table gives the targets against
-the measured results.
+The figures below come from run `release_1_4`: its `signoff run --record`
+at commit 94c7e2e, the own checks and supply readings of its `make signoff`
+at commit 86c3d57 on the same build, and its `signoff run --release`. The
+traffic window is the part of the sustained workload's run in which every
+traffic slot is computed (3,531 of its 34,816 cycles), and sign-off's own
+power and drop read the whole run, which is mostly table loading. The
+following table gives the targets against the measured results.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 7.52 ns at slow_1p08V_125C, 5 % OCV | met, worst +0.159 ns at maximum RC | sign-off |
-| Hold | met at slow and fast | met, +0.262 ns at slow and +0.080 ns at fast | sign-off |
+| Core clock, setup | 7.52 ns at slow_1p08V_125C, 5 % OCV | met, worst +0.114 ns at maximum RC | sign-off |
+| Hold | met at slow and fast | met, +0.252 ns at slow and +0.081 ns at fast | sign-off |
 | Samples per frame | exactly 240 | 240 | sign-off bench, `workload` |
 | Latency, slot counter to output | at most 11 cycles | 10 cycles | sign-off bench, `workload` |
-| Utilization | 48 % at RTL freeze | 47.996 % of the frozen core at the floorplan, 52.8 % routed | floorplan stage, sign-off |
+| Utilization | 48 % at RTL freeze | 47.996 % of the frozen core at RTL freeze; 48.026 % in release 1.4, after the reset mend (listed in `signoff/pending`); 52.9 % routed | `make utilization`, sign-off |
 | Aspect ratio | 1:1 to 1.5:1 | 1.477 (core 1,992.48 x 1,349.46 um) | frozen outline |
 | Die area | at most 2,790,747 um2 | 2,790,746.8 um2 | sign-off goals |
-| Cells | about 30,000 (estimate), ceiling 60,000 | 30,162 logic cells against the 30,000 estimate, 36,045 with buffers and ties in synthesis, 40,391 routed | sign-off size, flow |
+| Cells | about 30,000 (estimate), ceiling 60,000 | 30,296 logic cells against the 30,000 estimate, 36,268 with buffers and ties in synthesis, 40,660 routed | sign-off size, placement |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 0 router markers | sign-off routing |
-| Static IR drop | 3 % per rail | VDD 0.09 % (1.03 mV), VSS 0.06 % (0.67 mV) over the whole run at typical; VDD 0.14 % (1.83 mV), VSS 0.10 % (1.32 mV) at fast_1p32V_m40C on the peak case in the traffic window, the most current | sign-off ir, `make supply-reading` |
+| Static IR drop | 3 % per rail | VDD 0.08 % (0.98 mV), VSS 0.07 % (0.80 mV) over the whole run at typical; VDD 0.22 % (2.92 mV), VSS 0.08 % (1.04 mV) at fast_1p32V_m40C on the peak case in the traffic window, the most current | sign-off ir, `make supply-reading` |
 | Supply current density | kit's DC limits | worst ratio 0.41 on sign-off's reading, 0.79 at fast on the peak case (own check) | `make current-density` |
-| Clock skew at port registers | 0.5 ns (sign-off bar) | 0.149 ns on `core_clk` and 0.058 ns on `ring_clk` at slow | sign-off clocks |
-| Clock slew | 150 ps at typical (sign-off bar) | 75.0 ps worst of 3,971 register clock pins, 62.8 ps at the SRAM clock pins | sign-off clocks, clock report |
-| Clock nets round a macro | 0 (goal of release 1.2) | 0 of 1,855 | clock report |
-| Power | none given | 53.8 mW over the workload's whole run at typical (23.3 mW in the SRAMs), 132.4 mW in its traffic window, 167.9 mW at fast on the peak case; leakage 0.080 mW at typical, 0.280 mW at fast | sign-off power, `make supply-reading` |
-| Decap | every gap of four sites or more (release 1.3) | 83,281 `sg13g2_decap_8` and 7,412 `sg13g2_decap_4`, 3.09 nF at typical, in 95.6 % of the free sites | finish stage |
-| Droop estimate | 5 % of the supply in every 100.8 um square (specification, section 11.4) | not met: one cycle's charge over all the decap is 155 mV at typical and 170 mV at fast, and 152 of 235 squares exceed the budget; no decap that fits in the outline can meet it (listed in `signoff/pending`) | `make decap-budget` |
-| Coverage and mutants | 90 % of lines and branches; mutant bars 85 % and 70 % | 100 % of lines, 99.3 % of branches; 93.3 % and 95 % of mutants caught | sign-off coverage and mutants |
-| DRC | no marker, kit's decks | 0 markers with the main decks, 0 markers in 862 rules with the extra decks (run `release_1_3`) | sign-off drc, `make extra-decks` |
+| Clock skew at port registers | 0.5 ns (sign-off bar) | 0.141 ns at slow | sign-off clocks |
+| Clock slew | 150 ps at typical (sign-off bar) | 50.5 ps worst of 2,962 `core_clk` register clock pins, 45.8 ps on `ring_clk`, 121.0 ps at the SRAM clock pins | sign-off clocks, clock report |
+| Clock nets round a macro | 0 (goal of release 1.2) | 0 of 1,916 | clock report |
+| Reset to the registers that act at the fall | within 7.52 ns (Combiner Interface, sections 3 and 8.3) | 3.269 ns to the ring decision, 2.493 ns to `dn_*`, 3.657 ns to `ring_out_*` at slow | `make reset-assertion` |
+| Power | none given | 54.1 mW over the workload's whole run at typical (23.3 mW in the SRAMs), 132.9 mW in its traffic window, 168.5 mW at fast on the peak case; leakage 0.080 mW at typical, 0.280 mW at fast | sign-off power, `make supply-reading` |
+| Decap | every gap of four sites or more (release 1.3) | 83,126 `sg13g2_decap_8` and 7,325 `sg13g2_decap_4`, 3.08 nF at typical | finish stage |
+| Droop estimate | 5 % of the supply in every 100.8 um square (specification, section 11.4) | not met: one cycle's charge over all the decap is 156 mV at typical and 171 mV at fast, and 155 of 235 squares exceed the budget; no decap that fits in the outline can meet it (listed in `signoff/pending`) | `make decap-budget` |
+| Coverage and mutants | 90 % of lines and branches; mutant bars 85 % and 70 % | 100 % of lines and branches; 93.3 % and 90 % of mutants caught | sign-off coverage and mutants |
+| DRC | no marker, kit's decks | 0 markers with the main decks, and the extra decks pass (run `release_1_4`) | sign-off drc, `make extra-decks` |
 | LVS | clean | clean, decap cells included, SRAMs as black boxes | sign-off lvs |
-| Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.271 ns or more, crossbar slack 1.416 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
+| Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.312 ns or more, crossbar slack 2.263 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
 
 ## Closed and Open
 
@@ -111,15 +133,18 @@ Closed:
   self-checking testbench (`tb/`): twelve runs pass on the RTL, and the cases
   at `TERMS` = 3, 4 and 5 pass in a separate build.
 - RTL of every unit at full size (`rtl/`), frozen.
-- Coverage and mutants pass the sign-off bars. Three mutants survive. Two,
+- Coverage and mutants pass the sign-off bars. Four mutants survive. Two,
   in the ring-side status copy, change only how fresh the copy is, inside the
   specification's 12-ring-cycle window. The third, in the clear of the FIFO
   head by the ring reset, can only change whether a write that meets a ring
   reset is applied or lost, and the specification allows both. No test
-  allowed by the specification can catch them (`tb/README.rst`, section 5).
+  allowed by the specification can catch them. The fourth inverts the reset
+  term of the output data gate (release 1.4). A bench check catches it from
+  a random register start, but sign-off's mutant runs start every register
+  from all ones, where it changes nothing (`tb/README.rst`, section 5).
 - Constraints by mode (`constraints/`) and the flow from synthesis to GDS
   (`flow/`): floorplan on the frozen outline, power grid, scan, placement,
-  clock trees, global and detailed routing, three ECO rounds on the routed
+  clock trees, global and detailed routing, four ECO rounds on the routed
   database, filler and GDS, and the hand-off views (`make handoff`).
 - Own checks on the final netlist and database, run by `make signoff`: scan
   shift through all eight chains and the four-state simulation (each also
@@ -129,7 +154,14 @@ Closed:
   load lie on opposite sides of a macro) and the bank path report. Flat timing
   across a hierarchy does not apply, since the block is one flat level.
 - The bank path report (`doc/bank_paths.rst`, generated from run
-  `release_1_3`).
+  `release_1_4`).
+- Resets at the ports (release 1.4): the ring side refuses writes and leaves
+  reads unanswered from the fall of `core_rst_n`, with its accept decision
+  taken in one register, and `ring_out_*` and `dn_*` change only at an edge of
+  their own clock. Bench checks of each, seen to fail on release 1.3, a review
+  of the change (Design Review, section 11, items P1 to P8) and `make
+  reset-assertion`, which times the reset pins through the clear of the reset
+  flags, as sign-off does not, and is seen to fail at a bound of 1 ns.
 - Decap cells in every gap of four sites or more (release 1.3): a decap stage
   before detailed routing, an ECO that takes decap sites only where its cells
   land, and a finish that fills the rest, 95.6 % of the free sites in decap
@@ -154,7 +186,7 @@ Closed:
   read by OpenROAD and Yosys, with `VDD` and `VSS` as supply pins, and an
   abstract that matches the GDS (`make lef-gds`, 0 differences). Each check
   is also seen to fail on its planted fault.
-- In the sign-off of run `release_1_3`: lock (in CI), design, size, bench,
+- In the sign-off of run `release_1_4`: lock (in CI), design, size, bench,
   coverage, mutants, structure, crossings, equivalence, RTL match, gate-level
   simulation, placement, macros, grid, routing, antenna, power, IR drop, DRC
   (the kit's main decks), LVS, corners, parasitics, slack (setup and hold in
@@ -166,14 +198,27 @@ Closed:
 Open:
 
 - The droop budget of the specification (section 11.4) is not met: one core
-  cycle's charge over all the decap is 155 mV at typical and 170 mV at fast
-  against 60 and 66 mV, and 152 of 235 squares exceed the budget. Meeting it
-  would take 2.6 times the capacitance that the free sites hold, so it is
-  listed in `signoff/pending` and `make signoff` fails on it. The estimate
-  counts only the decap, and no dynamic drop analysis was run (Combiner
-  Integration Notes, section 4.4 and item O2). Design review items D7 and D8
-  (a report line and a redundant pin access call in the decap stage) are to
-  be mended before the next build.
+  cycle's charge over all the decap is 156 mV at typical and 171 mV at fast
+  against 60 and 66 mV, and 155 of 235 squares exceed the budget (run
+  `release_1_4`). Meeting it would take 2.6 times the capacitance that the
+  free sites hold, so it is listed in `signoff/pending` and `make signoff`
+  fails on it. The estimate counts only the decap, and no dynamic drop
+  analysis was run (Combiner Integration Notes, section 4.4 and item O2).
+  Design review items D7 and D8 (a report line and a redundant pin access
+  call in the decap stage) are still open, since release 1.4 changed only the
+  resets.
+- Utilization: the mended netlist of release 1.4 fills 48.026 % of the frozen
+  core against the 48 % of RTL freeze. The 44 output registers that lost
+  their asynchronous clear each take a tie cell, since the kit has no
+  register without a clear pin, and a clear gate. It is listed in
+  `signoff/pending` and `make signoff` fails on it (`make utilization`). The
+  outline is unchanged.
+- A reset that falls just before an edge can still leave a word of `dn_*` or
+  `ring_out_*` that mixes old and cleared bits for one cycle, since the stages
+  before them are cleared asynchronously by the same reset. No check bounds
+  that window (Combiner Specification, section 6.2).
+- Release 1.4 was not rebuilt from an empty build folder at its final commit
+  (see Release).
 - The block carries no metal fill. The kit's density rules, run outside
   sign-off, fail on Metal2 to TopMetal2, and the decap cells now meet the
   Activ and Metal1 rules. Fill and its check are left to the chip (Combiner
@@ -182,7 +227,9 @@ Open:
   changes), L4 (capture registers moved at one reach by two stages), L5 (a
   late sub-tree moves up a gate that balanced siblings share) and L6 (the
   tree stage holds `ring_clk` to the bar of `core_clk`) are open (Design
-  Review, section 8). None of them caused a miss in release 1.2.
+  Review, section 8). None of them caused a miss in release 1.2. L2 caused
+  the setup misses of the first three ECO rounds of release 1.4, which the
+  fourth round, by sizing alone, closed.
 - The flow's own constraints leave `scan_en` free, so that shift paths get
   hold repair, and the flow then reads scan enable paths at -1 to -2 ns of
   setup that sign-off never times, since it holds `scan_en` in both modes.
@@ -213,11 +260,15 @@ placed database.
 
 Other targets are `make synth`, `make place`, `make check-floorplan`,
 `make stage-report`, `make layout-image`, the back-end stages `make cts`,
-`groute`, `decap`, `droute`, `eco`, `eco2`, `eco3`, `finish` and `gds`,
+`groute`, `decap`, `droute`, `eco`, `eco2`, `eco3`, `eco4` (sizing only),
+`finish` and `gds`,
 `make final_timing` (the flow's last reading of setup and hold on the final
-extraction, under each sign-off mode), `make reports` and `make signoff`,
+extraction, under each sign-off mode), `make reset-assertion` (the reset pins
+through the clear of the reset flags), `make utilization` (the netlist's fill
+of the frozen core), `make reports` and `make signoff`,
 which rebuilds everything to GDS and runs the full `signoff` with the
-project's own checks: the flow's last timing reading, floorplan, clock and
+project's own checks: the flow's last timing reading, the reset assertion
+and the utilization, floorplan, clock and
 bank path reports, scan shift and four-state simulations, the view check,
 the abstract against the layout and the clock nets across a macro, each of
 these with its planted fault, supply current density on sign-off's reading
