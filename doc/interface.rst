@@ -65,17 +65,20 @@ output that changes at edge n is seen on the pin in cycle n.
 3.1 Core reset
 --------------
 
-``core_rst_n`` low resets the core at once. Its release passes a two-stage
-synchronizer. If ``core_rst_n`` rises in cycle k - 1, the core leaves reset
-at edge k + 1, and cycle R = k + 1 is the first cycle out of reset.
+``core_rst_n`` is sampled at every rising edge of ``core_clk`` by a two-stage
+synchronizer, both when it falls and when it rises. If it is first registered
+low at edge f, the core registers take their inputs at edge f + 1 as in
+operation and are cleared just after it, so the core is in reset from cycle
+f + 1. If ``core_rst_n`` rises in cycle k - 1, the core leaves reset at edge
+k + 1, and cycle R = k + 1 is the first cycle out of reset. A pin that
+changes within the setup window of an edge may be registered one edge later.
 
-The downlink pins change only at a rising edge of ``core_clk``, also when the
-reset is asserted. When ``core_rst_n`` falls, ``dn_i``, ``dn_q``, ``dn_valid``
-and ``dn_sof`` keep the value registered at the last core edge and are zero
-from the next core edge until cycle R. With ``core_rst_n`` low from power-up
-they are zero from the first core edge. A fall just before that edge can
-leave some of these bits unsettled for one more cycle (Combiner
-Specification, section 6.2). The ring side refuses writes from the fall (section 8.3).
+``dn_i``, ``dn_q``, ``dn_valid`` and ``dn_sof`` are cleared one core edge
+after the core. They carry the computed samples registered up to edge f + 1,
+each whole, and are zero from cycle f + 2 through cycle R + 1. With
+``core_rst_n`` low from power-up they are zero from the third core edge and
+unknown before it. The ring side refuses writes from the fall of
+``core_rst_n`` (section 8.3).
 
 Cycles R to R + 255 are the initialization frame. In these 256 cycles every
 skew bank word is written with zero and every schedule entry with all sources
@@ -85,17 +88,19 @@ the write FIFO is not read.
 3.2 Ring reset
 --------------
 
-``ring_rst_n`` works in the same way on ``ring_clk``. ``ring_out_data``,
-``ring_out_valid`` and ``ring_out_sop`` change only at a rising edge of
-``ring_clk``. When ``ring_rst_n`` falls they keep the word registered at the
-last ring edge and are low from the next ring edge, so a later slave sees
-either a whole word or a clean gap. With ``ring_rst_n`` low from power-up
-they are low from the first ring edge. A fall just before that edge can
-leave some bits of the word at their old value for one more cycle. Ring words on the pins before the ring side's first cycle out of reset
-are neither forwarded nor decoded, and ``ring_out_*`` stay low until then.
+``ring_rst_n`` works in the same way on ``ring_clk``. If it is first
+registered low at ring edge f, the ring side takes its inputs at edge f + 1 as
+in operation and is cleared just after it, so it is in reset from ring cycle
+f + 1. ``ring_out_data``, ``ring_out_valid`` and ``ring_out_sop`` are cleared
+with it. They carry the words registered up to edge f, each whole, and are
+low from cycle f + 1, so a later slave sees either a whole word or a clean
+gap. With ``ring_rst_n`` low from power-up they are low from the second ring
+edge and unknown before it. Ring words on the pins before the ring side's
+first cycle out of reset are neither forwarded nor decoded, and ``ring_out_*``
+stay low until then.
 
 Each reset must be held low for at least three ring cycles (120 ns), so that
-the other domain sees it through its synchronizer.
+both domains see it through their synchronizers.
 
 3.3 Test mode
 -------------

@@ -60,18 +60,18 @@ module combiner #(
   logic ring_reset_core_n;
 
   sync_cell #(.RESET_SYNC(1'b1)) u_core_reset (
-    .clk     (core_clk),
-    .reset_n   (core_rst_n),
+    .clk       (core_clk),
+    .reset_n   (1'b1),
     .test_mode (test_mode),
-    .d         (1'b1),
+    .d         (core_rst_n),
     .q         (core_reset_n)
   );
 
   sync_cell #(.RESET_SYNC(1'b1)) u_ring_reset (
-    .clk     (ring_clk),
-    .reset_n   (ring_rst_n),
+    .clk       (ring_clk),
+    .reset_n   (1'b1),
     .test_mode (test_mode),
-    .d         (1'b1),
+    .d         (ring_rst_n),
     .q         (ring_reset_n)
   );
 
@@ -470,8 +470,9 @@ module combiner #(
   );
 
   output_stage #(.TERMS(TERMS)) u_output (
-    .clk      (core_clk),
+    .clk        (core_clk),
     .reset_n    (core_reset_n),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .slot_valid (slot_valid),
     .slot_start (slot_start),

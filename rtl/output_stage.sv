@@ -8,6 +8,7 @@ module output_stage #(
 ) (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                test_mode,
   input  logic                scan_en,
   input  logic                slot_valid,
   input  logic                slot_start,
@@ -71,26 +72,39 @@ module output_stage #(
   endfunction
 
   // ------------------------------------------------------------------------
+  // Downlink clear
+  // ------------------------------------------------------------------------
+
+  // The core reset reaches dn_* one core edge late, from a register placed
+  // beside them, so that their clear settles long before the downlink
+  // multiplexer samples them. The stages before them are cleared at the edge
+  // before, so the sample taken at that edge is still a computed one.
+  logic clear_stage;
+  logic clear_n;
+
+  always_ff @(posedge clk) begin
+    clear_stage <= reset_n;
+  end
+
+  assign clear_n = test_mode ? reset_n : clear_stage;
+
+  // ------------------------------------------------------------------------
   // Downlink registers
   // ------------------------------------------------------------------------
 
   // Disabled, rejected and idle slots reach here as a zero sum. The data gate
   // stays open for one slot after the last valid one to load that zero.
-  // The downlink multiplexer samples these on core_clk, so the core reset
-  // clears them at a core edge and never between edges. The clear acts on
-  // their inputs, which then ignore the stages before them while those are
-  // being cleared. The gate is held open in reset for the clear.
   logic data_clk;
 
   clock_gate u_data_gate (
     .clk       (clk),
-    .enable      (valid_delay[7] || dn_valid || !reset_n),
-    .scan_en     (scan_en),
+    .enable    (valid_delay[7] || dn_valid),
+    .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    if (!reset_n) begin
+  always_ff @(posedge data_clk or negedge clear_n) begin
+    if (!clear_n) begin
       dn_i <= '0;
       dn_q <= '0;
     end else begin
@@ -99,8 +113,8 @@ module output_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       dn_valid <= 1'b0;
       dn_sof   <= 1'b0;
     end else begin

@@ -207,9 +207,7 @@ module ring_slave #(
     end
   end
 
-  // The next slave samples these on ring_clk, so the ring reset clears them
-  // at a ring edge and never between edges.
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       ring_out_data  <= '0;
       ring_out_valid <= 1'b0;

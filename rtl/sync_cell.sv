@@ -28,8 +28,10 @@ module sync_cell #(
 
   generate
     if (RESET_SYNC) begin : g_reset
-      // The raw reset bypasses both stages in test mode so that scan controls it.
-      assign q = test_mode ? {WIDTH{reset_n}} : stage2;
+      // Both edges of the reset pin on d pass the two stages, so the clear
+      // that q drives always starts at a clock edge. The pin bypasses them
+      // in test mode so that scan controls the clear.
+      assign q = test_mode ? d : stage2;
     end else begin : g_data
       logic unused_test_mode;
       assign unused_test_mode = test_mode;
