@@ -127,16 +127,16 @@ $(BUILD)/final.figures: $(BUILD)/final_func.figures $(BUILD)/final_shift.figures
 	cat $^ > $@
 	@cat $@
 
-# The reset pins to the registers that act at the fall, through the clear of
-# the reset flags, which sign-off does not time. The bad run holds them to
-# 1 ns, which they must fail.
+# The reset pins to the port registers, through clear pins, which sign-off does
+# not time. The bad run holds test_mode at 1, where the pins bypass the
+# synchronizers, and asks 30 ns of slack, so it must fail.
 .PHONY: reset-assertion reset-assertion-bad
 reset-assertion: $(BUILD)/final.odb $(BUILD)/final.spef scripts/reset_assertion.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/reset_assertion.log scripts/reset_assertion.tcl > /dev/null 2>&1 ; \
 	  status=$$? ; grep -E "^(reset_assertion|RESET|Error)" $(BUILD)/reset_assertion.log ; exit $$status
 
 reset-assertion-bad: $(BUILD)/final.odb $(BUILD)/final.spef scripts/reset_assertion.tcl
-	! $(FLOW_ENV) RESET_BOUND=1.0 $(OPENROAD) -log $(BUILD)/reset_assertion_bad.log scripts/reset_assertion.tcl > /dev/null 2>&1
+	! $(FLOW_ENV) RESET_TEST_MODE=1 RESET_MARGIN=30 $(OPENROAD) -log $(BUILD)/reset_assertion_bad.log scripts/reset_assertion.tcl > /dev/null 2>&1
 	grep -E "^(reset_assertion|RESET)" $(BUILD)/reset_assertion_bad.log
 	grep -q "^RESET ASSERTION FAIL" $(BUILD)/reset_assertion_bad.log
 

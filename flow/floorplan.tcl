@@ -25,6 +25,48 @@ remove_buffers
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
+# The SRAMs' BIST, delay and mask inputs are tied, and the repair above gives
+# each of those pins (about 1,900) a tie cell of its own in front of the pin edge. One
+# tie cell drives up to eight neighbouring tied pins of a macro instead.
+set tie_share 8
+set tie_span  [expr {20.0 * $dbu}]
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach tie_master {sg13g2_tielo sg13g2_tiehi} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] ne $tie_master} continue
+        set box [[$iterm getMTerm] getBBox]
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] \
+          $iterm [$other getInst]]
+      }
+    }
+    set kept ""
+    foreach pin [lsort -real -index 0 [lsort -real -index 1 $pins]] {
+      lassign $pin x y iterm tie
+      if {$kept ne "" && $members < $tie_share && abs($x - $first_x) + abs($y - $first_y) <= $tie_span} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $kept
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr members
+        incr ties_removed
+        continue
+      }
+      set kept [$iterm getNet]
+      set members 1
+      set first_x $x
+      set first_y $y
+    }
+  }
+}
+puts "macro tie cells shared: $ties_removed removed"
+
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------

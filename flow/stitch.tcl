@@ -38,17 +38,27 @@ foreach clock {core_clk ring_clk} {
   foreach inst $members($clock) { dict set domain [$inst getName] $clock }
 }
 
+# A reset synchronizer samples its pin, which may reach it through buffers.
 proc first_stage {inst} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} { return 0 }
   set own [dict get $::domain [$inst getName]]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_tie* $master]} { return 1 }
-    set name [$driver getName]
-    if {[dict exists $::domain $name] && [dict get $::domain $name] ne $own} { return 1 }
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_tie* $master]} { return 1 }
+      set name [$driver getName]
+      if {[dict exists $::domain $name] && [dict get $::domain $name] ne $own} { return 1 }
+      if {[string match sg13g2_buf_* $master]} { set next [[$driver findITerm A] getNet] }
+    }
+    if {$next eq "NULL"} { return 0 }
+    set net $next
   }
   return 0
 }

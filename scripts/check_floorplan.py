@@ -137,17 +137,27 @@ def is_scan_flop(inst):
 
 
 def first_stage(inst, domain):
+    # A reset synchronizer samples its pin, which may reach it through buffers.
     net = inst.findITerm("D").getNet()
-    if net is None:
-        return False
-    source = driver(net)
-    if source is None:
-        return False
-    cell = source.getInst()
-    if cell.getMaster().getName().startswith("sg13g2_tie"):
-        return True
-    other = domain.get(cell.getName())
-    return other is not None and other != domain[inst.getName()]
+    for _ in range(16):
+        if net is None:
+            return False
+        if any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return True
+        source = driver(net)
+        if source is None:
+            return False
+        cell = source.getInst()
+        master = cell.getMaster().getName()
+        if master.startswith("sg13g2_tie"):
+            return True
+        other = domain.get(cell.getName())
+        if other is not None and other != domain[inst.getName()]:
+            return True
+        if not master.startswith("sg13g2_buf_"):
+            return False
+        net = cell.findITerm("A").getNet()
+    return False
 
 
 # ------------------------------------------------------------------------------

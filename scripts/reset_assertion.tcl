@@ -1,17 +1,22 @@
 # ==============================================================================
-# reset_assertion.tcl: reset pins to the registers that act at the fall
+# reset_assertion.tcl: reset pins to the port registers
 # ==============================================================================
-# Sign-off times no path through a clear pin, so the registers whose inputs
-# change when a reset falls are timed here through the clear of the reset
-# flags, against the bound of the constraints (RESET_BOUND, 7.52 ns). A reset
-# that reaches them in time acts at the next edge of their clock (Combiner
-# Interface, sections 3.1, 3.2 and 8.3). Slow corner at maximum RC, mode func.
+# Sign-off times no path through a clear pin, so this script does, in mode func
+# at the slow corner. No reset pin may reach a D input of ring_out_* or dn_*,
+# or those ports, by a path that no clock edge starts, since such a path lets a
+# fall just before an edge register part of a word. The one path allowed is the
+# ring side's accept decision (Combiner Interface, section 8.3), which a single
+# register samples. The clears that do start at an edge, from the ring reset
+# and from the downlink clear register, are timed to the ports against the
+# output delays of the constraints. RESET_TEST_MODE=1 holds test_mode at 1,
+# where the pins bypass the synchronizers, and RESET_MARGIN asks more slack;
+# the bad run uses both and must fail.
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::flow_sdc $::env(PROJECT_ROOT)/constraints/combiner_func.sdc
 set ::clock_tree_built 1
-set stage [expr {[info exists ::env(RESET_STAGE)] ? $::env(RESET_STAGE) : "final"}]
-set bound [expr {[info exists ::env(RESET_BOUND)] ? $::env(RESET_BOUND) : 7.52}]
+set stage  [expr {[info exists ::env(RESET_STAGE)] ? $::env(RESET_STAGE) : "final"}]
+set margin [expr {[info exists ::env(RESET_MARGIN)] ? $::env(RESET_MARGIN) : 0.0}]
 read_stage $stage
 set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
@@ -20,23 +25,11 @@ if {$stage eq "final"} {
 } else {
   estimate_parasitics -placement
 }
-set_max_delay $bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-
-# Clear arcs count only in the flag registers, so each path is the flag's own
-# route to the inputs it clears and not a route through the stages before
-# them, which the same reset clears at once.
-set sta_preset_clear_arcs_enabled 1
-set flag_cells {u_core_reset.* u_core_reset_ring.* u_ring_reset.*}
-set others {}
-foreach cell [get_cells *] {
-  if {[llength [get_pins -quiet [get_full_name $cell]/RESET_B]] == 0} continue
-  set name [get_full_name $cell]
-  if {[llength [lmap pattern $flag_cells { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
-  lappend others $cell
+if {[info exists ::env(RESET_TEST_MODE)] && $::env(RESET_TEST_MODE)} {
+  set_case_analysis 1 [get_ports test_mode]
+  puts "test_mode held at 1"
 }
-if {[llength $others] == 0} { error "no register with a clear found" }
-set_disable_timing -from RESET_B -to Q $others
-puts "clear arcs disabled in [llength $others] registers"
+set sta_preset_clear_arcs_enabled 1
 
 proc register_pins {pattern pin} {
   set pins {}
@@ -44,36 +37,72 @@ proc register_pins {pattern pin} {
     set found [get_pins -quiet [get_full_name $cell]/$pin]
     if {[llength $found]} { lappend pins $found }
   }
-  if {[llength $pins] == 0} { error "no register matches $pattern" }
+  if {[llength $pins] == 0} { error "no register matches $pattern with pin $pin" }
   return $pins
 }
 
-# Reset, flag registers, and the registers that act at the fall
-set groups [list \
-  ring_decision core_rst_n [register_pins u_core_reset_ring.* Q] {} \
-  downlink      core_rst_n [register_pins u_core_reset.* Q] [register_pins u_output.dn_* D] \
-  ring_output   ring_rst_n [register_pins u_ring_reset.* Q] [register_pins u_ring_slave.ring_out_* D]]
-
 set failures 0
-foreach {name port flags ends} $groups {
-  set options [list -path_delay max -scenes slow -from [get_ports $port] -through $flags -group_path_count 1]
-  if {[llength $ends]} { lappend options -to $ends }
+
+# ------------------------------------------------------------------------------
+# Unclocked paths
+# ------------------------------------------------------------------------------
+set port_d     [concat [register_pins u_ring_slave.ring_out_* D] [register_pins u_output.dn_* D]]
+set port_names [get_ports {ring_out_data* ring_out_valid ring_out_sop dn_i* dn_q* dn_valid dn_sof}]
+set decision   {u_ring_slave.ring_out_data\[9\]*}
+set paths [find_timing_paths -path_delay max -scenes slow -from [get_ports {core_rst_n ring_rst_n}] \
+  -to [concat $port_d $port_names] -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+# Paths are read out before any report, which would end their search.
+set found {}
+foreach path $paths {
+  lappend found [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+set decision_found 0
+foreach {start end} $found {
+  if {$start eq "core_rst_n" && [string match $decision $end]} {
+    set decision_found 1
+    puts [format "reset_assertion unclocked     %s to %s, the accept decision, allowed" $start $end]
+    continue
+  }
+  puts [format "reset_assertion unclocked     %s to %s, no clock edge starts it" $start $end]
+  set to [get_ports -quiet $end]
+  if {[llength $to] == 0} { set to [get_pins $end] }
+  report_checks -path_delay max -scenes slow -from [get_ports $start] -to $to
+  incr failures
+}
+# The allowed path runs through the clear pin of the ring side's core reset
+# flag, so a search that misses it does not follow clear pins at all.
+if {!$decision_found} {
+  puts "reset_assertion unclocked     no path from core_rst_n to the accept decision found"
+  incr failures
+}
+
+# ------------------------------------------------------------------------------
+# Clears started at an edge
+# ------------------------------------------------------------------------------
+set groups [list \
+  ring_output u_ring_reset.stage2* [register_pins u_ring_slave.ring_out_* RESET_B] {ring_out_data* ring_out_valid ring_out_sop} \
+  downlink    u_output.clear_stage* [register_pins u_output.dn_* RESET_B]          {dn_i* dn_q* dn_valid dn_sof}]
+
+foreach {name source clears ports} $groups {
+  set options [list -path_delay max -scenes slow -from [get_cells $source] -through $clears \
+    -to [get_ports $ports] -group_path_count 1]
   set paths [find_timing_paths {*}$options]
   if {[llength $paths] == 0} {
     puts "reset_assertion $name: no path found"
     incr failures
     continue
   }
-  set path [lindex $paths 0]
+  set path  [lindex $paths 0]
   set slack [get_property $path slack]
-  puts [format "reset_assertion %-14s %s to %-48s arrival %6.3f ns, slack %+6.3f ns against %.2f ns" $name $port \
-    [get_full_name [get_property $path endpoint]] [get_property [lindex [get_property $path points] end] arrival] \
-    $slack $bound]
+  puts [format "reset_assertion %-14s %s to %-20s arrival %6.3f ns, slack %+6.3f ns, margin %.2f ns" $name \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [get_property [lindex [get_property $path points] end] arrival] $slack $margin]
   report_checks {*}$options
-  if {$slack < 0} { incr failures }
+  if {$slack < $margin} { incr failures }
 }
+
 if {$failures > 0} {
-  puts "RESET ASSERTION FAIL: $failures groups"
+  puts "RESET ASSERTION FAIL: $failures"
   exit 1
 }
 puts "RESET ASSERTION PASS"

@@ -42,18 +42,18 @@ reason = "scan chains are stitched after placement; the ports stand in the RTL w
 
 # ---------- crossings ----------
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["core_rst_n"]
-to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to     = ["u_core_reset.stage1"]
 modes  = ["func"]
-reason = "the core reset is asserted at once and released through a two-stage synchronizer on core_clk"
+reason = "the core reset is sampled at both edges by a two-stage synchronizer on core_clk, so every core clear starts at a core edge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+to     = ["u_ring_reset.stage1"]
 modes  = ["func"]
-reason = "the ring reset is asserted at once and released through a two-stage synchronizer on ring_clk"
+reason = "the ring reset is sampled at both edges by a two-stage synchronizer on ring_clk, so every ring clear starts at a ring edge"
 
 [[crossing]]
 scheme = "reset"
