@@ -18,9 +18,10 @@ module four_state_tb;
   always #20   ring_clk = ~ring_clk;
 
   // Resets are asserted from time zero and released together, away from both
-  // clock edges. The outputs change only at an edge of their own clock, so
-  // each is checked from the first edge of its clock on, while still in
-  // reset, and at every core cycle after it. +skip_reset leaves both resets
+  // clock edges. Each reset pin passes two stages before it clears anything,
+  // and dn_* take it one core edge later still, so dn_* are checked from the
+  // third core edge and ring_out_* from the second ring edge, while still in
+  // reset, and at every core cycle after that. +skip_reset leaves both resets
   // released from the start, which must fail.
   initial begin
     core_rst_n = $test$plusargs("skip_reset");
@@ -31,10 +32,13 @@ module four_state_tb;
     ring_rst_n = 1'b1;
   end
 
+  integer core_edges;
   integer ring_edges;
 
+  initial core_edges = 0;
   initial ring_edges = 0;
 
+  always @(posedge core_clk) core_edges = core_edges + 1;
   always @(posedge ring_clk) ring_edges = ring_edges + 1;
 
   initial begin
@@ -42,13 +46,14 @@ module four_state_tb;
     data_unknown = 0;
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       @(negedge core_clk);
-      if (^{dn_valid, dn_sof} === 1'bx || (ring_edges > 0 && ^{ring_out_valid, ring_out_sop} === 1'bx)) begin
+      if ((core_edges >= 3 && ^{dn_valid, dn_sof} === 1'bx) ||
+          (ring_edges >= 2 && ^{ring_out_valid, ring_out_sop} === 1'bx)) begin
         if (unknown < 5)
           $display("cycle %0d: dn_valid %b dn_sof %b ring_out_valid %b ring_out_sop %b",
                    cycle, dn_valid, dn_sof, ring_out_valid, ring_out_sop);
         unknown = unknown + 1;
       end
-      if (^{dn_i, dn_q} === 1'bx || (ring_edges > 0 && ^ring_out_data === 1'bx))
+      if ((core_edges >= 3 && ^{dn_i, dn_q} === 1'bx) || (ring_edges >= 2 && ^ring_out_data === 1'bx))
         data_unknown = data_unknown + 1;
     end
 
