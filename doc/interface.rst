@@ -291,14 +291,15 @@ A packet that this slave did not take has no other effect on it.
 
 The slave is ready once a status snapshot taken after initialization has
 reached the ring side, which is at most 16 ring cycles after the end of
-initialization. Either reset clears the ready state at once. A header
-registered at a ring edge after ``core_rst_n`` falls is therefore refused, or
-left unanswered, as for a slave that is not ready. Only a header registered
-at an edge less than 7.52 ns after the fall may still be decided as before
-it, and it is then decided wholly one way: the ``accepted`` bit that leaves
-with the header is the decision that the slave acts on. After a ring reset alone the slave is ready again at most 16 ring cycles
-after its release. The outcome of a taken packet is given
-below.
+initialization. Either reset pin clears the ready state at once when it
+falls. A header registered at a ring edge after ``core_rst_n`` or
+``ring_rst_n`` falls is therefore refused, or left unanswered, as for a slave
+that is not ready. Only a header registered at an edge less than 7.52 ns
+after the fall may still be decided as before it, and it is then decided
+wholly one way: the ``accepted`` bit that leaves with the header is the
+decision that the slave acts on. After a ring reset alone the slave is ready
+again at most 16 ring cycles after ``ring_rst_n`` rises. The outcome of a
+taken packet is given below.
 
 ================================  ==============================================================  ==================================
 Opcode                            Accepted when                                                   Effect
@@ -312,7 +313,8 @@ reserved                          never                                         
 ================================  ==============================================================  ==================================
 
 Room means that the FIFO holds fewer than four writes, counting a write that
-is still being received. A write that the core has read frees its place on the
+is still being received. A write that a new ``sop`` cuts short no longer
+counts for that header. A write that the core has read frees its place on the
 ring side at most 4 ring cycles later. After a refusal the slave refuses every write until
 one arrives with ``resend`` set while it is ready and has room. The master
 must then resend the refused write, with ``resend`` set, and every write it
@@ -321,15 +323,18 @@ change the refusal state.
 
 The ``accepted`` bit leaves with the header, before the data words have
 arrived. A packet whose words are not on consecutive cycles, or that a new
-``sop`` cuts short, is a master error, and its write is discarded.
+``sop`` cuts short, is a master error, and its write is discarded. A read cut
+short is a master error as well, and only its words that arrived are replaced.
+Words without ``sop`` after a complete packet pass unchanged and are not
+decoded.
 
 9. Registers
 ============
 
 Registers are 32 bits wide and addressed by the header's ``addr``. The
 following table lists them. Reads return the ring side's copy of the status,
-which is refreshed continuously and is never more than 12 ring cycles old when
-it is read. Addresses and bits not listed read as zero and ignore writes.
+which is refreshed continuously and is never more than 12 ring cycles old at
+the ring edge that registers the read's header. Addresses and bits not listed read as zero and ignore writes.
 
 =======  ===========  ======  ======  ==============================================================
 Addr     Name         Bits    Access  Function
@@ -343,9 +348,9 @@ Addr     Name         Bits    Access  Function
 0x03     ``CONFIG``   2:0     RO      ``TERMS``
 =======  ===========  ======  ======  ==============================================================
 
-Every register is cleared by a core reset. ``lost`` is set when the ring
-reset, synchronized into the core domain, becomes asserted while the core is out
-of reset. A write accepted shortly before the ring reset is lost if its last
+Every register is cleared by a core reset. ``lost`` is set when the ring side
+enters reset (section 3.2) while the core is out of reset. A ring reset that
+the ring side enters before cycle R + 1 does not set it. A write accepted shortly before the ring reset is lost if its last
 word had not been received, and otherwise may be applied or lost. The reset also cuts short a packet
 in flight through this slave to a later one. The later slave discards that
 write as a master error (section 8.3), although its header has already left
@@ -373,8 +378,8 @@ registers its last word. A
 write that reaches the core before or during an idle region is applied in that
 region. One that reaches it later waits for the next region.
 
-Either reset empties the FIFO. Each side's reset is synchronized into the
-other domain and clears that domain's own pointer too.
+Either reset empties the FIFO. The reset that each side takes is synchronized
+into the other domain and clears that domain's own pointer too.
 
 11. Resets Alone
 ================
@@ -384,12 +389,13 @@ The following table gives what a reset of one domain alone does.
 =====================  ==================================================================  ==================================================
 Reset                  Core domain                                                         Ring domain
 =====================  ==================================================================  ==================================================
-core reset alone       datapath, registers and FIFO read side cleared; ``dn_*`` zero from  keeps forwarding; not ready from the fall of
-                       the next core edge; initialization frame follows; uplinks realign   ``core_rst_n``, so writes are refused and reads go
-                       at their next ``sof``                                               unanswered until the first snapshot after
-                                                                                           initialization
-ring reset alone       traffic continues with the current table and registers; FIFO read   slave and FIFO write side cleared; ``ring_out_*``
-                       side cleared; ``STATUS.lost`` set                                   low from the next ring edge until the release
+core reset alone       datapath, registers and FIFO read side cleared from cycle f + 1;    keeps forwarding; FIFO write side cleared; not
+                       ``dn_*`` zero from cycle f + 2; initialization frame follows;       ready from the fall of ``core_rst_n``, so writes
+                       uplinks realign at their next ``sof``                               are refused and reads go unanswered until the
+                                                                                           first snapshot after initialization
+ring reset alone       traffic continues with the current table and registers; FIFO read   not ready from the fall of ``ring_rst_n``; slave
+                       side cleared once the ring side is in reset; ``STATUS.lost`` set    and FIFO write side cleared and ``ring_out_*`` low
+                                                                                           from ring cycle f + 1 until the release
 =====================  ==================================================================  ==================================================
 
 12. Where Requests Meet

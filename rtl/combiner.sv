@@ -56,6 +56,7 @@ module combiner #(
 
   logic core_reset_n;
   logic ring_reset_n;
+  logic pin_reset_ring_n;
   logic core_reset_ring_n;
   logic ring_reset_core_n;
 
@@ -75,25 +76,37 @@ module combiner #(
     .q         (ring_reset_n)
   );
 
-  // The ring side must refuse writes from the moment core_rst_n falls, so its
-  // core reset flag is cleared at once by the pin and released through two
-  // ring stages. It is used there only as a synchronous clear and a mask, and
+  // The ring side must refuse writes from the moment either reset pin falls,
+  // so its refusal flag is cleared at once by the pins and released through
+  // two ring stages. It only masks ready.
+  sync_cell #(.RESET_SYNC(1'b0)) u_pin_reset_ring (
+    .clk       (ring_clk),
+    .reset_n   (core_rst_n & ring_rst_n),
+    .test_mode (1'b0),
+    .d         (1'b1),
+    .q         (pin_reset_ring_n)
+  );
+
+  // Each side clears its FIFO pointer only on a reset that the other side has
+  // taken, so a pulse that one domain misses leaves the pointers in step. The
+  // core reset flag in the ring domain is cleared by the core's own reset and
   // stays low until two ring edges after a ring reset ends, as the other
-  // ring-side flags do.
+  // ring-side flags do. It is used there only as a synchronous clear.
   sync_cell #(.RESET_SYNC(1'b0)) u_core_reset_ring (
     .clk       (ring_clk),
-    .reset_n   (core_rst_n),
+    .reset_n   (core_reset_n),
     .test_mode (1'b0),
     .d         (ring_reset_n),
     .q         (core_reset_ring_n)
   );
 
-  // The ring reset reaches the core as a data flag, a synchronous clear there.
+  // The ring side's reset reaches the core as a data flag, a synchronous
+  // clear there.
   sync_cell #(.RESET_SYNC(1'b0)) u_ring_reset_core (
     .clk       (core_clk),
     .reset_n   (core_reset_n),
     .test_mode (1'b0),
-    .d         (ring_rst_n),
+    .d         (ring_reset_n),
     .q         (ring_reset_core_n)
   );
 
@@ -205,6 +218,7 @@ module combiner #(
     .ring_clk          (ring_clk),
     .ring_reset_n      (ring_reset_n),
     .core_reset_ring_n (core_reset_ring_n),
+    .pin_reset_ring_n  (pin_reset_ring_n),
     .ready             (ready),
     .read_address      (read_address),
     .read_data         (read_data)

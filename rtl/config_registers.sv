@@ -20,6 +20,7 @@ module config_registers #(
   input  logic        ring_clk,
   input  logic        ring_reset_n,
   input  logic        core_reset_ring_n,
+  input  logic        pin_reset_ring_n,
   output logic        ready,
   input  logic [7:0]  read_address,
   output logic [31:0] read_data
@@ -139,7 +140,8 @@ module config_registers #(
   // --------------------------------------------------------------------------
 
   // The copy and the ready state are cleared while the core reset flag is
-  // low, and ready is masked by the flag in the cycle that it falls.
+  // low. Ready is also masked from the fall of either reset pin, so that a
+  // header registered after the fall is refused.
   logic request_ring;
   logic capture;
 
@@ -197,7 +199,7 @@ module config_registers #(
     end
   end
 
-  assign ready = ready_held & core_reset_ring_n;
+  assign ready = ready_held & pin_reset_ring_n;
 
   // Register lookup
   always_comb begin

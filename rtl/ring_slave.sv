@@ -71,7 +71,7 @@ module ring_slave #(
   // Data words still expected from a taken packet, which count only once
   // it was accepted. A valid gap or a new header clears the count, which
   // discards a write that has not yet been pushed. A write whose last word
-  // arrives after a core reset has cleared the ready state is dropped as
+  // arrives after a reset has cleared the ready state is dropped as
   // well, so that it is not applied after the initialization that follows.
   logic [3:0] remaining;
   logic [3:0] packet_words;

@@ -4,9 +4,10 @@
 # Sign-off times no path through a clear pin, so this script does, in mode func
 # at the slow corner. No reset pin may reach a D input of ring_out_* or dn_*,
 # or those ports, by a path that no clock edge starts, since such a path lets a
-# fall just before an edge register part of a word. The one path allowed is the
-# ring side's accept decision (Combiner Interface, section 8.3), which a single
-# register samples. The clears that do start at an edge, from the ring reset
+# fall just before an edge register part of a word. The one path allowed, from
+# each pin, is the ring side's accept decision (Combiner Interface, section
+# 8.3), which a single register samples, and it must meet the 7.52 ns bound of
+# the constraints. The clears that do start at an edge, from the ring reset
 # and from the downlink clear register, are timed to the ports against the
 # output delays of the constraints. RESET_TEST_MODE=1 holds test_mode at 1,
 # where the pins bypass the synchronizers, and RESET_MARGIN asks more slack;
@@ -49,18 +50,23 @@ set failures 0
 set port_d     [concat [register_pins u_ring_slave.ring_out_* D] [register_pins u_output.dn_* D]]
 set port_names [get_ports {ring_out_data* ring_out_valid ring_out_sop dn_i* dn_q* dn_valid dn_sof}]
 set decision   {u_ring_slave.ring_out_data\[9\]*}
-set paths [find_timing_paths -path_delay max -scenes slow -from [get_ports {core_rst_n ring_rst_n}] \
-  -to [concat $port_d $port_names] -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 # Paths are read out before any report, which would end their search.
 set found {}
-foreach path $paths {
-  lappend found [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+foreach pin {core_rst_n ring_rst_n} {
+  set paths [find_timing_paths -path_delay max -scenes slow -from [get_ports $pin] \
+    -to [concat $port_d $port_names] -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    lappend found $pin [get_full_name [get_property $path endpoint]] \
+      [get_property [lindex [get_property $path points] end] arrival] [get_property $path slack]
+  }
 }
-set decision_found 0
-foreach {start end} $found {
-  if {$start eq "core_rst_n" && [string match $decision $end]} {
-    set decision_found 1
-    puts [format "reset_assertion unclocked     %s to %s, the accept decision, allowed" $start $end]
+set decisions {}
+foreach {start end arrival slack} $found {
+  if {[string match $decision $end]} {
+    lappend decisions $start
+    puts [format "reset_assertion decision      %s to %s, arrival %6.3f ns, slack %+6.3f ns, margin %.2f ns" \
+      $start $end $arrival $slack $margin]
+    if {$slack < $margin} { incr failures }
     continue
   }
   puts [format "reset_assertion unclocked     %s to %s, no clock edge starts it" $start $end]
@@ -69,11 +75,13 @@ foreach {start end} $found {
   report_checks -path_delay max -scenes slow -from [get_ports $start] -to $to
   incr failures
 }
-# The allowed path runs through the clear pin of the ring side's core reset
-# flag, so a search that misses it does not follow clear pins at all.
-if {!$decision_found} {
-  puts "reset_assertion unclocked     no path from core_rst_n to the accept decision found"
-  incr failures
+# The allowed paths run through the clear pin of the ring side's refusal flag,
+# so a search that misses them does not follow clear pins at all.
+foreach pin {core_rst_n ring_rst_n} {
+  if {[lsearch -exact $decisions $pin] < 0} {
+    puts "reset_assertion decision      no path from $pin to the accept decision found"
+    incr failures
+  }
 }
 
 # ------------------------------------------------------------------------------

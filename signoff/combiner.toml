@@ -57,18 +57,25 @@ reason = "the ring reset is sampled at both edges by a two-stage synchronizer on
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n"]
+from   = ["core_rst_n", "ring_rst_n"]
 # The second stage drives q alone, and synthesis names it after q.
+to     = ["u_pin_reset_ring.stage1", "u_pin_reset_ring.q"]
+modes  = ["func"]
+reason = "the ring side's refusal flag is cleared at once by either reset pin, so writes are refused from the fall, and released through a two-stage synchronizer on ring_clk; it only masks ready"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2"]
 to     = ["u_core_reset_ring.stage1", "u_core_reset_ring.q"]
 modes  = ["func"]
-reason = "the ring side's core reset flag is cleared at once by the pin, so writes are refused from the fall, and released through a two-stage synchronizer on ring_clk; it clears the ring side synchronously"
+reason = "the core reset that the core has taken clears the ring side's core reset flag, which is released through a two-stage synchronizer on ring_clk and clears the ring side synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring_rst_n"]
+from   = ["u_ring_reset.stage2"]
 to     = ["u_ring_reset_core.stage1"]
 modes  = ["func"]
-reason = "the ring reset enters the core domain as data and clears the core side synchronously"
+reason = "the reset that the ring side has taken enters the core domain as data and clears the core side synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
