@@ -57,9 +57,10 @@ directly. The budgets of section 6 leave 18 ns outside the block on each side,
 which two blocks back to back do not cover together, so the chip times this
 connection with the Liberty views of both instances.
 
-A ring reset of the first instance clears its ``ring_out_*`` at the next ring
-edge, never between edges, and holds them low until the release, so the
-second instance sees either a whole word or a clean gap and then no traffic.
+A ring reset that the first instance registers at ring edge f leaves the words
+registered up to that edge whole, and holds its ``ring_out_*`` low from ring
+cycle f + 1 until the release (Combiner Interface, section 3.2), so the second
+instance sees either a whole word or a clean gap and then no traffic.
 The reset cuts short any packet in flight through the first instance to the
 second. The second discards that write as a master error, although its header
 has already left with ``accepted`` set, and its own ``STATUS.lost`` stays
@@ -385,8 +386,9 @@ any other output whose route exceeds its load.
 ------------------------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous to both clocks. The block
-bounds each from its pin to every register that it reaches to 7.52 ns and
-checks no hold from them, so the chip times neither against a clock. The
+bounds each from its pin to the synchronizers that sample it and to the ring
+side's refusal flag to 7.52 ns and checks no hold from them, so the chip times
+neither against a clock. The
 crossings between the two clocks lie inside the block and are held by its own
 constraints (Combiner Specification, section 6.3).
 
@@ -396,14 +398,15 @@ constraints (Combiner Specification, section 6.3).
 7.1 Order
 ---------
 
-Both resets are asserted at once and released through two-stage
-synchronizers, and each also reaches the other domain (Combiner Specification,
-section 6.2). Each reset must be held low for at least three ring cycles
-(120 ns) while both clocks run, so that the other domain sees it (Combiner
-Interface, section 3.2). At power-up both resets are held low until both clocks
-run, and they may then be released in either order. Neither order sets
-``STATUS.lost``, which marks only a ring reset asserted while the core is out
-of reset.
+Each reset pin is sampled at both edges by a two-stage synchronizer of its own
+domain, so a domain enters and leaves reset only at edges of its clock, and
+each reset also reaches the other domain (Combiner Specification, section
+6.2). Each reset must be held low for at least three ring cycles (120 ns)
+while both clocks run, so that both domains see it (Combiner Interface, section
+3.2). At power-up both resets are held low until both clocks run, and they may
+then be released in either order. Neither order sets ``STATUS.lost``, which
+marks only a ring reset that the ring side enters while the core is out of
+reset.
 
 After the core reset is released the block spends 256 core cycles in its
 initialization frame, and the ring slave is ready at most 16 ring cycles after
@@ -430,21 +433,25 @@ Step  Action
 
 What a reset of one domain alone does is given in the Combiner Interface,
 section 11, and what each synchronizer clears in the Combiner Specification,
-section 6.2. The following table gives what each means for the processor.
+section 6.2. The following table gives what each means for the processor,
+with f the edge of the domain's own clock that first registers the fall of its
+reset pin.
 
 ==================  ====================================  ====================================  ====================================
 Reset alone         Downlink                              Ring                                  Software
 ==================  ====================================  ====================================  ====================================
-core reset          ``dn_*`` zero from the next core      keeps forwarding; from the fall of    reloads the table, sets
-                    edge, never between edges, and        ``core_rst_n`` refuses writes and     ``CTRL.enable`` again
-                    after the release since ``CTRL``      leaves reads unanswered until ready
-                    is cleared; table reinitialized;
-                    uplinks realign at their next
-                    ``sof``
-ring reset          traffic continues with the current    ``ring_out_*`` low from the next      finds ``STATUS.lost`` set and
-                    table and registers                   ring edge until the release, so       repeats every write whose effect
-                                                          later slaves see no traffic; a        it has not seen, to this slave
-                                                          packet in flight to a later slave     and to every later one
+core reset          whole samples up to edge f + 1,       keeps forwarding; from the fall of    reloads the table, sets
+                    then ``dn_*`` zero from cycle f + 2,  ``core_rst_n`` refuses writes and     ``CTRL.enable`` again
+                    and after the release since           leaves reads unanswered until ready
+                    ``CTRL`` is cleared; table
+                    reinitialized; uplinks realign at
+                    their next ``sof``
+ring reset          traffic continues with the current    from the fall of ``ring_rst_n``       finds ``STATUS.lost`` set and
+                    table and registers                   refuses writes; whole words up to     repeats every write whose effect
+                                                          edge f, then ``ring_out_*`` low from  it has not seen, to this slave
+                                                          cycle f + 1 until the release, so     and to every later one
+                                                          later slaves see no traffic; a
+                                                          packet in flight to a later slave
                                                           is cut short
 ==================  ====================================  ====================================  ====================================
 

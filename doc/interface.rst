@@ -106,8 +106,9 @@ both domains see it through their synchronizers.
 -------------
 
 With ``test_mode`` at 1 the core reset in the core domain and the ring reset
-in the ring domain follow their reset ports directly, so that scan controls
-them. The flags by which each reset reaches the other domain stay scan
+in the ring domain follow their reset ports directly, and so do the clears of
+``dn_*`` and ``ring_out_*``, so that scan controls them. A reset pin that
+falls then clears its domain and these outputs at once, not at a clock edge. The flags by which each reset reaches the other domain stay scan
 registers (Combiner Specification, section 6.2).
 
 4. Frame Timing

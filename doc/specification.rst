@@ -357,72 +357,79 @@ section 11.2.
 6.2 Resets
 ----------
 
-Each reset is asserted asynchronously in its own domain and released through a
-two-stage synchronizer. Each also reaches the other domain, so the block holds
-four reset synchronizers, which the following table lists.
+Each reset pin is sampled in its own domain by a two-stage synchronizer, when
+it falls as well as when it rises, so every clear in a domain starts at one
+edge of its clock. A domain enters reset just after the edge that follows the
+first edge registering the fall, and leaves it two edges after the rise
+(Combiner Interface, sections 3.1 and 3.2). The reset that each domain has
+taken also reaches the other domain, and a refusal flag on the ring side
+follows both pins. The following table lists the five synchronizers.
 
 ======================  ============  ===========================  ===========================================================
 Synchronizer            Clock         Assertion and release        Clears
 ======================  ============  ===========================  ===========================================================
-core reset in core      ``core_clk``  at once, two stages          datapath, slot timer, uplink alignment, registers, FIFO read
+core reset in core      ``core_clk``  two stages, two stages       datapath, slot timer, uplink alignment, registers, FIFO read
                                                                    pointer, head flag and copy of the write pointer, then
-                                                                   starts initialization
-core reset in ring      ``ring_clk``  at once, two stages          ready bit and status copy, FIFO write pointer; masks room
-                                                                   while low
-ring reset in ring      ``ring_clk``  at once, two stages          ring slave, FIFO write pointer and its copy of the read
-                                                                   pointer, ``ring_out_*`` at the next ring edge
+                                                                   starts initialization; ``dn_*`` one core edge later
+ring reset in ring      ``ring_clk``  two stages, two stages       ring slave and ``ring_out_*``, FIFO write pointer and its
+                                                                   copy of the read pointer
+refusal flag            ``ring_clk``  at either pin, two stages    masks ready
+core reset in ring      ``ring_clk``  at the core's reset, two     ready bit and status copy, FIFO write pointer; masks room
+                                      stages                       while low
 ring reset in core      ``core_clk``  two stages, two stages       FIFO read pointer and head flag; masks the head flag while
                                                                    low; sets ``STATUS.lost``
 ======================  ============  ===========================  ===========================================================
 
-The core reset in ring is cleared by ``core_rst_n`` itself, so the ring side
-refuses writes and leaves reads unanswered from the fall, as the requirements
-ask of a port whose logic is in reset. Its release also waits for the ring
-reset, so it stays low until two ring edges after a ring reset ends, as the
-other ring-side flags do. A flag that clears the other side's pointer acts as
-a synchronous clear. The copy of the other side's pointer is reset only by its
-own domain's reset.
+The refusal flag is cleared by ``core_rst_n`` and ``ring_rst_n`` themselves,
+so the ring side refuses writes and leaves reads unanswered from the fall of
+either, as the requirements ask of a port whose logic is in reset. The core
+reset in ring is cleared by the core's own reset, and the ring reset in core
+samples the ring side's own reset. Each side therefore clears its FIFO pointer
+only on a reset that the other side has taken, and a pulse that one domain
+misses leaves the pointers in step. The core reset in ring also waits for the
+ring reset, so it stays low until two ring edges after a ring reset ends, as
+the other ring-side flags do. A flag that clears the other side's pointer acts
+as a synchronous clear. The copy of the other side's pointer is reset only by
+its own domain's reset.
 
-The ``ring_out_*`` and ``dn_*`` registers have no asynchronous clear, because
-the next slave and the downlink multiplexer sample them on their own clocks.
-Both are cleared on their inputs at the edge that first sees the reset of
-their domain, and the output data gate is held open in reset for the clear,
-so they change only at an edge of their clock (Combiner Interface, sections
-3.1 and 3.2). The clear makes their inputs ignore the stages before them,
-which the same reset clears asynchronously. A reset that falls just before
-that edge can still leave some bits of the word at their old value, or at a
-value that the stages before them pass through while they are cleared, for
-one more cycle, and the neighbour then samples a word that mixes the two. The
-window is the aperture of the registers plus any lead of the reset's arrival
-at the stages before them over its arrival at the clear, which no timing
-check bounds. Only output stages fed from registers with a synchronized clear
-of their own would remove it, and none were built.
+The ``ring_out_*`` registers take their clear pins from the ring reset in
+ring, which a register drives, so they are cleared just after the edge at
+which the rest of the ring side is cleared, and the words registered before
+it are whole. The ``dn_*`` registers take theirs from a register beside them
+that samples the core reset in core one core edge later. Their clear net is
+therefore short, and the sample that they register at the edge where the
+stages before them are cleared is still a computed one. In test mode every
+clear follows its reset pin (Combiner Interface, section 3.3).
 
-Sign-off times no path through a clear pin, so ``make reset-assertion``
-times each reset pin through the clear of its flags to the inputs that act at
-the fall, against the 7.52 ns bound of the constraints. The following table
-gives the worst of each in run ``release_1_4``, at slow with maximum RC.
+Sign-off times no path through a clear pin, so ``make reset-assertion`` does,
+at slow with maximum RC in mode ``func``. It fails when a reset pin reaches a
+D input of ``ring_out_*`` or ``dn_*``, or those ports, by a path that no clock
+edge starts, other than the accept decision below, which it holds to the
+7.52 ns bound of the constraints. It also times the two clears from their
+registers through the clear pins to the ports against the output delays. The
+following table gives the worst of each in run ``release_1_5``.
 
-===========================================  ================  ================
-From the pin to                              Arrival (ns)      Slack (ns)
-===========================================  ================  ================
-the ring side's decision, ``core_rst_n``     3.269             +3.881
-``dn_*`` inputs, ``core_rst_n``              2.493             +4.660
-``ring_out_*`` inputs, ``ring_rst_n``        3.657             +3.491
-===========================================  ================  ================
+===========================================================  ================  ================
+Path                                                         Arrival (ns)      Slack (ns)
+===========================================================  ================  ================
+RESET_TABLE
+===========================================================  ================  ================
 
-The ring slave's accept decision can meet the fall of ``core_rst_n``, since
-ready falls with it. The decision is therefore sampled by one register, the
+The ring slave's accept decision can meet the fall of either pin, since ready
+falls with it. The decision is therefore sampled by one register, the
 ``accepted`` bit of the leaving header, and the slave's word count, push and
-refusal state read it back from there, so they never disagree with the
-header that the master receives.
+refusal state read it back from there, so they never disagree with the header
+that the master receives. A fall within that register's aperture can leave it
+metastable, as the first stage of a synchronizer can be, and it then has the
+rest of the ring cycle, about 20 ns after the output delay, to resolve before
+the next slave samples it.
 
 Either reset therefore empties the FIFO from both sides. A core reset alone
 leaves the ring forwarding and refuses writes until the core is ready again,
 and a ring reset alone leaves traffic running with the current table and
 registers (Combiner Interface, section 11). ``STATUS.lost`` is set when the
-ring reset, synchronized into the core domain, is asserted while the core is
-out of reset (Combiner Interface, section 9). The flag does not depend on what
+ring reset in core, which follows the ring side's own reset, is asserted while
+the core is out of reset (Combiner Interface, section 9). The flag does not depend on what
 the FIFO holds, because a write is reported accepted before its data words
 have arrived and may be lost before it reaches the FIFO.
 
@@ -433,8 +440,10 @@ address, writing zero into each bank and the initial entry into the table
 cutting the sweep short.
 
 In ``test_mode`` the core reset in core and the ring reset in ring follow
-their reset ports directly, so that scan controls them. The two flags that
-cross take their clears from the reset ports as well.
+their reset ports directly, and so do the clears of ``dn_*`` and
+``ring_out_*``, so that scan controls them. The flags that cross take their
+clears from the pins or from the core reset in core, and so from the pins as
+well.
 
 6.3 Crossings
 -------------
@@ -454,8 +463,9 @@ write FIFO, ring to core    Gray pointers through three-stage               entr
 status, core to ring        snapshot behind a toggle handshake              snapshot data limited to a maximum delay of one core period,
                                                                             because it is stable for at least one ring cycle before it
                                                                             is captured
-resets, both ways           section 6.2                                     assertion from the reset pins within one core period,
-                                                                            release timed in the receiving domain
+resets, both ways           section 6.2                                     reset pins to the first stages and the refusal flag's clear
+                                                                            within one core period, the rest timed in the receiving
+                                                                            domain
 ==========================  ==============================================  ============================================================
 
 Every other path between the clocks is an error in the constraints.
