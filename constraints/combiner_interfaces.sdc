@@ -71,6 +71,24 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # ------------------------------------------------------------------------------
+# Taken resets between the clocks
+# ------------------------------------------------------------------------------
+set core_reset_ring_clears [get_pins u_core_reset_ring.*/RESET_B]
+set ring_reset_core_sync   [get_pins u_ring_reset_core.stage1*/D]
+
+# The core's own reset clears the ring side's core reset flag at once, and the
+# flag's release passes two ring stages, so its clear pins have no recovery
+# relation to ring_clk. The clear must arrive within one core period.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $core_reset_ring_clears
+# The release is retimed by the flag's two stages.
+set_false_path -hold -from [get_clocks core_clk] -to $core_reset_ring_clears
+
+# The ring side's own reset crosses to the core domain through its synchronizer.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_reset_core_sync
+# The first stage samples asynchronously, so hold has no meaning here.
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_reset_core_sync
+
+# ------------------------------------------------------------------------------
 # Write FIFO between ring_clk and core_clk
 # ------------------------------------------------------------------------------
 set write_pointer_sync [get_pins u_fifo.u_write_sync.stage1*/D]
