@@ -97,7 +97,8 @@ low from cycle f + 1, so a later slave sees either a whole word or a clean
 gap. With ``ring_rst_n`` low from power-up they are low from the second ring
 edge and unknown before it. Ring words on the pins before the ring side's
 first cycle out of reset are neither forwarded nor decoded, and ``ring_out_*``
-stay low until then.
+stay low until then. The ring side refuses writes from the fall of
+``ring_rst_n`` (section 8.3).
 
 Each reset must be held low for at least three ring cycles (120 ns), so that
 both domains see it through their synchronizers.
