@@ -32,6 +32,19 @@ ROOM_DELAY = 4 * RING_PERIOD
 MARGIN = 2 * CORE_PERIOD
 RESET_MARGIN = 5.0
 
+# Reset edges, in cycles of the pin's own clock after the cycle in which the
+# bench drives the pin low. The pin is first registered low at the next edge,
+# f. The domain is in reset from cycle f + 1, dn_* are zero from cycle f + 2
+# and ring_out_* from cycle f + 1.
+CORE_CLEAR = 2
+OUTPUT_CLEAR = 3
+RING_CLEAR = 2
+
+# The ring reset may reach the core from the pin or from the ring side's
+# clear, since the interface does not say which. Either takes up to three
+# core cycles, and the model allows for both.
+CROSSING = 3 * CORE_PERIOD
+
 ADDR_CTRL = 0x00
 ADDR_STATUS = 0x01
 ADDR_REJECTS = 0x02
@@ -44,10 +57,6 @@ def core_edge(k):
 
 def ring_edge(m):
     return RING_PHASE + m * RING_PERIOD
-
-
-def core_cycle_at(t):
-    return math.floor((t - CORE_PERIOD / 2) / CORE_PERIOD)
 
 
 def ring_cycle_at(t):
@@ -261,6 +270,11 @@ class Epoch:
     end: int           # cycle in which core_rst_n falls again, or the run length
     fall_time: float   # time at which the reset before this epoch was asserted
 
+    @property
+    def clear(self):
+        """First cycle in reset after this epoch; the core still works in cycles end and end + 1."""
+        return self.end + CORE_CLEAR
+
 
 class Timeline:
     """Reset epochs, slot counter and idle regions; these depend on core pins alone."""
@@ -324,6 +338,18 @@ class Timeline:
 
     def fall_times(self):
         return [(k + 1) * CORE_PERIOD for k in self.resets]
+
+    def clear_times(self):
+        """Core edge just after which the core registers are cleared, for each fall."""
+        return [core_edge(k + CORE_CLEAR) for k in self.resets]
+
+    def out_of_reset(self):
+        """Spans of time in which the core is out of reset, one per epoch."""
+        spans = []
+        for epoch in self.epochs:
+            stop = core_edge(epoch.clear) if epoch.end < self.length else float("inf")
+            spans.append((core_edge(epoch.release), stop))
+        return spans
 
     def initialized(self, epoch):
         return core_edge(epoch.release + FRAME)
@@ -496,8 +522,22 @@ class RingModel:
         self.ring_releases = [ring_edge(release) for fall, release in self.ring_down]
         self.ring_fall_times = [ring_edge(fall) + RING_PERIOD / 2 for fall, release in self.ring_down]
 
+    def dropped_from(self, fall):
+        """First ring cycle whose word on the pins is dropped. The reset from power-up drops every word."""
+        return fall + RING_CLEAR - 1 if fall else 0
+
+    def clear_time(self, fall):
+        """Ring edge just after which the ring side is cleared."""
+        return ring_edge(fall + RING_CLEAR) if fall else 0.0
+
+    def crossing_window(self, fall):
+        """Times within which this ring reset clears the core side of the FIFO and sets STATUS.lost."""
+        start = ring_edge(fall) + RING_PERIOD / 2
+        return start, self.clear_time(fall) + CROSSING
+
     def in_reset(self, m):
-        return any(fall <= m < release for fall, release in self.ring_down)
+        """The word on the pins in ring cycle m is neither forwarded nor kept."""
+        return any(self.dropped_from(fall) <= m < release for fall, release in self.ring_down)
 
     def pop_window(self, write):
         start, stop, _ = self.timeline.regions[write.region]
@@ -536,7 +576,8 @@ class RingModel:
         if low <= previous_end:
             raise TimingError(f"write '{write.note}' may reach the core in the last idle region")
 
-    def empty_fifo(self, t, reason):
+    def empty_fifo(self, t, last, reason):
+        """FIFO emptied: the ring side stops counting at t, and the core may still apply a write up to last."""
         for write in self.writes:
             if write.discarded or write.cleared is not None:
                 continue
@@ -548,7 +589,7 @@ class RingModel:
             if pop_high < t:
                 continue
             # a write to an unlisted address may meet the reset, since it has no effect either way
-            if pop_low <= t and (write.is_table or write.addr in (ADDR_CTRL, ADDR_STATUS, ADDR_REJECTS)):
+            if pop_low <= last and (write.is_table or write.addr in (ADDR_CTRL, ADDR_STATUS, ADDR_REJECTS)):
                 raise TimingError(f"{reason} at {t:.0f} ns meets the application of write '{write.note}'")
             write.lost = True
 
@@ -584,6 +625,7 @@ class RingModel:
         current = None
         sequence = 0
         core_falls = self.timeline.fall_times()
+        core_clears = self.timeline.clear_times()
         fall_index = 0
 
         for m in range(count):
@@ -594,17 +636,21 @@ class RingModel:
                 t = core_falls[fall_index]
                 if current and current.get("write") and current["remaining"] > 0:
                     raise TimingError(f"core reset at {t:.0f} ns meets a write being received")
-                self.empty_fifo(t, "core reset")
+                self.empty_fifo(t, core_clears[fall_index], "core reset")
                 fall_index += 1
 
-            # ring reset: slave and FIFO cleared at the falling ring edge of this cycle
-            for (fall, release), t in zip(self.ring_down, self.ring_fall_times):
-                if fall == m:
+            # ring reset: the slave takes the word of this cycle, registered at the edge after
+            # the one that first registers the pin low, and is cleared just after that edge;
+            # a write still being received or pushed at that edge is lost with the FIFO
+            for fall, release in self.ring_down:
+                if self.dropped_from(fall) == m:
+                    t = self.clear_time(fall)
                     if current and current.get("write") and current["remaining"] > 0:
                         current["write"].discarded = True
                         current["write"].lost = True
                         current["write"].cleared = t
-                    self.empty_fifo(t, "ring reset")
+                    _, last = self.crossing_window(fall)
+                    self.empty_fifo(t, last, "ring reset")
                     current = None
                     refusing = False
                     refusing_open = False
@@ -685,6 +731,11 @@ class RingModel:
                 ready = self.timeline.ready(t_decide, self.ring_releases)
                 if op == OPCODE_RESERVED:
                     continue
+
+                # Whether ready clears at the fall of ring_rst_n or at the slave's clear is open,
+                # so no header may be taken between them.
+                if any(fall and fall <= m < self.dropped_from(fall) for fall, _ in self.ring_down):
+                    raise TimingError(f"ring cycle {m}: '{note}' is taken after ring_rst_n falls")
                 if ready == "clearing":
                     raise TimingError(f"ring cycle {m}: '{note}' is taken while a core reset clears ready")
                 if op == OPCODE_REG_READ:
@@ -760,8 +811,8 @@ class RingModel:
             if current["remaining"] == 0:
                 current = None
 
-        # judge nothing before the ring reset has acted
-        for m in range(min(2, count)):
+        # judge nothing before the ring reset has acted at the second ring edge
+        for m in range(min(1, count)):
             self.ring_out[m].check = 0
 
 
@@ -823,16 +874,17 @@ def simulate(stim):
     pops = applied_writes(timeline, ring)
 
     registers = Registers(terms)
-    for t in timeline.fall_times():
-        registers.add(t, t, None, "reset")
-    for t in ring.ring_fall_times:
-        cycle = core_cycle_at(t)
-        epoch = timeline.epoch_of(cycle)
-        near = [e for e in timeline.epochs if abs(cycle - e.release) <= 2 or abs(cycle - e.end) <= 2]
-        if near:
-            raise TimingError("ring reset meets a core reset edge")
-        if epoch is not None:
-            registers.add(t, t + 3 * CORE_PERIOD, "lost", "set")
+    for fall, clear in zip(timeline.fall_times(), timeline.clear_times()):
+        registers.add(fall, clear, None, "reset", nominal=clear)
+
+    # STATUS.lost: set when the ring reset reaches the core while it is out of reset
+    for fall, _ in ring.ring_down:
+        low, high = ring.crossing_window(fall)
+        for start, stop in timeline.out_of_reset():
+            if any(low - MARGIN <= edge <= high + MARGIN for edge in (start, stop)):
+                raise TimingError("ring reset meets a core reset edge")
+            if start < low and high < stop:
+                registers.add(low, high, "lost", "set")
     for pulse in timeline.slip_cycles:
         registers.add(core_edge(pulse + 1) - CORE_PERIOD, core_edge(pulse + 4), "slip", "set")
 
@@ -917,7 +969,7 @@ def simulate(stim):
                         weights.append((term.weight_i, term.weight_q))
                 y_i, y_q = slot_output(samples, weights, entry.shift)
                 result = (1, 1, int(s == 0), y_i & 0xFFF, y_q & 0xFFF)
-        killed = any(c <= k <= c + LATENCY - 1 for k in timeline.resets)
+        killed = any(c <= k <= c + LATENCY - OUTPUT_CLEAR for k in timeline.resets)
         if c + LATENCY < n and not killed:
             outputs[c + LATENCY] = result
 
@@ -1002,26 +1054,26 @@ def packet_record(packet):
 
 
 def ring_holds(result):
-    """Falls of ring_rst_n in the run that meet a valid word on ring_out."""
+    """Falls of ring_rst_n in the run whose last whole word on ring_out is valid."""
     count = 0
     for fall, release in result.ring.ring_down:
         if fall == 0:
             continue
-        word = result.ring_out[fall]
-        if not word.check:
-            raise TimingError(f"ring_rst_n falls in ring cycle {fall}, where ring_out is not checked")
-        count += word.valid
+        for m in range(fall, fall + RING_CLEAR + 1):
+            if m >= len(result.ring_out) or not result.ring_out[m].check:
+                raise TimingError(f"ring_rst_n falls in ring cycle {fall}, and ring_out is not checked in cycle {m}")
+        count += result.ring_out[fall + RING_CLEAR - 1].valid
     return count
 
 
 def core_holds(result):
-    """Falls of core_rst_n in the run that meet a valid sample on dn_*."""
+    """Falls of core_rst_n in the run whose last whole sample on dn_* is valid."""
     count = 0
     for cycle in result.timeline.resets:
-        check, valid, _, _, _ = result.outputs[cycle]
-        if not check:
-            raise TimingError(f"core_rst_n falls in cycle {cycle}, where dn_* are not checked")
-        count += valid
+        for c in range(cycle, cycle + OUTPUT_CLEAR + 1):
+            if c >= len(result.outputs) or not result.outputs[c][0]:
+                raise TimingError(f"core_rst_n falls in cycle {cycle}, and dn_* are not checked in cycle {c}")
+        count += result.outputs[cycle + OUTPUT_CLEAR - 1][1]
     return count
 
 

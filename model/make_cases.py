@@ -12,9 +12,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from combiner_model import (  # noqa: E402
     ADDR_CONFIG, ADDR_CTRL, ADDR_REJECTS, ADDR_STATUS, CORE_PERIOD, FRAME, MARGIN, OPCODE_REG_READ,
-    OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, READY_WINDOW, RESET_MARGIN, ROOM_DELAY, Entry,
-    Packet, Stimulus, Term, Timeline, TimingError, case_files, core_edge, entry_data_words, entry_words,
-    header, pack_entry, register_read_packet, register_write_packet, ring_edge, simulate, table_write_packet)
+    OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, OUTPUT_CLEAR, READY_WINDOW, RESET_MARGIN, RING_CLEAR,
+    ROOM_DELAY, Entry, Packet, Stimulus, Term, Timeline, TimingError, case_files, core_edge, entry_data_words,
+    entry_words, header, pack_entry, register_read_packet, register_write_packet, ring_edge, simulate,
+    table_write_packet)
 
 GENERATOR = "model/make_cases.py"
 RESET_LOW = 20                 # core_rst_n low in cycles 0 to 19, so R = 22
@@ -157,19 +158,23 @@ class Builder:
         self.checks.append(check)
 
     def ring_fall_on_word(self, fall, sop=0):
-        """ring_rst_n falls in ring cycle fall while ring_out carries a word, a header if sop is set."""
+        """The last whole word on ring_out before the clear of a fall in ring cycle fall is valid, a header if
+        sop is set."""
         def check(result):
-            word = result.ring_out[fall]
+            word = result.ring_out[fall + RING_CLEAR - 1]
             if not word.valid or word.sop < sop:
                 raise TimingError(f"{self.stim.name}: ring_rst_n falls in ring cycle {fall} without the word")
         self.checks.append(check)
 
     def core_fall_on_sample(self, down):
-        """core_rst_n falls in cycle down while dn_* carry a traffic sample other than zero."""
+        """dn_* carry a traffic sample other than zero in every cycle from a fall of core_rst_n in cycle down
+        to their clear."""
         def check(result):
-            _, valid, _, y_i, y_q = result.outputs[down]
-            if not valid or not (y_i or y_q):
-                raise TimingError(f"{self.stim.name}: core_rst_n falls in cycle {down} without a sample")
+            for c in range(down, down + OUTPUT_CLEAR):
+                _, valid, _, y_i, y_q = result.outputs[c]
+                if not valid or not (y_i or y_q):
+                    raise TimingError(f"{self.stim.name}: core_rst_n falls in cycle {down} without a sample "
+                                      f"in cycle {c}")
         self.checks.append(check)
 
     def finish(self):
@@ -632,12 +637,14 @@ def core_reset():
     entries = [(s, random_entry(rng, b.terms)) for s in (0, 1, 2, 7, 100)]
     entries.append((50, Entry([Term(1, 3, 5, 5), Term(1, 4, 5, 5)] + [Term() for _ in range(b.terms - 2)], 0)))
 
-    # slot 148 is on dn_* as core_rst_n falls
-    entries.append((148, Entry([Term(u, 40 * u, 1500 - 400 * u, 600 + 100 * u) for u in range(b.terms)], 2)))
+    # slot 148 is on dn_* as core_rst_n falls, and slot 150 is the last sample before their clear
+    for s in (148, 149, 150):
+        entries.append((s, Entry([Term(u, 40 * u, 1500 - 400 * u - 300 * (s - 148), 600 + 100 * u)
+                                  for u in range(b.terms)], 2)))
     b.core_fall_on_sample(down)
     m = b.table(ring_cycle_of(base + FRAME + 10), entries)
     m = b.register(m, ADDR_CTRL, 1, "enable")
-    m = b.read_at_core(b.applied_by + FRAME + 150, ADDR_STATUS, "status before the reset")
+    m = b.read_at_core(b.applied_by + 150, ADDR_STATUS, "status before the reset")
     m = b.read(m + 1, ADDR_REJECTS, "rejects before the reset")
 
     # a write that waits in the FIFO when the reset comes
@@ -751,7 +758,7 @@ def ring_reset():
 
     # ring resets that meet the application of two queued writes to an unlisted address, at
     # fall times stepping through the idle region, with an old value of table 3 in FIFO entry 0;
-    # the first falls while the header of a packet for the next slave is on ring_out
+    # in the first the header of a packet for the next slave is the last word forwarded
     m += 40
     for step in range(12):
         m = b.table(m, [(3, random_entry(rng, b.terms)), (3, random_entry(rng, b.terms))])
@@ -763,8 +770,8 @@ def ring_reset():
             fall += 1
         b.ring_reset(fall, fall + 3)
         if step == 0:
-            foreign = b.add(Packet(fall - 1, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x1234),
-                                              (1, 0, 0x5678)], note="read for the next slave, cut by the ring reset"))
+            foreign = b.add(Packet(fall, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x1234),
+                                          (1, 0, 0x5678)], note="read for the next slave, cut by the ring reset"))
             b.exact(foreign)
             b.ring_fall_on_word(fall, sop=1)
         m = fall + 5 + int(READY_WINDOW / 40) + 2

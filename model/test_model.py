@@ -1,5 +1,5 @@
 # ==============================================================================
-# test_model.py : unit tests of the model arithmetic, entry and ready
+# test_model.py : unit tests of the model arithmetic, entry and resets
 # ==============================================================================
 
 import os
@@ -10,8 +10,9 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from combiner_model import (  # noqa: E402
-    CORE_PERIOD, Entry, Stimulus, Term, Timeline, entry_bits, entry_data_words, entry_words, macro_fields,
-    pack_entry, round_shift, saturate, slot_output, unpack_entry)
+    ADDR_CTRL, ADDR_STATUS, CORE_PERIOD, OPCODE_REG_READ, Entry, Packet, Stimulus, Term, Timeline, TimingError,
+    core_edge, entry_bits, entry_data_words, entry_words, header, macro_fields, pack_entry, register_read_packet,
+    register_write_packet, round_shift, saturate, simulate, slot_output, unpack_entry)
 
 
 class Rounding(unittest.TestCase):
@@ -155,6 +156,68 @@ class Ready(unittest.TestCase):
         self.assertEqual(timeline.ready(fall + 4.0, []), "clearing")
         self.assertEqual(timeline.ready(fall + 6.0, []), "no")
         self.assertEqual(timeline.ready(fall + 1000.0, []), "no")
+
+
+def enabled_stimulus(cycles=2048):
+    """Both resets from power-up, then CTRL.enable written so that dn_valid is high from cycle 544."""
+    stim = Stimulus("edges", cycles)
+    for c in range(20):
+        stim.core_reset[c] = 0
+    for m in range(4):
+        stim.ring_reset[m] = 0
+    stim.packets.append(register_write_packet(80, ADDR_CTRL, 1))
+    return stim
+
+
+class ResetEdges(unittest.TestCase):
+
+    def test_power_up(self):
+        result = simulate(enabled_stimulus())
+        self.assertEqual([result.outputs[c][0] for c in range(4)], [0, 0, 1, 1])
+        self.assertEqual([result.ring_out[m].check for m in range(3)], [0, 1, 1])
+        self.assertEqual([result.outputs[c][1] for c in (543, 544)], [0, 1])
+
+    def test_dn_whole_until_one_edge_after_the_core(self):
+        stim = enabled_stimulus()
+        down = 700
+        for c in range(down, down + 20):
+            stim.core_reset[c] = 0
+        result = simulate(stim)
+        self.assertEqual(result.timeline.clear_times(), [core_edge(down + 2)])
+        self.assertEqual([result.outputs[c] for c in range(down, down + 4)],
+                         [(1, 1, 0, 0, 0)] * 3 + [(1, 0, 0, 0, 0)])
+
+    def test_ring_out_whole_until_the_ring_side_clears(self):
+        stim = enabled_stimulus()
+        fall = 150
+        stim.packets.append(Packet(fall - 1, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x1234),
+                                              (1, 0, 0x5678)]))
+        for m in range(fall, fall + 4):
+            stim.ring_reset[m] = 0
+        result = simulate(stim)
+        words = [(word.valid, word.sop, word.data) for word in result.ring_out[fall:fall + 4]]
+        self.assertEqual(words, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS)), (1, 0, 0x1234), (0, 0, 0),
+                                 (0, 0, 0)])
+
+    def test_header_taken_after_the_ring_reset_falls(self):
+        stim = enabled_stimulus()
+        fall = 150
+        stim.packets.append(register_read_packet(fall, ADDR_STATUS))
+        for m in range(fall, fall + 4):
+            stim.ring_reset[m] = 0
+        with self.assertRaises(TimingError):
+            simulate(stim)
+
+    def test_ring_reset_reaching_the_core_at_its_clear(self):
+        stim = enabled_stimulus()
+        down = 1000
+        for c in range(down, down + 20):
+            stim.core_reset[c] = 0
+        fall = int(((down + 2) * CORE_PERIOD - 13.0 - 60.0) / 40.0)
+        for m in range(fall, fall + 4):
+            stim.ring_reset[m] = 0
+        with self.assertRaisesRegex(TimingError, "core reset edge"):
+            simulate(stim)
 
 
 if __name__ == "__main__":
