@@ -155,26 +155,37 @@ task automatic check_core(input int cycle, input logic [159:0] record);
     frame_samples++;
 endtask
 
-// core_rst_n falls between core edges, so dn_* keep the sample of the last
-// edge until the next one, and are zero from that edge while the pin is low.
-logic [25:0] core_held;
+// A fall of core_rst_n is first registered at the next core edge, f. dn_*
+// carry the model's samples up to cycle f + 1 and are zero from cycle f + 2
+// through cycle R + 1. The clear acts just after an edge, so they are judged
+// as the downlink multiplexer samples them, late in each cycle: at the falling
+// edge and 100 ps before the next rising edge, with no change in between.
 int core_holds = 0;
+int core_start_samples = 0;
 
-task automatic core_fall();
+function automatic logic [25:0] core_expected(input logic [159:0] record);
+  return {record[133], record[134], record[146:135], record[158:147]};
+endfunction
+
+// R + 1 of the reset whose pin is low in cycle c. The pin rises in cycle
+// k - 1, so R + 1 = k + 2.
+function automatic int core_reset_end(input int c);
+  int rise;
+  rise = c;
+  while (rise < core_cycles && core_case[rise][0] === 1'b0)
+    rise++;
+  return rise + 3;
+endfunction
+
+// called at the falling edge of cycle c
+task automatic core_judge(input int c, input logic [25:0] expected, input string state);
   real edge_ns;
   real changed_ns;
-  int c;
   edge_ns = next_edge($realtime, period_ns / 2.0, period_ns);
-  c = $rtoi((edge_ns - period_ns / 2.0) / period_ns + 0.5) - 1;
-  if (core_held[25])
-    core_holds++;
-
-  // held until 100 ps before the next edge
-  #(EDGE_GUARD_NS);
-  if ({dn_valid, dn_sof, dn_i, dn_q} !== core_held)
-    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d as core_rst_n falls, expected %b %b %0d %0d",
-                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), core_held[25], core_held[24],
-                       $signed(core_held[23:12]), $signed(core_held[11:0])));
+  if ({dn_valid, dn_sof, dn_i, dn_q} !== expected)
+    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d at the falling edge %s, expected %b %b %0d %0d",
+                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), state, expected[25], expected[24],
+                       $signed(expected[23:12]), $signed(expected[11:0])));
   changed_ns = 0.0;
   fork
     begin
@@ -185,23 +196,28 @@ task automatic core_fall();
   #(edge_ns - EDGE_GUARD_NS - $realtime);
   disable fork;
   if (changed_ns > 0.0)
-    mismatch($sformatf("core cycle %0d: dn_* changed at %0.3f ns, before the next edge", c, changed_ns));
-  if ({dn_valid, dn_sof, dn_i, dn_q} !== core_held)
-    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d before the next edge, expected %b %b %0d %0d",
-                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), core_held[25], core_held[24],
-                       $signed(core_held[23:12]), $signed(core_held[11:0])));
+    mismatch($sformatf("core cycle %0d: dn_* changed at %0.3f ns, after the falling edge %s", c, changed_ns, state));
+  if ({dn_valid, dn_sof, dn_i, dn_q} !== expected)
+    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d before the next edge %s, expected %b %b %0d %0d",
+                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), state, expected[25], expected[24],
+                       $signed(expected[23:12]), $signed(expected[11:0])));
+endtask
 
-  // zero from that edge on
-  @(posedge core_clk);
-  if ($realtime > edge_ns + 0.001 || $realtime < edge_ns - 0.001)
-    mismatch($sformatf("core edge at %0.3f ns, the testbench expected it at %0.3f ns", $realtime, edge_ns));
-  while (core_rst_n === 1'b0) begin
-    c++;
-    #(EDGE_GUARD_NS);
-    if ({dn_valid, dn_sof, dn_i, dn_q} !== 26'd0)
-      mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d while core_rst_n is low", c, dn_valid,
-                         dn_sof, $signed(dn_i), $signed(dn_q)));
-    @(posedge core_clk);
+// The testbench drives the pin at the falling edge of cycle k, so f = k + 1.
+task automatic core_fall();
+  int k;
+  int last;
+  k = $rtoi($realtime / period_ns + 0.5) - 1;
+  last = core_reset_end(k);
+  for (int c = k; c <= last && c < core_cycles; c++) begin
+    if (c > k)
+      @(negedge core_clk);
+    if (c <= k + 2)
+      core_judge(c, core_expected(core_case[c]), "after core_rst_n falls");
+    else
+      core_judge(c, 26'd0, "in core reset");
+    if (c == k + 2 && dn_valid === 1'b1)
+      core_holds++;
   end
 endtask
 
@@ -209,22 +225,19 @@ always @(negedge core_rst_n)
   if ($realtime > 0.0)
     core_fall();
 
-// The fall at time 0 starts no check above. dn_* must be zero from the first
-// core edge until the pin first rises.
-int core_start_samples = 0;
-
+// The fall at time 0 starts no check above. With the pin low from power-up,
+// dn_* are unknown in cycles 0 and 1 and zero from cycle 2 through R + 1.
 task automatic core_start();
-  int c;
-  c = 0;
-  @(posedge core_clk);
-  while (core_rst_n === 1'b0) begin
-    #(EDGE_GUARD_NS);
-    core_start_samples++;
-    if ({dn_valid, dn_sof, dn_i, dn_q} !== 26'd0)
-      mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d in the reset from power-up", c, dn_valid,
-                         dn_sof, $signed(dn_i), $signed(dn_q)));
-    c++;
-    @(posedge core_clk);
+  int last;
+  @(negedge core_clk);
+  last = core_reset_end(0);
+  for (int c = 0; c <= last && c < core_cycles; c++) begin
+    if (c > 0)
+      @(negedge core_clk);
+    if (c >= 2) begin
+      core_judge(c, 26'd0, "in the reset from power-up");
+      core_start_samples += 2;
+    end
   end
 endtask
 
@@ -237,8 +250,6 @@ task automatic run_core();
   for (int c = 0; c < core_cycles; c++) begin
     @(negedge core_clk);
     check_core(c, core_case[c]);
-    if (core_rst_n === 1'b1 && core_case[c][0] === 1'b0)
-      core_held = {dn_valid, dn_sof, dn_i, dn_q};
     drive_core(core_case[c]);
     if (core_case[c][1])
       last_frame = c;
@@ -394,25 +405,33 @@ task automatic check_ring(input int m, input logic [59:0] record);
                        packet_variant ? other : expected));
 endtask
 
-// ring_rst_n falls between ring edges, so ring_out_* keep the word of the last
-// edge until the next one, and are zero from that edge while the pin is low.
-logic [17:0] ring_held;
+// A fall of ring_rst_n is first registered at the next ring edge, f.
+// ring_out_* carry the words registered up to edge f and are low from cycle
+// f + 1 until the ring side leaves reset. They are judged late in each ring
+// cycle, as for dn_*. check_ring compares a valid word with the model, and the
+// word must then hold until 100 ps before the next edge.
 int ring_holds = 0;
+int ring_start_samples = 0;
 
-task automatic ring_fall();
+// Last ring cycle in reset, for the pin low in cycle m. The ring side leaves
+// reset at the second ring edge after the pin rises.
+function automatic int ring_reset_end(input int m);
+  int rise;
+  rise = m;
+  while (rise < ring_cycles && ring_case[rise][0] === 1'b0)
+    rise++;
+  return rise + 1;
+endfunction
+
+// called at the falling edge of ring cycle m
+task automatic ring_judge(input int m, input logic [17:0] expected, input string state);
   real edge_ns;
   real changed_ns;
-  int m;
   edge_ns = next_edge($realtime, RING_PHASE_NS, 2.0 * RING_HALF_NS);
-  m = $rtoi((edge_ns - RING_PHASE_NS) / (2.0 * RING_HALF_NS) + 0.5) - 1;
-  if (ring_held[17])
-    ring_holds++;
-
-  // held until 100 ps before the next edge
-  #(EDGE_GUARD_NS);
-  if ({ring_out_valid, ring_out_sop, ring_out_data} !== ring_held)
-    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h as ring_rst_n falls, expected %b %b %04h",
-                       m, ring_out_valid, ring_out_sop, ring_out_data, ring_held[17], ring_held[16], ring_held[15:0]));
+  if ({ring_out_valid, ring_out_sop, ring_out_data} !== expected)
+    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h at the falling edge %s, expected %b %b %04h",
+                       m, ring_out_valid, ring_out_sop, ring_out_data, state, expected[17], expected[16],
+                       expected[15:0]));
   changed_ns = 0.0;
   fork
     begin
@@ -423,22 +442,29 @@ task automatic ring_fall();
   #(edge_ns - EDGE_GUARD_NS - $realtime);
   disable fork;
   if (changed_ns > 0.0)
-    mismatch($sformatf("ring cycle %0d: ring_out_* changed at %0.3f ns, before the next edge", m, changed_ns));
-  if ({ring_out_valid, ring_out_sop, ring_out_data} !== ring_held)
-    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h before the next edge, expected %b %b %04h",
-                       m, ring_out_valid, ring_out_sop, ring_out_data, ring_held[17], ring_held[16], ring_held[15:0]));
+    mismatch($sformatf("ring cycle %0d: ring_out_* changed at %0.3f ns, after the falling edge %s", m, changed_ns,
+                       state));
+  if ({ring_out_valid, ring_out_sop, ring_out_data} !== expected)
+    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h before the next edge %s, expected %b %b %04h",
+                       m, ring_out_valid, ring_out_sop, ring_out_data, state, expected[17], expected[16],
+                       expected[15:0]));
+endtask
 
-  // zero from that edge on
-  @(posedge ring_clk);
-  if ($realtime > edge_ns + 0.001 || $realtime < edge_ns - 0.001)
-    mismatch($sformatf("ring edge at %0.3f ns, the testbench expected it at %0.3f ns", $realtime, edge_ns));
-  while (ring_rst_n === 1'b0) begin
-    m++;
-    #(EDGE_GUARD_NS);
-    if ({ring_out_valid, ring_out_sop, ring_out_data} !== 18'd0)
-      mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h while ring_rst_n is low", m,
-                         ring_out_valid, ring_out_sop, ring_out_data));
-    @(posedge ring_clk);
+// The testbench drives the pin at the falling edge of ring cycle m, so f = m + 1.
+task automatic ring_fall();
+  int m;
+  int last;
+  m = $rtoi(($realtime - RING_PHASE_NS) / (2.0 * RING_HALF_NS));
+  last = ring_reset_end(m);
+  for (int n = m; n <= last && n < ring_cycles; n++) begin
+    if (n > m)
+      @(negedge ring_clk);
+    if (n <= m + 1)
+      ring_judge(n, {ring_out_valid, ring_out_sop, ring_out_data}, "after ring_rst_n falls");
+    else
+      ring_judge(n, 18'd0, "in ring reset");
+    if (n == m + 1 && ring_out_valid === 1'b1)
+      ring_holds++;
   end
 endtask
 
@@ -446,21 +472,19 @@ always @(negedge ring_rst_n)
   if ($realtime > 0.0)
     ring_fall();
 
-// The same for ring_out_* in the ring reset from power-up
-int ring_start_samples = 0;
-
+// With the pin low from power-up, ring_out_* are unknown in cycle 0 and low
+// from cycle 1 until the ring side leaves reset.
 task automatic ring_start();
-  int m;
-  m = 0;
-  @(posedge ring_clk);
-  while (ring_rst_n === 1'b0) begin
-    #(EDGE_GUARD_NS);
-    ring_start_samples++;
-    if ({ring_out_valid, ring_out_sop, ring_out_data} !== 18'd0)
-      mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h in the reset from power-up", m,
-                         ring_out_valid, ring_out_sop, ring_out_data));
-    m++;
-    @(posedge ring_clk);
+  int last;
+  @(negedge ring_clk);
+  last = ring_reset_end(0);
+  for (int m = 0; m <= last && m < ring_cycles; m++) begin
+    if (m > 0)
+      @(negedge ring_clk);
+    if (m >= 1) begin
+      ring_judge(m, 18'd0, "in the reset from power-up");
+      ring_start_samples += 2;
+    end
   end
 endtask
 
@@ -478,8 +502,6 @@ task automatic run_ring();
     if (word !== {ring_case[m][1], ring_case[m][2], ring_case[m][18:3]})
       mismatch($sformatf("ring cycle %0d: master drives %05h, the model expected %05h", m, word,
                          {ring_case[m][1], ring_case[m][2], ring_case[m][18:3]}));
-    if (ring_rst_n === 1'b1 && ring_case[m][0] === 1'b0)
-      ring_held = {ring_out_valid, ring_out_sop, ring_out_data};
     ring_rst_n = ring_case[m][0];
     ring_in_valid = word[17];
     ring_in_sop = word[16];
@@ -538,10 +560,11 @@ initial begin
 
     // a reset check that never met a valid word has not run
     if (ring_holds != int'(info[11]))
-      mismatch($sformatf("ring_rst_n fell %0d times with ring_out_valid high, the case has %0d", ring_holds,
-                         info[11]));
+      mismatch($sformatf("ring_rst_n fell %0d times with ring_out_valid high in the last whole word, the case has %0d",
+                         ring_holds, info[11]));
     if (core_holds != int'(info[12]))
-      mismatch($sformatf("core_rst_n fell %0d times with dn_valid high, the case has %0d", core_holds, info[12]));
+      mismatch($sformatf("core_rst_n fell %0d times with dn_valid high in the last whole sample, the case has %0d",
+                         core_holds, info[12]));
     if (core_start_samples == 0)
       mismatch("dn_* never sampled in the reset from power-up");
     if (ring_start_samples == 0)
@@ -558,10 +581,10 @@ initial begin
   end
   $display("%s: %0d core cycles, %0d ring cycles, %0d packets, %0d full frames, open outcomes %0d served %0d refused",
            test_name, core_cycles, ring_cycles, packet_count, full_frames, open_served, open_refused);
-  $display("%s: ring_rst_n fell %0d times on a valid ring_out word, core_rst_n %0d times on a valid dn sample",
-           test_name, ring_holds, core_holds);
-  $display("%s: reset from power-up sampled on %0d core edges and %0d ring edges", test_name, core_start_samples,
-           ring_start_samples);
+  $display("%s: falls with a valid last whole word, %0d of ring_rst_n and %0d of core_rst_n", test_name, ring_holds,
+           core_holds);
+  $display("%s: reset from power-up sampled %0d times on dn_* and %0d times on ring_out_*", test_name,
+           core_start_samples, ring_start_samples);
   if (mismatches == 0)
     $display("BENCH PASS");
   else
