@@ -201,6 +201,9 @@ task automatic core_judge(input int c, input logic [25:0] expected, input string
     mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d before the next edge %s, expected %b %b %0d %0d",
                        c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), state, expected[25], expected[24],
                        $signed(expected[23:12]), $signed(expected[11:0])));
+  @(posedge core_clk);
+  if ($realtime > edge_ns + 0.001 || $realtime < edge_ns - 0.001)
+    mismatch($sformatf("core edge at %0.3f ns, the testbench expected it at %0.3f ns", $realtime, edge_ns));
 endtask
 
 // The testbench drives the pin at the falling edge of cycle k, so f = k + 1.
@@ -212,12 +215,12 @@ task automatic core_fall();
   for (int c = k; c <= last && c < core_cycles; c++) begin
     if (c > k)
       @(negedge core_clk);
+    if (c == k + 2 && dn_valid === 1'b1)
+      core_holds++;
     if (c <= k + 2)
       core_judge(c, core_expected(core_case[c]), "after core_rst_n falls");
     else
       core_judge(c, 26'd0, "in core reset");
-    if (c == k + 2 && dn_valid === 1'b1)
-      core_holds++;
   end
 endtask
 
@@ -448,6 +451,9 @@ task automatic ring_judge(input int m, input logic [17:0] expected, input string
     mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h before the next edge %s, expected %b %b %04h",
                        m, ring_out_valid, ring_out_sop, ring_out_data, state, expected[17], expected[16],
                        expected[15:0]));
+  @(posedge ring_clk);
+  if ($realtime > edge_ns + 0.001 || $realtime < edge_ns - 0.001)
+    mismatch($sformatf("ring edge at %0.3f ns, the testbench expected it at %0.3f ns", $realtime, edge_ns));
 endtask
 
 // The testbench drives the pin at the falling edge of ring cycle m, so f = m + 1.
@@ -459,12 +465,12 @@ task automatic ring_fall();
   for (int n = m; n <= last && n < ring_cycles; n++) begin
     if (n > m)
       @(negedge ring_clk);
+    if (n == m + 1 && ring_out_valid === 1'b1)
+      ring_holds++;
     if (n <= m + 1)
       ring_judge(n, {ring_out_valid, ring_out_sop, ring_out_data}, "after ring_rst_n falls");
     else
       ring_judge(n, 18'd0, "in ring reset");
-    if (n == m + 1 && ring_out_valid === 1'b1)
-      ring_holds++;
   end
 endtask
 
