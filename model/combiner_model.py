@@ -32,17 +32,22 @@ ROOM_DELAY = 4 * RING_PERIOD
 MARGIN = 2 * CORE_PERIOD
 RESET_MARGIN = 5.0
 
+# A header registered less than this long after the fall of either reset pin
+# may still be decided as before the fall.
+ACCEPT_BOUND = 7.52
+
 # Reset edges, in cycles of the pin's own clock after the cycle in which the
 # bench drives the pin low. The pin is first registered low at the next edge,
 # f. The domain is in reset from cycle f + 1, dn_* are zero from cycle f + 2
-# and ring_out_* from cycle f + 1.
+# and ring_out_* from cycle f + 1. With test_mode at 1 the domain and its
+# outputs are cleared at the fall itself.
 CORE_CLEAR = 2
 OUTPUT_CLEAR = 3
 RING_CLEAR = 2
 
-# The ring reset may reach the core from the pin or from the ring side's
-# clear, since the interface does not say which. Either takes up to three
-# core cycles, and the model allows for both.
+# The reset that one side has taken reaches the other side through two
+# stages of its clock. The model allows three core cycles from the ring
+# side's clear for the core to see it.
 CROSSING = 3 * CORE_PERIOD
 
 ADDR_CTRL = 0x00
@@ -65,6 +70,57 @@ def ring_cycle_at(t):
 
 class TimingError(Exception):
     """A stimulus whose outcome the interface leaves open."""
+
+
+def core_pin_at(pins, t):
+    """Value of a pin that the bench drives at core falling edges, at time t."""
+    cycle = math.floor(t / CORE_PERIOD) - 1
+    return pins[min(max(cycle, 0), len(pins) - 1)]
+
+
+def ring_pin_at(pins, t):
+    """Value of a pin that the bench drives at ring falling edges, at time t."""
+    cycle = math.floor((t - RING_PHASE - RING_PERIOD / 2) / RING_PERIOD)
+    return pins[min(max(cycle, 0), len(pins) - 1)]
+
+
+def check_test_mode(stim):
+    """test_mode rises with both reset pins high and settled, and falls while every pin that fell in test mode
+    is still low and has passed its synchronizer; no pin rises in test mode."""
+    n = stim.core_cycles
+    spans = []
+    start = None
+    for c in range(n + 1):
+        value = stim.test_mode[c] if c < n else 0
+        if value and start is None:
+            start = c
+        elif not value and start is not None:
+            spans.append((start, c))
+            start = None
+    for first, stop in spans:
+        on = (first + 1) * CORE_PERIOD
+        off = (stop + 1) * CORE_PERIOD
+        if first < 4 or min(stim.core_reset[first - 4:first + 1]) == 0:
+            raise TimingError(f"test_mode rises in cycle {first} with core_rst_n low or just released")
+        if min(ring_pin_at(stim.ring_reset, on - k * RING_PERIOD) for k in range(4)) == 0:
+            raise TimingError(f"test_mode rises in cycle {first} with ring_rst_n low or just released")
+        core = stim.core_reset[first:stop + 1]
+        if 0 in core:
+            fall = first + core.index(0)
+            if fall == first or 1 in core[fall - first:]:
+                raise TimingError(f"core_rst_n falls with test_mode or rises in test mode, cycle {fall}")
+            if stop < fall + 3:
+                raise TimingError(f"test_mode falls in cycle {stop}, before the core synchronizer holds the fall")
+        m_on = math.ceil((on - RING_PHASE - RING_PERIOD / 2) / RING_PERIOD)
+        m_off = math.floor((off - RING_PHASE - RING_PERIOD / 2) / RING_PERIOD)
+        ring = [stim.ring_reset[m] for m in range(max(m_on, 0), min(m_off + 1, len(stim.ring_reset)))]
+        if 0 in ring:
+            low = ring.index(0)
+            if max(ring[low:]) == 1:
+                raise TimingError(f"ring_rst_n rises in test mode from cycle {first}")
+            fall_time = ring_edge(m_on + low) + RING_PERIOD / 2
+            if fall_time - on < CORE_PERIOD or off - fall_time < 3 * RING_PERIOD:
+                raise TimingError(f"ring_rst_n falls within a ring cycle of test_mode changing, cycle {first}")
 
 
 # ------------------------------------------------------------------------------
@@ -244,6 +300,7 @@ class Stimulus:
     frame: list = None
     uplinks: list = None                 # [u][cycle] = (i, q, valid, sof)
     ring_reset: list = None              # per ring cycle
+    test_mode: list = None               # per core cycle
     packets: list = field(default_factory=list)
 
     def __post_init__(self):
@@ -257,6 +314,8 @@ class Stimulus:
             self.uplinks = [[(0, 0, 0, 0)] * n for _ in range(5)]
         if self.ring_reset is None:
             self.ring_reset = [1] * self.ring_cycles
+        if self.test_mode is None:
+            self.test_mode = [0] * n
 
 
 # ------------------------------------------------------------------------------
@@ -269,11 +328,6 @@ class Epoch:
     release: int       # R, first cycle out of reset
     end: int           # cycle in which core_rst_n falls again, or the run length
     fall_time: float   # time at which the reset before this epoch was asserted
-
-    @property
-    def clear(self):
-        """First cycle in reset after this epoch; the core still works in cycles end and end + 1."""
-        return self.end + CORE_CLEAR
 
 
 class Timeline:
@@ -299,6 +353,7 @@ class Timeline:
             fall_time = (cycle + 1) * CORE_PERIOD
         self.length = n
         self.resets = [epoch.end for epoch in self.epochs if epoch.end < n]
+        self.scan = {k for k in self.resets if stim.test_mode[k]}
 
         self.slot = [None] * n
         self.slip_cycles = []
@@ -339,25 +394,38 @@ class Timeline:
     def fall_times(self):
         return [(k + 1) * CORE_PERIOD for k in self.resets]
 
-    def clear_times(self):
-        """Core edge just after which the core registers are cleared, for each fall."""
-        return [core_edge(k + CORE_CLEAR) for k in self.resets]
+    def clear_time(self, k):
+        """Time at which the core registers are cleared for the fall in cycle k: just after core edge f + 1, or
+        at the fall itself in test mode."""
+        return (k + 1) * CORE_PERIOD if k in self.scan else core_edge(k + CORE_CLEAR)
 
-    def out_of_reset(self):
-        """Spans of time in which the core is out of reset, one per epoch."""
+    def clear_times(self):
+        return [self.clear_time(k) for k in self.resets]
+
+    def output_clear(self, k):
+        """First cycle in which dn_* are zero for the fall in cycle k."""
+        return k + 1 if k in self.scan else k + OUTPUT_CLEAR
+
+    def lost_spans(self):
+        """Spans of time in which a ring side that enters reset sets STATUS.lost, one per epoch: from core edge
+        R + 1 to the core's clear."""
         spans = []
         for epoch in self.epochs:
-            stop = core_edge(epoch.clear) if epoch.end < self.length else float("inf")
-            spans.append((core_edge(epoch.release), stop))
+            stop = self.clear_time(epoch.end) if epoch.end < self.length else float("inf")
+            spans.append((core_edge(epoch.release + 1), stop))
         return spans
 
     def initialized(self, epoch):
         return core_edge(epoch.release + FRAME)
 
-    def ready(self, t, ring_releases):
-        """'yes', 'no', 'maybe' (rising) or 'clearing' (at a core reset fall) for the ready state at time t."""
-        if any(abs(t - fall) < RESET_MARGIN for fall in self.fall_times()):
+    def ready(self, t, ring_resets=()):
+        """'yes', 'no', 'maybe' (rising) or 'clearing' (at a fall of either reset pin) for the ready state at
+        time t. ring_resets holds (fall, rise, release) times of each ring reset."""
+        falls = self.fall_times() + [fall for fall, _, _ in ring_resets if fall > 0]
+        if any(-RESET_MARGIN < t - fall < ACCEPT_BOUND + RESET_MARGIN for fall in falls):
             return "clearing"
+        if any(fall <= t < release for fall, _, release in ring_resets):
+            return "no"
         current = None
         for epoch in self.epochs:
             if epoch.fall_time <= t:
@@ -369,7 +437,7 @@ class Timeline:
             return "no"
         if t <= done + READY_WINDOW:
             return "maybe"
-        if any(release <= t <= release + READY_WINDOW for release in ring_releases):
+        if any(release <= t <= rise + READY_WINDOW for _, rise, release in ring_resets):
             return "maybe"
         return "yes"
 
@@ -515,25 +583,46 @@ class RingModel:
                 self.ring_down.append((fall, m + 2))
             else:
                 m += 1
+        self.scan = set()
         for fall, release in self.ring_down:
-            low = ring_edge(release - 2) + RING_PERIOD / 2 - (ring_edge(fall) + RING_PERIOD / 2 if fall else 0.0)
+            low = self.rise_time(release) - self.fall_time(fall)
             if low < RESET_WIDTH:
                 raise TimingError(f"ring reset from ring cycle {fall} is shorter than the minimum width")
-        self.ring_releases = [ring_edge(release) for fall, release in self.ring_down]
-        self.ring_fall_times = [ring_edge(fall) + RING_PERIOD / 2 for fall, release in self.ring_down]
+            if fall and core_pin_at(stim.test_mode, self.fall_time(fall)):
+                self.scan.add(fall)
+        self.ring_resets = [(self.fall_time(fall), self.rise_time(release), ring_edge(release))
+                            for fall, release in self.ring_down]
+
+    @staticmethod
+    def fall_time(fall):
+        """The bench drives the pin low at the falling edge of ring cycle fall, or at time 0 from power-up."""
+        return ring_edge(fall) + RING_PERIOD / 2 if fall else 0.0
+
+    @staticmethod
+    def rise_time(release):
+        return ring_edge(release - 2) + RING_PERIOD / 2
 
     def dropped_from(self, fall):
-        """First ring cycle whose word on the pins is dropped. The reset from power-up drops every word."""
-        return fall + RING_CLEAR - 1 if fall else 0
+        """First ring cycle whose word on the pins is dropped. The reset from power-up drops every word, and one
+        in test mode every word from its own cycle."""
+        if not fall:
+            return 0
+        return fall if fall in self.scan else fall + RING_CLEAR - 1
 
     def clear_time(self, fall):
-        """Ring edge just after which the ring side is cleared."""
-        return ring_edge(fall + RING_CLEAR) if fall else 0.0
+        """Ring edge just after which the ring side is cleared, or the fall itself in test mode."""
+        if not fall:
+            return 0.0
+        return self.fall_time(fall) if fall in self.scan else ring_edge(fall + RING_CLEAR)
+
+    def last_whole(self, fall):
+        """Ring cycle of the last whole word on ring_out_* before the clear."""
+        return fall if fall in self.scan else fall + RING_CLEAR - 1
 
     def crossing_window(self, fall):
-        """Times within which this ring reset clears the core side of the FIFO and sets STATUS.lost."""
-        start = ring_edge(fall) + RING_PERIOD / 2
-        return start, self.clear_time(fall) + CROSSING
+        """Times within which the ring side's reset clears the core side of the FIFO and sets STATUS.lost."""
+        start = self.clear_time(fall)
+        return start, start + CROSSING
 
     def in_reset(self, m):
         """The word on the pins in ring cycle m is neither forwarded nor kept."""
@@ -594,8 +683,8 @@ class RingModel:
             write.lost = True
 
     def group_of(self, t):
-        for n, release in enumerate(self.ring_releases):
-            if release <= t <= release + READY_WINDOW:
+        for n, (_, rise, release) in enumerate(self.ring_resets):
+            if release <= t <= rise + READY_WINDOW:
                 return 1 + n % 7
         for n, epoch in enumerate(self.timeline.epochs):
             done = self.timeline.initialized(epoch)
@@ -631,17 +720,20 @@ class RingModel:
         for m in range(count):
             t_decide = ring_edge(m + 1)
 
-            # core reset: FIFO emptied, packet in assembly lost
+            # core reset: writes refused from the pin's fall, and the FIFO write side cleared by the reset
+            # that the core has taken
             while fall_index < len(core_falls) and core_falls[fall_index] < t_decide:
                 t = core_falls[fall_index]
                 if current and current.get("write") and current["remaining"] > 0:
                     raise TimingError(f"core reset at {t:.0f} ns meets a write being received")
-                self.empty_fifo(t, core_clears[fall_index], "core reset")
+                clear = core_clears[fall_index]
+                self.empty_fifo(clear, clear, "core reset")
                 fall_index += 1
 
             # ring reset: the slave takes the word of this cycle, registered at the edge after
-            # the one that first registers the pin low, and is cleared just after that edge;
-            # a write still being received or pushed at that edge is lost with the FIFO
+            # the one that first registers the pin low, and is cleared just after that edge, or
+            # at the fall in test mode; a write still being received or pushed then is lost with
+            # the FIFO
             for fall, release in self.ring_down:
                 if self.dropped_from(fall) == m:
                     t = self.clear_time(fall)
@@ -728,16 +820,11 @@ class RingModel:
                 out.data = (data | 0x400) & ~0x200
                 served = out.data | 0x200
                 note = packets[last_header[1]].note if last_header and last_header[0] == m else ""
-                ready = self.timeline.ready(t_decide, self.ring_releases)
+                ready = self.timeline.ready(t_decide, self.ring_resets)
                 if op == OPCODE_RESERVED:
                     continue
-
-                # Whether ready clears at the fall of ring_rst_n or at the slave's clear is open,
-                # so no header may be taken between them.
-                if any(fall and fall <= m < self.dropped_from(fall) for fall, _ in self.ring_down):
-                    raise TimingError(f"ring cycle {m}: '{note}' is taken after ring_rst_n falls")
                 if ready == "clearing":
-                    raise TimingError(f"ring cycle {m}: '{note}' is taken while a core reset clears ready")
+                    raise TimingError(f"ring cycle {m}: '{note}' is taken while a reset pin clears ready")
                 if op == OPCODE_REG_READ:
                     if ready == "no":
                         current = {"remaining": 2}
@@ -868,6 +955,7 @@ def applied_writes(timeline, ring):
 def simulate(stim):
     terms = stim.terms
     n = stim.core_cycles
+    check_test_mode(stim)
     timeline = Timeline(stim)
     ring = RingModel(stim, timeline)
     ring.run()
@@ -877,10 +965,12 @@ def simulate(stim):
     for fall, clear in zip(timeline.fall_times(), timeline.clear_times()):
         registers.add(fall, clear, None, "reset", nominal=clear)
 
-    # STATUS.lost: set when the ring reset reaches the core while it is out of reset
+    # STATUS.lost: set when the ring side enters reset from core edge R + 1 until the core's clear
     for fall, _ in ring.ring_down:
+        if not fall:
+            continue
         low, high = ring.crossing_window(fall)
-        for start, stop in timeline.out_of_reset():
+        for start, stop in timeline.lost_spans():
             if any(low - MARGIN <= edge <= high + MARGIN for edge in (start, stop)):
                 raise TimingError("ring reset meets a core reset edge")
             if start < low and high < stop:
@@ -969,7 +1059,7 @@ def simulate(stim):
                         weights.append((term.weight_i, term.weight_q))
                 y_i, y_q = slot_output(samples, weights, entry.shift)
                 result = (1, 1, int(s == 0), y_i & 0xFFF, y_q & 0xFFF)
-        killed = any(c <= k <= c + LATENCY - OUTPUT_CLEAR for k in timeline.resets)
+        killed = any(c <= k and timeline.output_clear(k) <= c + LATENCY for k in timeline.resets)
         if c + LATENCY < n and not killed:
             outputs[c + LATENCY] = result
 
@@ -994,13 +1084,13 @@ def simulate(stim):
     for c in range(min(2, n)):
         outputs[c] = (0, 0, 0, 0, 0)
 
-    # read data, from a status copy at most the specification's age old
+    # read data, from a status copy at most the specification's age old at the edge that registers the header
     values = {}
     for answer in ring.reads:
         t = ring_edge(answer.cycle + 1)
         epoch = [e for e in timeline.epochs if e.fall_time < t][-1]
         low = max(t - STATUS_AGE, timeline.initialized(epoch))
-        values[id(answer)] = registers.read(answer.addr, low, ring_edge(answer.cycle + 3))
+        values[id(answer)] = registers.read(answer.addr, low, t)
     for cycle, answer, position in ring.read_words:
         value = values[id(answer)]
         word = value >> 16 & 0xFFFF if position == 1 else value & 0xFFFF
@@ -1018,12 +1108,12 @@ def simulate(stim):
 # Case files
 # ------------------------------------------------------------------------------
 # Core record, bit 0 upwards: core_rst_n, up_frame, per uplink (i, q, valid,
-# sof) in 26 bits, then check, dn_valid, dn_sof, dn_i, dn_q. Ring record:
+# sof) in 26 bits, then check, dn_valid, dn_sof, dn_i, dn_q, test_mode. Ring record:
 # ring_rst_n, ring_in valid, sop, data, then check, ring_out valid, sop, data,
 # alternative flag and data, decides, group.
 
 def core_record(stim, c, output):
-    value = stim.core_reset[c] | stim.frame[c] << 1
+    value = stim.core_reset[c] | stim.frame[c] << 1 | stim.test_mode[c] << 159
     for u in range(5):
         x_i, x_q, valid, sof = stim.uplinks[u][c]
         base = 2 + 26 * u
@@ -1062,7 +1152,7 @@ def ring_holds(result):
         for m in range(fall, fall + RING_CLEAR + 1):
             if m >= len(result.ring_out) or not result.ring_out[m].check:
                 raise TimingError(f"ring_rst_n falls in ring cycle {fall}, and ring_out is not checked in cycle {m}")
-        count += result.ring_out[fall + RING_CLEAR - 1].valid
+        count += result.ring_out[result.ring.last_whole(fall)].valid
     return count
 
 
@@ -1073,7 +1163,7 @@ def core_holds(result):
         for c in range(cycle, cycle + OUTPUT_CLEAR + 1):
             if c >= len(result.outputs) or not result.outputs[c][0]:
                 raise TimingError(f"core_rst_n falls in cycle {cycle}, and dn_* are not checked in cycle {c}")
-        count += result.outputs[cycle + OUTPUT_CLEAR - 1][1]
+        count += result.outputs[result.timeline.output_clear(cycle) - 1][1]
     return count
 
 

@@ -11,11 +11,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from combiner_model import (  # noqa: E402
-    ADDR_CONFIG, ADDR_CTRL, ADDR_REJECTS, ADDR_STATUS, CORE_PERIOD, FRAME, MARGIN, OPCODE_REG_READ,
-    OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, OUTPUT_CLEAR, READY_WINDOW, RESET_MARGIN, RING_CLEAR,
-    ROOM_DELAY, Entry, Packet, Stimulus, Term, Timeline, TimingError, case_files, core_edge, entry_data_words,
-    entry_words, header, pack_entry, register_read_packet, register_write_packet, ring_edge, simulate,
-    table_write_packet)
+    ACCEPT_BOUND, ADDR_CONFIG, ADDR_CTRL, ADDR_REJECTS, ADDR_STATUS, CORE_PERIOD, FRAME, LATENCY, MARGIN,
+    OPCODE_REG_READ, OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, READY_WINDOW, RESET_MARGIN,
+    RING_PERIOD, ROOM_DELAY, Entry, Packet, Stimulus, Term, Timeline, TimingError, case_files, core_edge,
+    entry_data_words, entry_words, header, pack_entry, register_read_packet, register_write_packet, ring_edge,
+    simulate, table_write_packet)
 
 GENERATOR = "model/make_cases.py"
 RESET_LOW = 20                 # core_rst_n low in cycles 0 to 19, so R = 22
@@ -85,6 +85,11 @@ class Builder:
         for m in range(low, high):
             self.stim.ring_reset[m] = 0
 
+    def scan(self, low, high):
+        """test_mode at 1, with scan_en at 0, in core cycles low to high - 1."""
+        for c in range(low, high):
+            self.stim.test_mode[c] = 1
+
     # ring traffic
     def add(self, packet):
         self.stim.packets.append(packet)
@@ -144,7 +149,7 @@ class Builder:
         m = 0
         while ring_edge(m + 1) <= fall:
             m += 1
-        if ring_edge(m + 1) - fall < RESET_MARGIN:
+        if ring_edge(m + 1) - fall < ACCEPT_BOUND + RESET_MARGIN:
             raise TimingError(f"{self.stim.name}: '{packet.note}' meets the core reset fall")
         packet.not_before = m
         self.exact(packet)
@@ -158,21 +163,22 @@ class Builder:
         self.checks.append(check)
 
     def ring_fall_on_word(self, fall, sop=0):
-        """The last whole word on ring_out before the clear of a fall in ring cycle fall is valid, a header if
-        sop is set."""
+        """The last whole word on ring_out before the clear of a fall in ring cycle fall is valid, a header with
+        data bits set if sop is set."""
         def check(result):
-            word = result.ring_out[fall + RING_CLEAR - 1]
-            if not word.valid or word.sop < sop:
+            word = result.ring_out[result.ring.last_whole(fall)]
+            if not word.valid or word.sop < sop or (sop and not word.data):
                 raise TimingError(f"{self.stim.name}: ring_rst_n falls in ring cycle {fall} without the word")
         self.checks.append(check)
 
-    def core_fall_on_sample(self, down):
+    def core_fall_on_sample(self, down, start=False):
         """dn_* carry a traffic sample other than zero in every cycle from a fall of core_rst_n in cycle down
-        to their clear."""
+        to their clear, with both parts other than zero and dn_sof high if start is set."""
         def check(result):
-            for c in range(down, down + OUTPUT_CLEAR):
-                _, valid, _, y_i, y_q = result.outputs[c]
-                if not valid or not (y_i or y_q):
+            for c in range(down, result.timeline.output_clear(down)):
+                _, valid, sof, y_i, y_q = result.outputs[c]
+                whole = sof and y_i and y_q if start else y_i or y_q
+                if not valid or not whole:
                     raise TimingError(f"{self.stim.name}: core_rst_n falls in cycle {down} without a sample "
                                       f"in cycle {c}")
         self.checks.append(check)
@@ -774,8 +780,26 @@ def ring_reset():
                                           (1, 0, 0x5678)], note="read for the next slave, cut by the ring reset"))
             b.exact(foreign)
             b.ring_fall_on_word(fall, sop=1)
+        else:
+            # a read registered at the ring edge after the fall is left unanswered, and one registered at
+            # the edge before it is served
+            if step % 2:
+                own = register_read_packet(fall, ADDR_STATUS, 0x3C3C_C3C3, note="read at the first ring edge after "
+                                           "ring_rst_n falls")
+            else:
+                own = register_read_packet(fall - 1, ADDR_STATUS, 0x3C3C_C3C3, note="read at the last ring edge "
+                                           "before ring_rst_n falls")
+            b.exact(b.add(own))
+
+            # the first header registered more than 16 ring cycles after the pin rises is served
+            rise = ring_edge(fall + 3) + RING_PERIOD / 2
+            bound = fall + 3
+            while ring_edge(bound + 1) <= rise + READY_WINDOW:
+                bound += 1
+            b.exact(b.add(register_read_packet(bound, ADDR_STATUS, note="read as the ready bound ends")))
         m = fall + 5 + int(READY_WINDOW / 40) + 2
     b.read(m, ADDR_STATUS, "lost after the last ring reset")
+
     return b
 
 

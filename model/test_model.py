@@ -10,9 +10,10 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from combiner_model import (  # noqa: E402
-    ADDR_CTRL, ADDR_STATUS, CORE_PERIOD, OPCODE_REG_READ, Entry, Packet, Stimulus, Term, Timeline, TimingError,
-    core_edge, entry_bits, entry_data_words, entry_words, header, macro_fields, pack_entry, register_read_packet,
-    register_write_packet, round_shift, saturate, simulate, slot_output, unpack_entry)
+    ADDR_CTRL, ADDR_STATUS, CORE_PERIOD, OPCODE_REG_READ, RING_PERIOD, Entry, Packet, Stimulus, Term, Timeline,
+    TimingError, core_edge, core_holds, entry_bits, entry_data_words, entry_words, header, macro_fields, pack_entry,
+    register_read_packet, register_write_packet, ring_edge, ring_holds, round_shift, saturate, simulate,
+    slot_output, unpack_entry)
 
 
 class Rounding(unittest.TestCase):
@@ -151,11 +152,37 @@ class Ready(unittest.TestCase):
             stim.core_reset[c] = 0
         timeline = Timeline(stim)
         fall = (down + 1) * CORE_PERIOD
-        self.assertEqual(timeline.ready(fall - 6.0, []), "yes")
-        self.assertEqual(timeline.ready(fall - 4.0, []), "clearing")
-        self.assertEqual(timeline.ready(fall + 4.0, []), "clearing")
-        self.assertEqual(timeline.ready(fall + 6.0, []), "no")
-        self.assertEqual(timeline.ready(fall + 1000.0, []), "no")
+        self.assertEqual(timeline.ready(fall - 6.0), "yes")
+        self.assertEqual(timeline.ready(fall - 4.0), "clearing")
+        self.assertEqual(timeline.ready(fall + 7.0), "clearing")
+        self.assertEqual(timeline.ready(fall + 12.0), "clearing")
+        self.assertEqual(timeline.ready(fall + 13.0), "no")
+        self.assertEqual(timeline.ready(fall + 1000.0), "no")
+
+    def test_ring_reset_clears_ready_at_once(self):
+        stim = Stimulus("ready", 4096)
+        for c in range(20):
+            stim.core_reset[c] = 0
+        timeline = Timeline(stim)
+        fall = 20000.0
+        rise = fall + 400.0
+        release = rise + 60.0
+        resets = [(fall, rise, release)]
+        self.assertEqual(timeline.ready(fall - 6.0, resets), "yes")
+        self.assertEqual(timeline.ready(fall + 12.0, resets), "clearing")
+        self.assertEqual(timeline.ready(fall + 13.0, resets), "no")
+        self.assertEqual(timeline.ready(release - 1.0, resets), "no")
+        self.assertEqual(timeline.ready(release, resets), "maybe")
+
+    def test_ready_again_within_16_ring_cycles_of_the_rise(self):
+        stim = Stimulus("ready", 4096)
+        for c in range(20):
+            stim.core_reset[c] = 0
+        timeline = Timeline(stim)
+        rise = 20000.0
+        resets = [(rise - 400.0, rise, rise + 60.0)]
+        self.assertEqual(timeline.ready(rise + 16 * RING_PERIOD, resets), "maybe")
+        self.assertEqual(timeline.ready(rise + 16 * RING_PERIOD + 1.0, resets), "yes")
 
 
 def enabled_stimulus(cycles=2048):
@@ -202,11 +229,52 @@ class ResetEdges(unittest.TestCase):
     def test_header_taken_after_the_ring_reset_falls(self):
         stim = enabled_stimulus()
         fall = 150
-        stim.packets.append(register_read_packet(fall, ADDR_STATUS))
+        stim.packets.append(register_read_packet(fall - 1, ADDR_STATUS, 0x1234_5678))
+        stim.packets.append(register_read_packet(fall + 60, ADDR_STATUS, 0x1234_5678))
+        for m in range(fall + 60, fall + 64):
+            stim.ring_reset[m] = 0
         for m in range(fall, fall + 4):
             stim.ring_reset[m] = 0
-        with self.assertRaises(TimingError):
-            simulate(stim)
+        result = simulate(stim)
+        words = [(word.valid, word.sop, word.data) for word in result.ring_out[fall:fall + 3]]
+        self.assertEqual(words, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, taken=1, accepted=1)), (1, 0, 0),
+                                 (0, 0, 0)])
+        words = [(word.valid, word.sop, word.data) for word in result.ring_out[fall + 61:fall + 63]]
+        self.assertEqual(words, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, taken=1)), (0, 0, 0)])
+
+    def test_write_refused_after_the_ring_reset_falls(self):
+        stim = enabled_stimulus()
+        fall = 150
+        stim.packets.append(register_write_packet(fall, 0x41, 5))
+        for m in range(fall, fall + 4):
+            stim.ring_reset[m] = 0
+        result = simulate(stim)
+        self.assertEqual(result.ring_out[fall + 1].data, header(0, 0x41, taken=1))
+        self.assertIn("ring cycle 171: refusal of packet 1 () seen", result.ring.log)
+
+    def test_lost_from_the_ring_side_clear(self):
+        stim = enabled_stimulus()
+        fall = 150
+        for m in range(fall, fall + 4):
+            stim.ring_reset[m] = 0
+        result = simulate(stim)
+        self.assertEqual(result.ring.crossing_window(fall),
+                         (ring_edge(fall + 2), ring_edge(fall + 2) + 3 * CORE_PERIOD))
+        self.assertEqual(result.registers.steps["lost"],
+                         [(ring_edge(fall + 2), ring_edge(fall + 2) + 3 * CORE_PERIOD, 1)])
+
+    def test_no_lost_for_a_ring_reset_entered_before_the_core_release(self):
+        stim = enabled_stimulus()
+        down = 700
+        for c in range(down, down + 40):
+            stim.core_reset[c] = 0
+        release = down + 42
+        fall = int((core_edge(release) - 13.0 - 80.0 - 40.0) / 40.0)
+        for m in range(fall, fall + 4):
+            stim.ring_reset[m] = 0
+        result = simulate(stim)
+        self.assertLess(result.ring.clear_time(fall), core_edge(release + 1) - 2 * CORE_PERIOD)
+        self.assertEqual(result.registers.steps["lost"], [])
 
     def test_ring_reset_reaching_the_core_at_its_clear(self):
         stim = enabled_stimulus()
@@ -222,3 +290,56 @@ class ResetEdges(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class TestMode(unittest.TestCase):
+
+    def test_core_reset_clears_dn_at_the_fall(self):
+        stim = enabled_stimulus()
+        down = 700
+        for c in range(down, down + 20):
+            stim.core_reset[c] = 0
+        for c in range(down - 5, down + 4):
+            stim.test_mode[c] = 1
+        result = simulate(stim)
+        fall = (down + 1) * CORE_PERIOD
+        self.assertEqual(result.timeline.clear_times(), [fall])
+        self.assertEqual([result.outputs[c] for c in range(down, down + 3)],
+                         [(1, 1, 0, 0, 0)] + [(1, 0, 0, 0, 0)] * 2)
+        self.assertEqual(core_holds(result), 1)
+
+    def test_ring_reset_clears_ring_out_at_the_fall(self):
+        stim = enabled_stimulus()
+        fall = 150
+        stim.packets.append(Packet(fall - 1, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x1234),
+                                              (1, 0, 0x5678)]))
+        for m in range(fall, fall + 6):
+            stim.ring_reset[m] = 0
+        pin_fall = ring_edge(fall) + RING_PERIOD / 2
+        for c in range(int(pin_fall / CORE_PERIOD) - 5, int((pin_fall + 130.0) / CORE_PERIOD)):
+            stim.test_mode[c] = 1
+        result = simulate(stim)
+        words = [(word.valid, word.sop, word.data) for word in result.ring_out[fall:fall + 3]]
+        self.assertEqual(words, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS)), (0, 0, 0), (0, 0, 0)])
+        self.assertEqual(result.ring.crossing_window(fall), (pin_fall, pin_fall + 3 * CORE_PERIOD))
+        self.assertEqual(ring_holds(result), 1)
+
+    def test_test_mode_left_before_the_synchronizer_holds_the_fall(self):
+        stim = enabled_stimulus()
+        down = 700
+        for c in range(down, down + 20):
+            stim.core_reset[c] = 0
+        for c in range(down - 5, down + 2):
+            stim.test_mode[c] = 1
+        with self.assertRaisesRegex(TimingError, "before the core synchronizer"):
+            simulate(stim)
+
+    def test_reset_released_in_test_mode(self):
+        stim = enabled_stimulus()
+        down = 700
+        for c in range(down, down + 20):
+            stim.core_reset[c] = 0
+        for c in range(down - 5, down + 30):
+            stim.test_mode[c] = 1
+        with self.assertRaisesRegex(TimingError, "rises in test mode"):
+            simulate(stim)
