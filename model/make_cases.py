@@ -727,6 +727,22 @@ def core_reset():
              bank_read(28, [rng.randrange(220, 256) for _ in range(5)])]
     m = b.table(after + 30, [(20, entry)] + edge)
     m = b.read_at_core(b.applied_by + 110, ADDR_STATUS, "status after the second reset")
+
+    # third reset, in test mode, while dn_* carry slot 0 with both parts set: dn_* are zero from the fall
+    # itself, before the next core edge, and the case goes on once test_mode is back at 0
+    start = Entry([Term(2, (0 - 5) % FRAME, 1900, -1700), Term(4, (0 - 10) % FRAME, -1500, 1800)]
+                  + [Term() for _ in range(b.terms - 2)], 0)
+    m = b.table(m + 1, [(0, start)])
+    timeline = Timeline(b.stim)
+    slot = next(c for c in range(b.applied_by + FRAME, b.stim.core_cycles) if timeline.slot[c] == 0)
+    down = slot + LATENCY
+    b.scan(down - 8, down + 6)
+    b.core_reset(down, down + 30)
+    b.core_fall_on_sample(down, start=True)
+    done = down + 32 + FRAME
+    after = ring_cycle_of(done) + int(READY_WINDOW / RING_PERIOD) + 1
+    m = b.register(after, ADDR_CTRL, 1, "enable after the reset in test mode")
+    b.read_at_core(b.applied_by + 110, ADDR_STATUS, "status after the reset in test mode")
     return b
 
 
@@ -798,8 +814,20 @@ def ring_reset():
                 bound += 1
             b.exact(b.add(register_read_packet(bound, ADDR_STATUS, note="read as the ready bound ends")))
         m = fall + 5 + int(READY_WINDOW / 40) + 2
-    b.read(m, ADDR_STATUS, "lost after the last ring reset")
+    m = b.read(m, ADDR_STATUS, "lost after the last ring reset")
 
+    # ring reset in test mode with the header of a packet for the next slave on ring_out_* as ring_rst_n
+    # falls: ring_out_* are low from the fall itself, and the ring side's reset sets lost again
+    m = b.register(m + 1, ADDR_STATUS, 0x2, "clear lost")
+    m = b.read_at_core(b.applied_by + 120, ADDR_STATUS, "lost cleared")
+    fall = m + 10
+    b.exact(b.add(Packet(fall - 1, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x4321),
+                                    (1, 0, 0x8765)], note="read for the next slave as ring_rst_n falls in test mode")))
+    b.ring_reset(fall, fall + 8)
+    b.ring_fall_on_word(fall, sop=1)
+    pin_fall = ring_edge(fall) + RING_PERIOD / 2
+    b.scan(int(pin_fall / CORE_PERIOD) - 6, int((pin_fall + 4 * RING_PERIOD) / CORE_PERIOD))
+    b.read(fall + 10 + int(READY_WINDOW / RING_PERIOD) + 2, ADDR_STATUS, "lost after the ring reset in test mode")
     return b
 
 

@@ -99,7 +99,8 @@ endfunction
 // ------------------------------------------------------------------------------
 // Inputs of cycle c are driven at the falling edge inside cycle c, so the
 // design registers them at edge c + 1. Outputs of cycle c are read at that
-// falling edge, before the new inputs are driven.
+// falling edge, before the new inputs are driven. test_mode comes with the
+// inputs from the first falling edge on.
 
 int  last_frame = -1000000;
 int  frame_samples = 0;
@@ -108,6 +109,7 @@ int  min_frame_samples = 1000000;
 int  max_latency = -1;
 int  full_frames = 0;
 logic [26:0] compare_store [4096];
+logic        dn_valid_seen;
 
 task automatic drive_core(input logic [159:0] record);
   core_rst_n = record[0];
@@ -125,6 +127,7 @@ task automatic check_core(input int cycle, input logic [159:0] record);
   logic [26:0] expected;
   seen = {dn_q, dn_i, dn_sof, dn_valid, 1'b1};
   expected = {record[158:147], record[146:135], record[134], record[133], 1'b1};
+  dn_valid_seen = dn_valid;
   if (record[132] && seen !== expected)
     mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d expected valid %b sof %b i %0d q %0d",
                        cycle, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), record[133], record[134],
@@ -160,6 +163,8 @@ endtask
 // through cycle R + 1. The clear acts just after an edge, so they are judged
 // as the downlink multiplexer samples them, late in each cycle: at the falling
 // edge and 100 ps before the next rising edge, with no change in between.
+// With test_mode at 1 the fall clears dn_* at once, so they are zero from
+// 100 ps after it.
 int core_holds = 0;
 int core_start_samples = 0;
 
@@ -177,14 +182,16 @@ function automatic int core_reset_end(input int c);
   return rise + 3;
 endfunction
 
-// called at the falling edge of cycle c
+// called at the falling edge of cycle c, or 100 ps after a fall in test mode
 task automatic core_judge(input int c, input logic [25:0] expected, input string state);
   real edge_ns;
   real changed_ns;
+  string moment;
   edge_ns = next_edge($realtime, period_ns / 2.0, period_ns);
+  moment = edge_ns - $realtime < period_ns / 2.0 - 0.001 ? "100 ps after the pin falls" : "at the falling edge";
   if ({dn_valid, dn_sof, dn_i, dn_q} !== expected)
-    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d at the falling edge %s, expected %b %b %0d %0d",
-                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), state, expected[25], expected[24],
+    mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d %s %s, expected %b %b %0d %0d",
+                       c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), moment, state, expected[25], expected[24],
                        $signed(expected[23:12]), $signed(expected[11:0])));
   changed_ns = 0.0;
   fork
@@ -196,7 +203,7 @@ task automatic core_judge(input int c, input logic [25:0] expected, input string
   #(edge_ns - EDGE_GUARD_NS - $realtime);
   disable fork;
   if (changed_ns > 0.0)
-    mismatch($sformatf("core cycle %0d: dn_* changed at %0.3f ns, after the falling edge %s", c, changed_ns, state));
+    mismatch($sformatf("core cycle %0d: dn_* changed at %0.3f ns, %s %s", c, changed_ns, moment, state));
   if ({dn_valid, dn_sof, dn_i, dn_q} !== expected)
     mismatch($sformatf("core cycle %0d: dn valid %b sof %b i %0d q %0d before the next edge %s, expected %b %b %0d %0d",
                        c, dn_valid, dn_sof, $signed(dn_i), $signed(dn_q), state, expected[25], expected[24],
@@ -207,17 +214,27 @@ task automatic core_judge(input int c, input logic [25:0] expected, input string
 endtask
 
 // The testbench drives the pin at the falling edge of cycle k, so f = k + 1.
+// In test mode the last whole sample is the one judged at that falling edge,
+// before the pin falls.
 task automatic core_fall();
   int k;
   int last;
+  bit scan;
   k = $rtoi($realtime / period_ns + 0.5) - 1;
   last = core_reset_end(k);
-  for (int c = k; c <= last && c < core_cycles; c++) begin
+  scan = test_mode === 1'b1;
+  if (scan) begin
+    if (dn_valid_seen === 1'b1)
+      core_holds++;
+    #(EDGE_GUARD_NS);
+    core_judge(k, 26'd0, "in test mode");
+  end
+  for (int c = scan ? k + 1 : k; c <= last && c < core_cycles; c++) begin
     if (c > k)
       @(negedge core_clk);
-    if (c == k + 2 && dn_valid === 1'b1)
+    if (c == k + 2 && dn_valid === 1'b1 && !scan)
       core_holds++;
-    if (c <= k + 2)
+    if (c <= k + 2 && !scan)
       core_judge(c, core_expected(core_case[c]), "after core_rst_n falls");
     else
       core_judge(c, 26'd0, "in core reset");
@@ -253,6 +270,7 @@ task automatic run_core();
   for (int c = 0; c < core_cycles; c++) begin
     @(negedge core_clk);
     check_core(c, core_case[c]);
+    test_mode = core_case[c][159];
     drive_core(core_case[c]);
     if (core_case[c][1])
       last_frame = c;
@@ -361,11 +379,14 @@ endtask
 // Ring side
 // ------------------------------------------------------------------------------
 
+logic ring_valid_seen;
+
 task automatic check_ring(input int m, input logic [59:0] record);
   logic [15:0] expected;
   logic [15:0] other;
   int group;
   bit variant;
+  ring_valid_seen = ring_out_valid;
   if (!record[19])
     return;
   if (ring_out_valid !== record[20]) begin
@@ -412,7 +433,8 @@ endtask
 // ring_out_* carry the words registered up to edge f and are low from cycle
 // f + 1 until the ring side leaves reset. They are judged late in each ring
 // cycle, as for dn_*. check_ring compares a valid word with the model, and the
-// word must then hold until 100 ps before the next edge.
+// word must then hold until 100 ps before the next edge. With test_mode at 1
+// the fall clears ring_out_* at once, so they are low from 100 ps after it.
 int ring_holds = 0;
 int ring_start_samples = 0;
 
@@ -426,14 +448,16 @@ function automatic int ring_reset_end(input int m);
   return rise + 1;
 endfunction
 
-// called at the falling edge of ring cycle m
+// called at the falling edge of ring cycle m, or 100 ps after a fall in test mode
 task automatic ring_judge(input int m, input logic [17:0] expected, input string state);
   real edge_ns;
   real changed_ns;
+  string moment;
   edge_ns = next_edge($realtime, RING_PHASE_NS, 2.0 * RING_HALF_NS);
+  moment = edge_ns - $realtime < RING_HALF_NS - 0.001 ? "100 ps after the pin falls" : "at the falling edge";
   if ({ring_out_valid, ring_out_sop, ring_out_data} !== expected)
-    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h at the falling edge %s, expected %b %b %04h",
-                       m, ring_out_valid, ring_out_sop, ring_out_data, state, expected[17], expected[16],
+    mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h %s %s, expected %b %b %04h",
+                       m, ring_out_valid, ring_out_sop, ring_out_data, moment, state, expected[17], expected[16],
                        expected[15:0]));
   changed_ns = 0.0;
   fork
@@ -445,8 +469,7 @@ task automatic ring_judge(input int m, input logic [17:0] expected, input string
   #(edge_ns - EDGE_GUARD_NS - $realtime);
   disable fork;
   if (changed_ns > 0.0)
-    mismatch($sformatf("ring cycle %0d: ring_out_* changed at %0.3f ns, after the falling edge %s", m, changed_ns,
-                       state));
+    mismatch($sformatf("ring cycle %0d: ring_out_* changed at %0.3f ns, %s %s", m, changed_ns, moment, state));
   if ({ring_out_valid, ring_out_sop, ring_out_data} !== expected)
     mismatch($sformatf("ring cycle %0d: ring_out valid %b sop %b data %04h before the next edge %s, expected %b %b %04h",
                        m, ring_out_valid, ring_out_sop, ring_out_data, state, expected[17], expected[16],
@@ -457,17 +480,27 @@ task automatic ring_judge(input int m, input logic [17:0] expected, input string
 endtask
 
 // The testbench drives the pin at the falling edge of ring cycle m, so f = m + 1.
+// In test mode the last whole word is the one judged at that falling edge,
+// before the pin falls.
 task automatic ring_fall();
   int m;
   int last;
+  bit scan;
   m = $rtoi(($realtime - RING_PHASE_NS) / (2.0 * RING_HALF_NS));
   last = ring_reset_end(m);
-  for (int n = m; n <= last && n < ring_cycles; n++) begin
+  scan = test_mode === 1'b1;
+  if (scan) begin
+    if (ring_valid_seen === 1'b1)
+      ring_holds++;
+    #(EDGE_GUARD_NS);
+    ring_judge(m, 18'd0, "in test mode");
+  end
+  for (int n = scan ? m + 1 : m; n <= last && n < ring_cycles; n++) begin
     if (n > m)
       @(negedge ring_clk);
-    if (n == m + 1 && ring_out_valid === 1'b1)
+    if (n == m + 1 && ring_out_valid === 1'b1 && !scan)
       ring_holds++;
-    if (n <= m + 1)
+    if (n <= m + 1 && !scan)
       ring_judge(n, {ring_out_valid, ring_out_sop, ring_out_data}, "after ring_rst_n falls");
     else
       ring_judge(n, 18'd0, "in ring reset");
