@@ -844,6 +844,15 @@ def alignment():
     down = base + 17 * FRAME + 10
     b.core_reset(down, down + 50)
     rng = b.random
+
+    # The first ring edge comes before the core's own clear reaches the ring side, so only the refusal
+    # flag refuses a header at the second edge. No header is registered at the first, whose decision is open.
+    fall = (down + 1) * CORE_PERIOD
+    cycle = next(m for m in range(b.stim.ring_cycles) if ring_edge(m) > fall)
+    if ring_edge(cycle) - fall > 11.0:
+        raise TimingError("align: the first ring edge after the fall is not ahead of the core's clear")
+    b.exact(b.add(register_read_packet(cycle, ADDR_STATUS, 0x5A5A_A5A5,
+                                       note="read at the second ring edge after the fall")))
     entries = [(s, random_entry(rng, b.terms)) for s in (0, 5, 6, 120, 200, 239)]
     windows = []
     for start in (ring_cycle_of(base + FRAME + 10), ring_cycle_of(down + 52 + 2 * FRAME)):
