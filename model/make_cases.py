@@ -11,10 +11,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from combiner_model import (  # noqa: E402
-    ADDR_CONFIG, ADDR_CTRL, ADDR_REJECTS, ADDR_STATUS, CORE_PERIOD, FRAME, MARGIN, OPCODE_REG_READ,
-    OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, READY_WINDOW, RESET_MARGIN, ROOM_DELAY, Entry,
-    Packet, Stimulus, Term, Timeline, TimingError, case_files, core_edge, entry_data_words, entry_words,
-    header, pack_entry, register_read_packet, register_write_packet, ring_edge, simulate, table_write_packet)
+    ACCEPT_BOUND, ADDR_CONFIG, ADDR_CTRL, ADDR_REJECTS, ADDR_STATUS, CORE_PERIOD, FRAME, LATENCY, MARGIN,
+    OPCODE_REG_READ, OPCODE_REG_WRITE, OPCODE_RESERVED, OPCODE_TABLE_WRITE, READY_WINDOW, RESET_MARGIN,
+    RING_PERIOD, ROOM_DELAY, Entry, Packet, Stimulus, Term, Timeline, TimingError, case_files, core_edge,
+    entry_data_words, entry_words, header, pack_entry, register_read_packet, register_write_packet, ring_edge,
+    simulate, table_write_packet)
 
 GENERATOR = "model/make_cases.py"
 RESET_LOW = 20                 # core_rst_n low in cycles 0 to 19, so R = 22
@@ -84,6 +85,11 @@ class Builder:
         for m in range(low, high):
             self.stim.ring_reset[m] = 0
 
+    def scan(self, low, high):
+        """test_mode at 1, with scan_en at 0, in core cycles low to high - 1."""
+        for c in range(low, high):
+            self.stim.test_mode[c] = 1
+
     # ring traffic
     def add(self, packet):
         self.stim.packets.append(packet)
@@ -143,7 +149,7 @@ class Builder:
         m = 0
         while ring_edge(m + 1) <= fall:
             m += 1
-        if ring_edge(m + 1) - fall < RESET_MARGIN:
+        if ring_edge(m + 1) - fall < ACCEPT_BOUND + RESET_MARGIN:
             raise TimingError(f"{self.stim.name}: '{packet.note}' meets the core reset fall")
         packet.not_before = m
         self.exact(packet)
@@ -157,19 +163,24 @@ class Builder:
         self.checks.append(check)
 
     def ring_fall_on_word(self, fall, sop=0):
-        """ring_rst_n falls in ring cycle fall while ring_out carries a word, a header if sop is set."""
+        """The last whole word on ring_out before the clear of a fall in ring cycle fall is valid, a header with
+        data bits set if sop is set."""
         def check(result):
-            word = result.ring_out[fall]
-            if not word.valid or word.sop < sop:
+            word = result.ring_out[result.ring.last_whole(fall)]
+            if not word.valid or word.sop < sop or (sop and not word.data):
                 raise TimingError(f"{self.stim.name}: ring_rst_n falls in ring cycle {fall} without the word")
         self.checks.append(check)
 
-    def core_fall_on_sample(self, down):
-        """core_rst_n falls in cycle down while dn_* carry a traffic sample other than zero."""
+    def core_fall_on_sample(self, down, start=False):
+        """dn_* carry a traffic sample other than zero in every cycle from a fall of core_rst_n in cycle down
+        to their clear, with both parts other than zero and dn_sof high if start is set."""
         def check(result):
-            _, valid, _, y_i, y_q = result.outputs[down]
-            if not valid or not (y_i or y_q):
-                raise TimingError(f"{self.stim.name}: core_rst_n falls in cycle {down} without a sample")
+            for c in range(down, result.timeline.output_clear(down)):
+                _, valid, sof, y_i, y_q = result.outputs[c]
+                whole = sof and y_i and y_q if start else y_i or y_q
+                if not valid or not whole:
+                    raise TimingError(f"{self.stim.name}: core_rst_n falls in cycle {down} without a sample "
+                                      f"in cycle {c}")
         self.checks.append(check)
 
     def finish(self):
@@ -632,12 +643,14 @@ def core_reset():
     entries = [(s, random_entry(rng, b.terms)) for s in (0, 1, 2, 7, 100)]
     entries.append((50, Entry([Term(1, 3, 5, 5), Term(1, 4, 5, 5)] + [Term() for _ in range(b.terms - 2)], 0)))
 
-    # slot 148 is on dn_* as core_rst_n falls
-    entries.append((148, Entry([Term(u, 40 * u, 1500 - 400 * u, 600 + 100 * u) for u in range(b.terms)], 2)))
+    # slot 148 is on dn_* as core_rst_n falls, and slot 150 is the last sample before their clear
+    for s in (148, 149, 150):
+        entries.append((s, Entry([Term(u, 40 * u, 1500 - 400 * u - 300 * (s - 148), 600 + 100 * u)
+                                  for u in range(b.terms)], 2)))
     b.core_fall_on_sample(down)
     m = b.table(ring_cycle_of(base + FRAME + 10), entries)
     m = b.register(m, ADDR_CTRL, 1, "enable")
-    m = b.read_at_core(b.applied_by + FRAME + 150, ADDR_STATUS, "status before the reset")
+    m = b.read_at_core(b.applied_by + 150, ADDR_STATUS, "status before the reset")
     m = b.read(m + 1, ADDR_REJECTS, "rejects before the reset")
 
     # a write that waits in the FIFO when the reset comes
@@ -714,6 +727,22 @@ def core_reset():
              bank_read(28, [rng.randrange(220, 256) for _ in range(5)])]
     m = b.table(after + 30, [(20, entry)] + edge)
     m = b.read_at_core(b.applied_by + 110, ADDR_STATUS, "status after the second reset")
+
+    # third reset, in test mode, while dn_* carry slot 0 with both parts set: dn_* are zero from the fall
+    # itself, before the next core edge, and the case goes on once test_mode is back at 0
+    start = Entry([Term(2, (0 - 5) % FRAME, 1900, -1700), Term(4, (0 - 10) % FRAME, -1500, 1800)]
+                  + [Term() for _ in range(b.terms - 2)], 0)
+    m = b.table(m + 1, [(0, start)])
+    timeline = Timeline(b.stim)
+    slot = next(c for c in range(b.applied_by + FRAME, b.stim.core_cycles) if timeline.slot[c] == 0)
+    down = slot + LATENCY
+    b.scan(down - 8, down + 6)
+    b.core_reset(down, down + 30)
+    b.core_fall_on_sample(down, start=True)
+    done = down + 32 + FRAME
+    after = ring_cycle_of(done) + int(READY_WINDOW / RING_PERIOD) + 1
+    m = b.register(after, ADDR_CTRL, 1, "enable after the reset in test mode")
+    b.read_at_core(b.applied_by + 110, ADDR_STATUS, "status after the reset in test mode")
     return b
 
 
@@ -751,7 +780,7 @@ def ring_reset():
 
     # ring resets that meet the application of two queued writes to an unlisted address, at
     # fall times stepping through the idle region, with an old value of table 3 in FIFO entry 0;
-    # the first falls while the header of a packet for the next slave is on ring_out
+    # in the first the header of a packet for the next slave is the last word forwarded
     m += 40
     for step in range(12):
         m = b.table(m, [(3, random_entry(rng, b.terms)), (3, random_entry(rng, b.terms))])
@@ -763,12 +792,42 @@ def ring_reset():
             fall += 1
         b.ring_reset(fall, fall + 3)
         if step == 0:
-            foreign = b.add(Packet(fall - 1, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x1234),
-                                              (1, 0, 0x5678)], note="read for the next slave, cut by the ring reset"))
+            foreign = b.add(Packet(fall, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x1234),
+                                          (1, 0, 0x5678)], note="read for the next slave, cut by the ring reset"))
             b.exact(foreign)
             b.ring_fall_on_word(fall, sop=1)
+        else:
+            # a read registered at the ring edge after the fall is left unanswered, and one registered at
+            # the edge before it is served
+            if step % 2:
+                own = register_read_packet(fall, ADDR_STATUS, 0x3C3C_C3C3, note="read at the first ring edge after "
+                                           "ring_rst_n falls")
+            else:
+                own = register_read_packet(fall - 1, ADDR_STATUS, 0x3C3C_C3C3, note="read at the last ring edge "
+                                           "before ring_rst_n falls")
+            b.exact(b.add(own))
+
+            # the first header registered more than 16 ring cycles after the pin rises is served
+            rise = ring_edge(fall + 3) + RING_PERIOD / 2
+            bound = fall + 3
+            while ring_edge(bound + 1) <= rise + READY_WINDOW:
+                bound += 1
+            b.exact(b.add(register_read_packet(bound, ADDR_STATUS, note="read as the ready bound ends")))
         m = fall + 5 + int(READY_WINDOW / 40) + 2
-    b.read(m, ADDR_STATUS, "lost after the last ring reset")
+    m = b.read(m, ADDR_STATUS, "lost after the last ring reset")
+
+    # ring reset in test mode with the header of a packet for the next slave on ring_out_* as ring_rst_n
+    # falls: ring_out_* are low from the fall itself, and the ring side's reset sets lost again
+    m = b.register(m + 1, ADDR_STATUS, 0x2, "clear lost")
+    m = b.read_at_core(b.applied_by + 120, ADDR_STATUS, "lost cleared")
+    fall = m + 10
+    b.exact(b.add(Packet(fall - 1, [(1, 1, header(OPCODE_REG_READ, ADDR_STATUS, hop=1)), (1, 0, 0x4321),
+                                    (1, 0, 0x8765)], note="read for the next slave as ring_rst_n falls in test mode")))
+    b.ring_reset(fall, fall + 8)
+    b.ring_fall_on_word(fall, sop=1)
+    pin_fall = ring_edge(fall) + RING_PERIOD / 2
+    b.scan(int(pin_fall / CORE_PERIOD) - 6, int((pin_fall + 4 * RING_PERIOD) / CORE_PERIOD))
+    b.read(fall + 10 + int(READY_WINDOW / RING_PERIOD) + 2, ADDR_STATUS, "lost after the ring reset in test mode")
     return b
 
 
@@ -785,6 +844,15 @@ def alignment():
     down = base + 17 * FRAME + 10
     b.core_reset(down, down + 50)
     rng = b.random
+
+    # The first ring edge comes before the core's own clear reaches the ring side, so only the refusal
+    # flag refuses a header at the second edge. No header is registered at the first, whose decision is open.
+    fall = (down + 1) * CORE_PERIOD
+    cycle = next(m for m in range(b.stim.ring_cycles) if ring_edge(m) > fall)
+    if ring_edge(cycle) - fall > 11.0:
+        raise TimingError("align: the first ring edge after the fall is not ahead of the core's clear")
+    b.exact(b.add(register_read_packet(cycle, ADDR_STATUS, 0x5A5A_A5A5,
+                                       note="read at the second ring edge after the fall")))
     entries = [(s, random_entry(rng, b.terms)) for s in (0, 5, 6, 120, 200, 239)]
     windows = []
     for start in (ring_cycle_of(base + FRAME + 10), ring_cycle_of(down + 52 + 2 * FRAME)):
