@@ -62,10 +62,9 @@ set_output_delay {*}$ring_outside -min 0.0              [get_ports {scan_out[7]}
 set crossing_bound 7.52
 
 # The reset pins are asynchronous to both clocks. Each is sampled by the reset
-# synchronizer of its own domain and by the flag synchronizer of the other.
-# core_rst_n also clears the ring side's core reset flag directly, so that the
-# ring side refuses writes from the fall. Each pin must reach those first
-# stages and that clear within one core period.
+# synchronizer of its own domain, and both clear the ring side's refusal flag
+# directly, so that the ring side refuses writes from the fall. Each pin must
+# reach that first stage and that clear within one core period.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Release is retimed by the synchronizers, so the pins have no hold relation.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -78,7 +78,7 @@ module combiner #(
 
   // The ring side must refuse writes from the moment either reset pin falls,
   // so its refusal flag is cleared at once by the pins and released through
-  // two ring stages. It only masks ready.
+  // two ring stages. It only masks the accept decision.
   sync_cell #(.RESET_SYNC(1'b0)) u_pin_reset_ring (
     .clk       (ring_clk),
     .reset_n   (core_rst_n & ring_rst_n),
@@ -148,6 +148,7 @@ module combiner #(
   // ------------------------------------------------------------------------
 
   logic                  ready;
+  logic                  push_ready;
   logic [7:0]            read_address;
   logic [31:0]           read_data;
   logic                  fifo_room;
@@ -173,6 +174,7 @@ module combiner #(
     .ring_out_valid (ring_out_valid),
     .ring_out_sop   (ring_out_sop),
     .ready          (ready),
+    .push_ready     (push_ready),
     .read_address   (read_address),
     .read_data      (read_data),
     .fifo_room      (fifo_room),
@@ -220,6 +222,7 @@ module combiner #(
     .core_reset_ring_n (core_reset_ring_n),
     .pin_reset_ring_n  (pin_reset_ring_n),
     .ready             (ready),
+    .push_ready        (push_ready),
     .read_address      (read_address),
     .read_data         (read_data)
   );

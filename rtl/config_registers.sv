@@ -22,6 +22,7 @@ module config_registers #(
   input  logic        core_reset_ring_n,
   input  logic        pin_reset_ring_n,
   output logic        ready,
+  output logic        push_ready,
   input  logic [7:0]  read_address,
   output logic [31:0] read_data
 );
@@ -199,7 +200,10 @@ module config_registers #(
     end
   end
 
-  assign ready = ready_held & pin_reset_ring_n;
+  // A write already accepted is pushed on the ready state of the resets
+  // that were taken, so a pin pulse that neither domain takes loses nothing.
+  assign ready      = ready_held & pin_reset_ring_n;
+  assign push_ready = ready_held;
 
   // Register lookup
   always_comb begin

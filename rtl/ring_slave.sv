@@ -15,6 +15,7 @@ module ring_slave #(
   output logic                          ring_out_valid,
   output logic                          ring_out_sop,
   input  logic                          ready,
+  input  logic                          push_ready,
   output logic [7:0]                    read_address,
   input  logic [31:0]                   read_data,
   input  logic                          fifo_room,
@@ -71,7 +72,7 @@ module ring_slave #(
   // Data words still expected from a taken packet, which count only once
   // it was accepted. A valid gap or a new header clears the count, which
   // discards a write that has not yet been pushed. A write whose last word
-  // arrives after a reset has cleared the ready state is dropped as
+  // arrives after a taken reset has cleared the ready state is dropped as
   // well, so that it is not applied after the initialization that follows.
   logic [3:0] remaining;
   logic [3:0] packet_words;
@@ -122,7 +123,7 @@ module ring_slave #(
       granted_held  <= granted;
       refusing_held <= refusing;
 
-      fifo_push <= last_word & ~reading & ready;
+      fifo_push <= last_word & ~reading & push_ready;
     end
   end
 
