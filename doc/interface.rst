@@ -353,11 +353,11 @@ Addr     Name         Bits    Access  Function
 Every register is cleared by a core reset. ``lost`` is set when the ring side
 enters reset (section 3.2) while the core is out of reset. A ring reset that
 the ring side enters before cycle R + 1 does not set it. A write accepted
-shortly before the ring reset is lost if its last word is registered after
-``ring_rst_n`` falls, and otherwise may be applied or lost. The reset also
-cuts short a packet in flight through this slave to a later one. The later
-slave discards that write as a master error (section 8.3), although its header
-has already left with ``accepted`` set, and its own ``lost`` stays clear. On
+before the ring reset is lost if its last word is registered at edge f or
+later (section 3.2), and otherwise may be applied or lost. The reset also cuts
+short a packet in flight through this slave to a later one. The later slave
+discards that write as a master error (section 8.3), although its header has
+already left with ``accepted`` set, and its own ``lost`` stays clear. On
 ``lost`` of one slave the master therefore repeats every write whose effect it
 has not seen, to that slave and to every later one.
 

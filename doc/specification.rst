@@ -374,10 +374,11 @@ core reset in core      ``core_clk``  two stages, two stages       datapath, slo
 ring reset in ring      ``ring_clk``  two stages, two stages       ring slave and ``ring_out_*``, FIFO write pointer and its
                                                                    copy of the read pointer
 refusal flag            ``ring_clk``  at either pin, two stages    masks ready
-core reset in ring      ``ring_clk``  at the core's reset, two     ready bit and status copy, FIFO write pointer; masks room
-                                      stages                       while low
-ring reset in core      ``core_clk``  two stages, two stages       FIFO read pointer and head flag; masks the head flag while
-                                                                   low; sets ``STATUS.lost``
+core reset in ring      ``ring_clk``  at the core's reset, two     ready bit, status copy and acknowledge toggle, FIFO write
+                                      stages                       pointer; masks room and the capture while low
+ring reset in core      ``core_clk``  two stages, two stages       FIFO read pointer, head flag and request toggle; masks the
+                                                                   head flag and holds the snapshot while low; sets
+                                                                   ``STATUS.lost``
 ======================  ============  ===========================  ===========================================================
 
 The refusal flag is cleared by ``core_rst_n`` and ``ring_rst_n`` themselves,
@@ -463,9 +464,9 @@ write FIFO, ring to core    Gray pointers through three-stage               entr
 status, core to ring        snapshot behind a toggle handshake              snapshot data limited to a maximum delay of one core period,
                                                                             because it is stable for at least one ring cycle before it
                                                                             is captured
-resets, both ways           section 6.2                                     reset pins to the first stages and the refusal flag's clear
-                                                                            within one core period, the rest timed in the receiving
-                                                                            domain
+resets, both ways           section 6.2                                     reset pins to the first stages and the refusal flag's clear,
+                                                                            and each taken reset to the other domain's flag, within one
+                                                                            core period
 ==========================  ==============================================  ============================================================
 
 Every other path between the clocks is an error in the constraints.
