@@ -517,3 +517,75 @@ third round, -0.93 ns of setup. A fourth round now repairs by sizing and pin
 swaps alone (``flow/eco_sizing.tcl``), so it makes no signal net whose
 parasitics it cannot read. The repair of the first three rounds still runs
 without parasitics, and this fourth round was not reviewed.
+
+Release 1.5 replaces the fixes of items P2 and P3: the port registers take
+clear pins again, from resets asserted at a clock edge, and the fill is back
+within 48 % (section 12).
+
+12. Review of the Second Reset Mend
+===================================
+
+Release 1.5 samples each reset pin at both edges, so every clear starts at a
+clock edge, and gives ``ring_out_*`` and ``dn_*`` their clear pins again
+(Combiner Specification, section 6.2). The first form (commit 6c2f757) and
+the form after its findings (commit 62b5607) were each reviewed by a reviewer
+who had no part in them, from the requirements, the RTL, the constraints and
+the documents. Both ran the testbench and small directed benches of their own
+on RTL, and neither ran a gate-level simulation, timing or layout. The
+following table gives the faults found, Q1 to Q5 in the first form and S1 to
+S4 in the second.
+
+====  ==================================================  =========  ============================================  ==================================================
+No.   Failing case                                        Severity   Fix                                           Covered by
+====  ==================================================  =========  ============================================  ==================================================
+Q1    The model and testbench still checked the edges     serious    Model and testbench follow the new edges      runs ``core_reset``, ``ring_reset`` and ``align``
+      of release 1.4, so runs ``core_reset``,                        (Combiner Interface, sections 3.1 and 3.2).   (each fails on the RTL of release 1.4)
+      ``ring_reset`` and ``align`` failed.
+Q2    A ring reset cleared ready only when the ring       moderate   A refusal flag that either pin clears at      run ``ring_reset`` (fails on 6c2f757);
+      side entered reset, so a header registered two                 once masks ready (commit 62b5607).            ``make reset-assertion``
+      ring edges after the fall left accepted while the
+      core had already cleared its FIFO read side.
+Q3    A pulse below the 120 ns minimum could be taken by  moderate   Each side clears its FIFO pointer only on     the reviewers' directed runs on 62b5607 (pointers
+      one domain and missed by the other. A 3 ns fall                the reset that the other side has taken       in step, no replay); no run of the testbench,
+      of ``core_rst_n`` between core edges made the core             (commit 62b5607).                             whose cases keep every pulse at 120 ns or more
+      pop three old writes again and two entries never
+      written.
+Q4    The four-state check judged ``dn_*`` from the       moderate   It judges from the third core edge and the    ``make four_state`` and ``four_state-bad``;
+      first core edge, and ``make reset-assertion``                  second ring edge. The reset check was         ``make reset-assertion`` and
+      as committed found no path in the new structure.               rewritten and holds the accept decision to    ``reset-assertion-bad``
+                                                                     7.52 ns.
+Q5    Specification sections 6.2 and 6.3, interface       minor      Rewritten for the new edges.                  the documents
+      section 11, integration notes sections 2, 7.1 and
+      7.2 and the crossing reasons described release
+      1.4.
+S1    A pin pulse that neither domain takes held ready    minor      An accepted write is pushed on the ready      the reviewer's directed runs 5 and 6, repeated on
+      low, so a write whose header had left accepted                 state of the taken resets (commit 2007ca9).   2007ca9: write 0x13 is applied, and the other 11
+      was dropped with no refusal and no                                                                           runs end as before; no run of the testbench
+      ``STATUS.lost``.
+S2    The two crossings of taken resets had no bound,     serious    Both bounded to one core period with no       sign-off slack and constraints of run
+      and the clock tree stage read the flag's clear as              hold (commit 2a472ad).                        ``release_1_5``
+      a recovery check at -2.18 ns.
+S3    Interface section 9 called lost a write whose last  minor      Section 9 gives edge f of section 3.2.        the documents
+      word came after the fall, although one registered
+      before the synchronizer takes the fall may still
+      be pushed and applied.
+S4    The reset comment of the constraints, the resets    minor      Rewritten, and the toggles added.             the documents
+      row of specification section 6.3 and the clears
+      of specification section 6.2 were out of date.
+====  ==================================================  =========  ============================================  ==================================================
+
+The reviews also worked through the following cases, and they held. After a
+fall of either pin a header at the next ring edge left refused. A ring reset
+of 120 ns in traffic with two writes queued set ``STATUS.lost``, popped
+nothing and left both pointers at zero, and ready returned 4.9 ring cycles
+after the pin rose. Pulses of 10 ns across a ring edge, 4 ns across a core
+edge and 60 ns of either pin, overlapping resets and both release orders left
+the pointers in step with no replay. ``STATUS.lost`` was set by a ring reset
+that the ring side entered in cycle R + 1 or later and not in cycle R. Each
+flag still arrives before a pointer jump from the other side's reset. In the
+first form ``dn_*`` carried whole samples up to edge f + 1 and ``ring_out_*``
+whole words up to edge f, and with the clocks running from power-up they were
+known from the third core edge and the second ring edge. No reviewer
+reviewed commit 2007ca9, and neither checked the metastability of the accept
+decision register or of ``fifo_push``, which sample a ready that falls with
+the pins.
