@@ -14,15 +14,17 @@ payload processor, delivered as one flat hard block on IHP SG13G2. Its
 function, ports and registers are given in the Combiner Specification and the
 Combiner Interface, which this document cites by section and does not repeat.
 
-This document describes release 1.2 (commit 6989eba). Measured figures below
-come from run ``release_1_2_final``, a build of that commit from a clean
-checkout on an empty build folder, and name it. Its ``make signoff`` and
-``signoff run --release`` are the sign-off of release 1.2 (both SIGNOFF
-PASS). Release 1.2 keeps the RTL, outline, macro places, pins, power grid,
-placement and scan chains of releases 1.0 and 1.1, and builds new clock trees
-between the macros (section 5). Releases 1.0 and 1.1 (commits 456252f and
-03e2436, runs ``closure_clean``, ``release_check`` and ``release_1_1``) share
-one layout, and release 1.1 gave it the timing models of section 10.
+This document describes release 1.5 (commit e10dfcf), built from an empty
+build folder in run ``release_1_5``. Releases 1.3 to 1.5 keep the outline,
+macro places, pins, power grid and clock structure of release 1.2, and each
+built its layout anew: release 1.3 added the decap cells, and releases 1.4 and
+1.5 changed the resets. Measured figures below name the run that made them,
+and some come from runs of earlier releases (``release_1_2_final`` and
+``release_1_3``). The figures of release 1.5 are given in the run record
+"Resets at the Ports, Second Part", section 5. Releases 1.0 and 1.1 (commits
+456252f and 03e2436, runs ``closure_clean``, ``release_check`` and
+``release_1_1``) share one layout, and release 1.1 gave it the timing models
+of section 10.
 
 2. Instances and Configuration Ring
 ===================================

@@ -396,10 +396,13 @@ its own domain's reset.
 The ``ring_out_*`` registers take their clear pins from the ring reset in
 ring, which a register drives, so they are cleared just after the edge at
 which the rest of the ring side is cleared, and the words registered before
-it are whole. The ``dn_*`` registers take theirs from a register beside them
-that samples the core reset in core one core edge later. Their clear net is
-therefore short, and the sample that they register at the edge where the
-stages before them are cleared is still a computed one. In test mode every
+it are whole. The ``dn_*`` registers take theirs from a register of their own
+(``u_output.clear_stage``) that samples the core reset in core one core edge
+later, so the clear net is their own and not the core's whole reset tree, and
+the sample that they register at the edge where the stages before them are
+cleared is still a computed one. No constraint places that register, and in
+run ``release_1_5`` it lies 380 um from ``dn_valid``, between the core reset
+synchronizer and the downlink registers. In test mode every
 clear follows its reset pin (Combiner Interface, section 3.3).
 
 Sign-off times no path through a clear pin, so ``make reset-assertion`` does,
@@ -410,11 +413,14 @@ edge starts, other than the accept decision below, which it holds to the
 registers through the clear pins to the ports against the output delays. The
 following table gives the worst of each in run ``release_1_5``.
 
-===========================================================  ================  ================
-Path                                                         Arrival (ns)      Slack (ns)
-===========================================================  ================  ================
-RESET_TABLE
-===========================================================  ================  ================
+==================================================================  ================  ================
+Path                                                                Arrival (ns)      Slack (ns)
+==================================================================  ================  ================
+``core_rst_n`` to the accept decision, unclocked                    2.023             +5.140
+``ring_rst_n`` to the accept decision, unclocked                    2.183             +4.980
+``u_ring_reset`` through the ``ring_out_*`` clears to the pins      5.465             +18.183
+``u_output.clear_stage`` through the ``dn_*`` clears to the pins    5.323             +0.156
+==================================================================  ================  ================
 
 The ring slave's accept decision can meet the fall of either pin, since ready
 falls with it. The decision is therefore sampled by one register, the
@@ -691,10 +697,13 @@ Die area                        2,022.72 x 1,379.70 um                          
 
 The cell area leaves out the synthesis buffers, which are sized for a wire-load
 guess and are removed before placement, and counts the tie cells that the
-floorplan stage adds (one for each tied SRAM pin, 22,500 um2). The floorplan
-stage stops with an error if the core it builds differs from the frozen one or
-a later netlist fills more than 48% of it, and the CI floorplan check fails on
-any other die.
+floorplan stage adds. At RTL freeze every tied pin had a tie cell of its own
+(22,500 um2 in all). Since release 1.5 one tie cell drives up to eight
+neighbouring tied pins of an SRAM within 20 um, and the netlist of run
+``release_1_5`` fills 47.596 % of the frozen core. The floorplan stage stops
+with an error if the core it builds differs from the frozen one, and records
+the fill, on which ``make utilization`` and ``make signoff`` fail above 48 %.
+The CI floorplan check fails on any other die.
 
 As built in run ``release_1_2_final``, the routed block holds 40,395 cells in
 659,084 um2, so that cells and macros fill 52.8 % of the frozen core after

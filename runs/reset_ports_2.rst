@@ -25,13 +25,19 @@ Run                    Commit       Build                                       
                        62b5607      build folder, 8 threads                                 stage for the review (first),
                                                                                             at the decap stage for the
                                                                                             constraints (second)
-``release_1_5``        2a472ad      ``make handoff`` from a clean checkout on an empty      RELEASE_RESULT
-                                    build folder, 8 threads; ``make signoff
-                                    SIGNOFF_ARGS=--record`` and ``signoff run
-                                    --release`` in the same folder at RELEASE_COMMIT
+``reset2_release2``    2a472ad      ``make handoff`` from a clean checkout on an empty      stopped at detailed routing
+                                    build folder, 8 threads                                 for review item S1
+``release_1_5``        2007ca9      ``make handoff`` from a clean checkout on an empty      SIGNOFF PASS (record);
+                                    build folder, 8 threads; ``make signoff                 SIGNOFF PASS (release)
+                                    SIGNOFF_ARGS=--record`` at 227ef4e and ``signoff
+                                    run --release`` at e10dfcf in the same folder
 =====================  ===========  ======================================================  ============================
 
-RELEASE_BUILD_NOTE
+Every stage of ``release_1_5`` was built in that run from an empty folder.
+The commits after 2007ca9 change no input of a stage, and ``make signoff`` at
+227ef4e found every stage up to date by content. The two release builds
+before it were stopped, each for an RTL or constraint change that it could no
+longer show (sections 2 and 4).
 
 2. The Mend
 ===========
@@ -70,6 +76,15 @@ side's core reset flag as a recovery check from ``core_clk`` to ``ring_clk``:
 Commit 2a472ad bounds both as crossings to one core period with no hold, as
 the other crossings are bounded, and the clock tree stage of the next build
 read -0.004 ns.
+
+The second form was reviewed as well (items S1 to S4). Its finding S1 was a
+pin pulse that neither domain takes: the refusal flag still held ready low,
+and ready also gated the push, so a write whose header had already left
+accepted was dropped with no refusal and no ``STATUS.lost``. Commit 2007ca9
+pushes an accepted write on the ready state of the taken resets, and the
+build of 2a472ad was stopped at detailed routing for it. For every reset that
+a domain takes the outcome is unchanged, since the taken reset clears the
+write side.
 
 3. Tests
 ========
@@ -146,4 +161,74 @@ The reviewed RTL fills 47.593 %. Release 1.3 filled 47.996 % with a tie cell
 on every pin, so the figures before and after this change do not compare
 like with like. The outline is unchanged.
 
-RELEASE_SECTION
+5. Release 1.5
+==============
+
+``make signoff SIGNOFF_ARGS=--record`` at 227ef4e ran every own check and the
+sign-off. Every own check passed but the four decap budgets, which stand in
+``signoff/pending`` as in releases 1.3 and 1.4:
+
+.. code-block:: text
+
+   RESET ASSERTION PASS
+   utilization 47.596 % target 48.000 % within
+   clock nets across a macro: 0 of 1904
+   SCAN SHIFT PASS
+   FOUR STATE PASS
+   VIEW CHECK PASS: no optimistic difference over 20 ps, 0 pessimistic ones within their stated bounds
+   LEF GDS CHECK PASS: 0 differences
+   FAIL: 150 of 235 bins exceed 66.0 mV; 235 bins with charge, 547.4 pC per cycle in the cells and 411.6 pC in 8 macros, 3244.1 pF of decap, worst droop 10846.6 mV with every filler site as decap
+   SIGNOFF PASS combiner: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The reset check on the final database:
+
+.. code-block:: text
+
+   reset_assertion decision      core_rst_n to u_ring_slave.ring_out_data[9]$_DFF_PN0_/D, arrival  2.023 ns, slack +5.140 ns, margin 0.00 ns
+   reset_assertion decision      ring_rst_n to u_ring_slave.ring_out_data[9]$_DFF_PN0_/D, arrival  2.183 ns, slack +4.980 ns, margin 0.00 ns
+   reset_assertion ring_output    u_ring_reset.stage2$_DFF_P_/Q to ring_out_data[6]     arrival  5.465 ns, slack +18.183 ns, margin 0.00 ns
+   reset_assertion downlink       u_output.clear_stage$_DFF_P_/Q to dn_q[1]              arrival  5.323 ns, slack +0.156 ns, margin 0.00 ns
+
+The downlink clear meets its budget by 0.156 ns only. ``u_output.clear_stage``
+was placed at (1179.4, 1088.6) um, next to the core reset synchronizer, and
+``dn_valid`` at (1230.2, 710.6) um, so its net runs through two wire buffers
+and three fanout buffers. The RTL comment calls the register "placed beside
+them", which no constraint makes true. The path is one that sign-off does not
+time.
+
+The following table gives the figures against release 1.4.
+
+==============================================  ===================  ===================
+Figure                                          ``release_1_4``      ``release_1_5``
+==============================================  ===================  ===================
+fill of the frozen core at the floorplan stage  48.026 %             47.596 %
+cells in synthesis, logic cells                 36,268, 30,296       36,023, 30,093
+routed cells, placed area                       40,660, 52.9 %       38,882, 52.4 %
+setup at slow, maximum RC                       +0.114 ns            +0.105 ns
+hold at slow and at fast                        +0.252, +0.081 ns    +0.243, +0.081 ns
+port skew at slow                               0.141 ns             0.135 ns
+clock slew at typical, registers                50.5 ps              72.9 ps
+static IR drop, whole run at typical (VDD)      0.98 mV              1.31 mV
+static IR drop, fast on the peak case (VDD)     2.92 mV              1.87 mV
+power, whole run at typical                     54.13 mW             53.91 mW
+decap at typical                                3.08 nF              3.12 nF
+squares over the droop budget                   155 of 235           149 to 151 of 235
+bank read slack, crossbar slack                 1.312, 2.263 ns      1.248, 1.737 ns
+unclocked reset paths to port registers         43                   0
+==============================================  ===================  ===================
+
+The clock slew of ``ring_clk`` registers rose to 72.9 ps (a FIFO entry
+register), against a bar of 150 ps. The crossbar slack of bank 4 fell to
+1.737 ns.
+
+6. Not Checked
+==============
+
+No gate-level simulation with the layout's delays drops a reset pin in steps
+through the last nanoseconds before an edge, and ``make reset-assertion``
+stands in for it. Pulses below the 120 ns minimum were run only in the
+reviewers' directed benches on RTL, which are not in the repository, and the
+fix of item S1 was repeated there and was not reviewed. The metastability of
+the accept decision register and of the push register, which sample a ready
+that falls with the pins, was not analysed. The tie cell sharing was not
+reviewed. The decap stage items D7 and D8 stay open.

@@ -40,3 +40,7 @@ release_1_3,889e591,5,full build from an empty folder; make signoff --record SIG
 reset_trial,346c1bc,5,first form of the reset mend from an empty folder; floorplan stopped with the netlist at 48.031 % of the frozen core,,,,,,,,,reset_ports
 reset_trial2,d01b66e,5,same folder with the fill recorded as a miss; clock tree stage stopped on a load across schedule macro 1 then passed; global route estimate -0.007 ns; stopped for the review,-0.007,-0.010,0.149,0,,,658021,52.8,reset_ports
 release_1_4,94c7e2e,5,reviewed RTL rebuilt from synthesis in the same folder with four ECO rounds; signoff run --record SIGNOFF PASS at 94c7e2e; signoff run --release SIGNOFF PASS; make signoff at 86c3d57 failing on utilization and the decap budget; extra decks pass,0.114,0.000,0.081,0,0,502268,660868,52.9,reset_ports
+reset2_trial,ec02399,5,second reset mend from synthesis to placement in the working build; fill 48.024 % and then 47.626 % with shared SRAM tie cells,,,,,,,,,reset_ports_2
+reset2_release,62b5607,5,from an empty folder; stopped at the clock tree stage for the review and again at the decap stage when the taken-reset crossings lacked their bounds (-2.182 ns recovery at the clock tree stage),-1.680,-4.750,0.050,,,,641503,52.2,reset_ports_2
+reset2_release2,2a472ad,5,from an empty folder with the taken-reset crossings bounded; clock tree -0.004 ns; stopped at detailed routing for review item S1,-0.004,-0.004,,,,,,,reset_ports_2
+release_1_5,e10dfcf,5,second reset mend from an empty folder at 2007ca9; make signoff --record at 227ef4e SIGNOFF PASS with the decap budget failing; signoff run --release at e10dfcf; extra decks pass,0.105,0.000,0.081,0,0,502794,648053,52.4,reset_ports_2

@@ -12,46 +12,42 @@ SRAMs.
 
 ![Combiner layout](doc/layout_final.png)
 
-The picture shows the final database of run `release_1_4` with the
+The picture shows the final database of run `release_1_5` with the
 signal routing hidden: the five skew banks at the west, the three schedule
 macros at the east, the placed cells between and around them, the TopMetal1
 supply straps (vertical) and the Metal5 straps over the SRAMs (horizontal).
 
 ## Release
 
-Release 1.4 is the design of commit 94c7e2e. It mends three faults at the
-resets in the RTL and builds a new layout from it. The ring side now refuses
-writes and leaves reads unanswered from the fall of `core_rst_n`, and
-`ring_out_*` and `dn_*` change only at an edge of their own clock, also when
-a reset is asserted (Combiner Interface, sections 3.1, 3.2 and 8.3). Each
-fault was shown by a bench check that fails on the RTL of release 1.3, and a
-review of the change led to its second form (run record "Resets at the
-Ports", sections 2 and 3; Design Review, section 11). The outline, macro
-places, pins, power grid and clock structure are those of release 1.3. The
-flow gained a fourth ECO round that sizes only, and the clock tree stage and
-the view writer were mended for the new netlist (run record, section 4).
-Every ECO script of the flow serves the new layout, so none is left outside
-the build.
+Release 1.5 is the design of commit e10dfcf. Each reset pin is now sampled
+at both edges by the two-stage synchronizer of its own domain, so every clear
+starts at a clock edge, and `ring_out_*` and `dn_*` take their clear pins
+again, so a reset that falls at any time gives whole words and then zero
+(Combiner Interface, sections 3.1 and 3.2). Either reset pin clears the ring
+side's ready state at once, and each side clears its FIFO pointer only on
+the reset that the other side has taken (sections 8.3 and 10). The floorplan
+stage lets one tie cell drive up to eight neighbouring tied SRAM pins, and the
+netlist fills 47.596 % of the frozen core, within the 48 % of RTL freeze. The
+faults, the two reviews of the change and the tests that fail before it are
+in the run record "Resets at the Ports, Second Part" and the Design Review,
+section 12. The outline, macro places, pins, power grid and clock structure
+are those of release 1.4. Every ECO script of the flow serves the new
+layout, so none is left outside the build.
 
-Run `release_1_4` rebuilt every stage from synthesis for the RTL of commit
-702031b, in a build folder that a clean checkout had started empty, through
-the third ECO round at commit 8761e0a and the rest at commit 86c3d57. The
-stages rerun only when the content of their inputs changes, and `make signoff
-SIGNOFF_ARGS=--record` at 86c3d57 found every stage up to date. It was not
-rebuilt from an empty folder at the final commit. That `make signoff` ran
-every own check and failed on the utilization, the four decap budgets and one
-sign-off check, the crossings, whose entry named the second stage of the new
-flag `stage2` where the netlist has `q`. Commit 94c7e2e corrected the name,
-and `signoff run --record` on the same build then gave SIGNOFF PASS with 28
-checks passed, and `signoff run --release`, with its own output folder and
-the pending list and recorded figures that land with it, gave SIGNOFF PASS with 29 checks passed.
-The recorded figures are in `runs/signoff.csv`. A design is signed off only
-if both verdicts are SIGNOFF PASS and the project's own checks pass. Two own
-checks fail in release 1.4, both listed in `signoff/pending`: the droop budget
-of the decap cells, which no decap that fits in the frozen outline can meet,
-and the utilization, since the mended netlist fills 48.026 % of the frozen
-core against the 48 % of RTL freeze. Release 1.4 is therefore not signed off
-by that rule.
+Run `release_1_5` built every stage from an empty build folder in a clean
+checkout of commit 2007ca9 (`make handoff`, 8 threads). The commits from
+2007ca9 to e10dfcf change no input of a stage, and `make signoff
+SIGNOFF_ARGS=--record` in the same folder at commit 227ef4e found every stage
+up to date by content, ran every own check and gave SIGNOFF PASS with 28
+checks passed. `signoff run --release` at commit e10dfcf, with its own output
+folder and the pending list and recorded figures that land with it, gave
+SIGNOFF PASS with 29 checks passed. The kit's extra DRC decks pass on the final GDS
+(1,013 s). The commits after e10dfcf change only documents. A design is
+signed off only if both verdicts are SIGNOFF PASS and the project's own
+checks pass. One own check fails in release 1.5, as in releases 1.3 and 1.4,
+and is listed in `signoff/pending`: the droop budget of the decap cells,
+which no decap that fits in the frozen outline can meet. Release 1.5 is
+therefore not signed off by that rule.
 
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
@@ -60,8 +56,11 @@ by that rule.
 | 1.2 | 6989eba | `release_1_2_final` | SIGNOFF PASS, 28 checks passed, every project check passing, view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open |
 | 1.3 | 889e591 | `release_1_3` | SIGNOFF PASS, 28 checks passed, every project check passing but the decap droop budget (listed), view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open; the decap budget row of `signoff/pending` is the project's own |
 | 1.4 | 94c7e2e | `release_1_4` | SIGNOFF PASS, 28 checks passed (`signoff run --record` at 94c7e2e), every project check of `make signoff` at 86c3d57 passing but the decap droop budget and the utilization (both listed), view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open; the utilization and decap budget rows of `signoff/pending` are the project's own |
+| 1.5 | e10dfcf | `release_1_5` | SIGNOFF PASS, 28 checks passed (`make signoff` at 227ef4e), every project check passing but the decap droop budget (listed), view check with no figure over 2 ps, abstract against layout with 0 differences | SIGNOFF PASS, 29 checks passed, nothing open; the decap budget row of `signoff/pending` is the project's own |
 
-Release 1.3 adds the decap stage (`flow/decap.tcl`) and changes the ECO
+Release 1.4 mended three faults at the resets and took the fill of the
+frozen core to 48.026 % (run record "Resets at the Ports"). Release 1.3 adds
+the decap stage (`flow/decap.tcl`) and changes the ECO
 (`flow/eco.tcl`), the finish (`flow/finish.tcl`), the detailed routing
 stage's input and the sign-off target, which now also reads the supply at the
 fast corner and on a peak case and judges the decap budget. It changes no
@@ -81,17 +80,21 @@ fixes is 1,992.48 by 1,349.46 um of core in a die of 2,022.72 by 1,379.70 um
 (2,790,746.8 um2, within the specification's goal of 2,790,747 um2),
 derived in the Combiner Specification, section 11.1. From now on an RTL change
 needs a reason from a report, a review or a failing test, named in this file
-and in the run record. Release 1.4 changes the RTL of `combiner`,
-`ring_slave` and `output_stage` for the reset faults that the bench checks of
-run record "Resets at the Ports", section 2, show failing on release 1.3, and
-for findings P3 and P4 of the review of that change (Design Review, section
-11). It is the only RTL change since the freeze. Its netlist fills 48.026 %
-of the frozen core against the 48 % of RTL freeze, a miss listed in
-`signoff/pending`; the outline is unchanged.
+and in the run record. Release 1.4 changed the RTL of `combiner`,
+`ring_slave` and `output_stage` for the reset faults of run record "Resets at
+the Ports". Release 1.5 changes the RTL of `combiner`, `sync_cell`,
+`output_stage`, `ring_slave` and `config_registers` because `make
+reset-assertion` finds 43 paths on the final database of release 1.4 by which
+a reset pin reaches a D input of `ring_out_*` or `dn_*` with no clock edge to
+start them, so that a fall just before an edge can register a word part
+forwarded and part cleared, and for findings Q2, Q3 and S1 of the reviews of
+that change (Design Review, section 12). These are the only RTL changes
+since the freeze. The netlist of release 1.5 fills 47.596 % of the frozen
+core.
 
-The figures below come from run `release_1_4`: its `signoff run --record`
-at commit 94c7e2e, the own checks and supply readings of its `make signoff`
-at commit 86c3d57 on the same build, and its `signoff run --release`. The
+The figures below come from run `release_1_5`: its `make signoff
+SIGNOFF_ARGS=--record` at commit 227ef4e, with the own checks and supply
+readings, and its `signoff run --release`. The
 traffic window is the part of the sustained workload's run in which every
 traffic slot is computed (3,531 of its 34,816 cycles), and sign-off's own
 power and drop read the whole run, which is mostly table loading. The
@@ -99,28 +102,28 @@ following table gives the targets against the measured results.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 7.52 ns at slow_1p08V_125C, 5 % OCV | met, worst +0.114 ns at maximum RC | sign-off |
-| Hold | met at slow and fast | met, +0.252 ns at slow and +0.081 ns at fast | sign-off |
+| Core clock, setup | 7.52 ns at slow_1p08V_125C, 5 % OCV | met, worst +0.105 ns at maximum RC | sign-off |
+| Hold | met at slow and fast | met, +0.243 ns at slow and +0.081 ns at fast | sign-off |
 | Samples per frame | exactly 240 | 240 | sign-off bench, `workload` |
 | Latency, slot counter to output | at most 11 cycles | 10 cycles | sign-off bench, `workload` |
-| Utilization | 48 % at RTL freeze | 47.996 % of the frozen core at RTL freeze; 48.026 % in release 1.4, after the reset mend (listed in `signoff/pending`); 52.9 % routed | `make utilization`, sign-off |
+| Utilization | 48 % at RTL freeze | 47.996 % of the frozen core at RTL freeze; 47.596 % in release 1.5, with one tie cell for up to eight tied SRAM pins; 52.4 % routed | `make utilization`, sign-off |
 | Aspect ratio | 1:1 to 1.5:1 | 1.477 (core 1,992.48 x 1,349.46 um) | frozen outline |
 | Die area | at most 2,790,747 um2 | 2,790,746.8 um2 | sign-off goals |
-| Cells | about 30,000 (estimate), ceiling 60,000 | 30,296 logic cells against the 30,000 estimate, 36,268 with buffers and ties in synthesis, 40,660 routed | sign-off size, placement |
+| Cells | about 30,000 (estimate), ceiling 60,000 | 30,093 logic cells against the 30,000 estimate, 36,023 with buffers and ties in synthesis, 38,882 routed | sign-off size, placement |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 0 router markers | sign-off routing |
-| Static IR drop | 3 % per rail | VDD 0.08 % (0.98 mV), VSS 0.07 % (0.80 mV) over the whole run at typical; VDD 0.22 % (2.92 mV), VSS 0.08 % (1.04 mV) at fast_1p32V_m40C on the peak case in the traffic window, the most current | sign-off ir, `make supply-reading` |
+| Static IR drop | 3 % per rail | VDD 0.11 % (1.31 mV), VSS 0.07 % (0.86 mV) over the whole run at typical; VDD 0.14 % (1.87 mV), VSS 0.10 % (1.26 mV) at fast_1p32V_m40C on the peak case in the traffic window, the most current | sign-off ir, `make supply-reading` |
 | Supply current density | kit's DC limits | worst ratio 0.41 on sign-off's reading, 0.79 at fast on the peak case (own check) | `make current-density` |
-| Clock skew at port registers | 0.5 ns (sign-off bar) | 0.141 ns at slow | sign-off clocks |
-| Clock slew | 150 ps at typical (sign-off bar) | 50.5 ps worst of 2,962 `core_clk` register clock pins, 45.8 ps on `ring_clk`, 121.0 ps at the SRAM clock pins | sign-off clocks, clock report |
-| Clock nets round a macro | 0 (goal of release 1.2) | 0 of 1,916 | clock report |
-| Reset to the registers that act at the fall | within 7.52 ns (Combiner Interface, sections 3 and 8.3) | 3.269 ns to the ring decision, 2.493 ns to `dn_*`, 3.657 ns to `ring_out_*` at slow | `make reset-assertion` |
-| Power | none given | 54.1 mW over the workload's whole run at typical (23.3 mW in the SRAMs), 132.9 mW in its traffic window, 168.5 mW at fast on the peak case; leakage 0.080 mW at typical, 0.280 mW at fast | sign-off power, `make supply-reading` |
-| Decap | every gap of four sites or more (release 1.3) | 83,126 `sg13g2_decap_8` and 7,325 `sg13g2_decap_4`, 3.08 nF at typical | finish stage |
-| Droop estimate | 5 % of the supply in every 100.8 um square (specification, section 11.4) | not met: one cycle's charge over all the decap is 156 mV at typical and 171 mV at fast, and 155 of 235 squares exceed the budget; no decap that fits in the outline can meet it (listed in `signoff/pending`) | `make decap-budget` |
+| Clock skew at port registers | 0.5 ns (sign-off bar) | 0.135 ns at slow | sign-off clocks |
+| Clock slew | 150 ps at typical (sign-off bar) | 56.9 ps worst of 2,963 `core_clk` register clock pins, 72.9 ps on `ring_clk`, 41.2 ps at the SRAM clock pins | sign-off clocks, clock report |
+| Clock nets round a macro | 0 (goal of release 1.2) | 0 of 1,904 | clock report |
+| Reset paths to the port registers | none that no clock edge starts, but the accept decision within 7.52 ns (Combiner Interface, sections 3 and 8.3) | none; the accept decision 2.023 ns from `core_rst_n` and 2.183 ns from `ring_rst_n`; the port clears meet the output budgets by +18.183 ns (`ring_out_*`) and +0.156 ns (`dn_*`) at slow | `make reset-assertion` |
+| Power | none given | 53.9 mW over the workload's whole run at typical (23.3 mW in the SRAMs), 132.8 mW in its traffic window, 168.3 mW at fast on the peak case; leakage 0.081 mW at typical, 0.283 mW at fast | sign-off power, `make supply-reading` |
+| Decap | every gap of four sites or more (release 1.3) | 84,319 `sg13g2_decap_8` and 7,265 `sg13g2_decap_4`, 95.7 % of the free sites, 3.12 nF at typical | finish stage |
+| Droop estimate | 5 % of the supply in every 100.8 um square (specification, section 11.4) | not met: one cycle's charge over all the decap is 154 mV at typical and 169 mV at fast, and 149 to 151 of 235 squares exceed the budget; no decap that fits in the outline can meet it (listed in `signoff/pending`) | `make decap-budget` |
 | Coverage and mutants | 90 % of lines and branches; mutant bars 85 % and 70 % | 100 % of lines and branches; 93.3 % and 90 % of mutants caught | sign-off coverage and mutants |
-| DRC | no marker, kit's decks | 0 markers with the main decks, and the extra decks pass (run `release_1_4`) | sign-off drc, `make extra-decks` |
+| DRC | no marker, kit's decks | 0 markers with the main decks, and the extra decks pass (run `release_1_5`) | sign-off drc, `make extra-decks` |
 | LVS | clean | clean, decap cells included, SRAMs as black boxes | sign-off lvs |
-| Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.312 ns or more, crossbar slack 2.263 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
+| Bank path report | delivered | `doc/bank_paths.rst`: read slack 1.248 ns or more, crossbar slack 1.737 ns or more at maximum RC | `make bank_report`, `make bank_paths` |
 
 ## Closed and Open
 
@@ -133,15 +136,15 @@ Closed:
   self-checking testbench (`tb/`): twelve runs pass on the RTL, and the cases
   at `TERMS` = 3, 4 and 5 pass in a separate build.
 - RTL of every unit at full size (`rtl/`), frozen.
-- Coverage and mutants pass the sign-off bars. Four mutants survive. Two,
-  in the ring-side status copy, change only how fresh the copy is, inside the
-  specification's 12-ring-cycle window. The third, in the clear of the FIFO
-  head by the ring reset, can only change whether a write that meets a ring
-  reset is applied or lost, and the specification allows both. No test
-  allowed by the specification can catch them. The fourth inverts the reset
-  term of the output data gate (release 1.4). A bench check catches it from
-  a random register start, but sign-off's mutant runs start every register
-  from all ones, where it changes nothing (`tb/README.rst`, section 5).
+- Coverage and mutants pass the sign-off bars. Four mutants survive, and no
+  test that the specification allows can catch them (`tb/README.rst`,
+  section 5). Two, in the ring-side status copy, change only how fresh the
+  copy is, inside the specification's 12-ring-cycle window. The third, in the
+  clear of the FIFO head by the ring reset, can only change whether a write
+  that meets a ring reset is applied or lost, and the specification allows
+  both. The fourth leaves the first stage of the ring side's refusal flag
+  without reset, which only a reset pulse shorter than one ring cycle would
+  show, against the specification's minimum of three.
 - Constraints by mode (`constraints/`) and the flow from synthesis to GDS
   (`flow/`): floorplan on the frozen outline, power grid, scan, placement,
   clock trees, global and detailed routing, four ECO rounds on the routed
@@ -154,14 +157,22 @@ Closed:
   load lie on opposite sides of a macro) and the bank path report. Flat timing
   across a hierarchy does not apply, since the block is one flat level.
 - The bank path report (`doc/bank_paths.rst`, generated from run
-  `release_1_4`).
-- Resets at the ports (release 1.4): the ring side refuses writes and leaves
-  reads unanswered from the fall of `core_rst_n`, with its accept decision
-  taken in one register, and `ring_out_*` and `dn_*` change only at an edge of
-  their own clock. Bench checks of each, seen to fail on release 1.3, a review
-  of the change (Design Review, section 11, items P1 to P8) and `make
-  reset-assertion`, which times the reset pins through the clear of the reset
-  flags, as sign-off does not, and is seen to fail at a bound of 1 ns.
+  `release_1_5`).
+- Resets at the ports (releases 1.4 and 1.5): each reset pin is sampled at
+  both edges, so every clear starts at a clock edge, and `ring_out_*` and
+  `dn_*` give whole words up to a stated edge and then zero. Either pin
+  clears the ring side's ready state at once, with the accept decision taken
+  in one register, and each side clears its FIFO pointer only on the reset
+  that the other side has taken. Bench checks of each, seen to fail on the
+  RTL before the change, two reviews of the change (Design Review, section
+  12), the four-state check from the third core edge, and `make
+  reset-assertion`, which fails when a reset pin reaches a port register's D
+  input or a port by a path that no clock edge starts (43 such paths on the
+  final database of release 1.4) and times the clears that start at an edge
+  to the ports, as sign-off does not.
+- Fill of the frozen core: 47.596 % at the floorplan stage of run
+  `release_1_5`, within the 48 % of RTL freeze, with one tie cell driving up
+  to eight neighbouring tied SRAM pins.
 - Decap cells in every gap of four sites or more (release 1.3): a decap stage
   before detailed routing, an ECO that takes decap sites only where its cells
   land, and a finish that fills the rest, 95.6 % of the free sites in decap
@@ -186,7 +197,7 @@ Closed:
   read by OpenROAD and Yosys, with `VDD` and `VSS` as supply pins, and an
   abstract that matches the GDS (`make lef-gds`, 0 differences). Each check
   is also seen to fail on its planted fault.
-- In the sign-off of run `release_1_4`: lock (in CI), design, size, bench,
+- In the sign-off of run `release_1_5`: lock (in CI), design, size, bench,
   coverage, mutants, structure, crossings, equivalence, RTL match, gate-level
   simulation, placement, macros, grid, routing, antenna, power, IR drop, DRC
   (the kit's main decks), LVS, corners, parasitics, slack (setup and hold in
@@ -198,27 +209,27 @@ Closed:
 Open:
 
 - The droop budget of the specification (section 11.4) is not met: one core
-  cycle's charge over all the decap is 156 mV at typical and 171 mV at fast
-  against 60 and 66 mV, and 155 of 235 squares exceed the budget (run
-  `release_1_4`). Meeting it would take 2.6 times the capacitance that the
+  cycle's charge over all the decap is 154 mV at typical and 169 mV at fast
+  against 60 and 66 mV, and 149 to 151 of 235 squares exceed the budget (run
+  `release_1_5`). Meeting it would take 2.6 times the capacitance that the
   free sites hold, so it is listed in `signoff/pending` and `make signoff`
   fails on it. The estimate counts only the decap, and no dynamic drop
   analysis was run (Combiner Integration Notes, section 4.4 and item O2).
   Design review items D7 and D8 (a report line and a redundant pin access
-  call in the decap stage) are still open, since release 1.4 changed only the
-  resets.
-- Utilization: the mended netlist of release 1.4 fills 48.026 % of the frozen
-  core against the 48 % of RTL freeze. The 44 output registers that lost
-  their asynchronous clear each take a tie cell, since the kit has no
-  register without a clear pin, and a clear gate. It is listed in
-  `signoff/pending` and `make signoff` fails on it (`make utilization`). The
-  outline is unchanged.
-- A reset that falls just before an edge can still leave a word of `dn_*` or
-  `ring_out_*` that mixes old and cleared bits for one cycle, since the stages
-  before them are cleared asynchronously by the same reset. No check bounds
-  that window (Combiner Specification, section 6.2).
-- Release 1.4 was not rebuilt from an empty build folder at its final commit
-  (see Release).
+  call in the decap stage) are still open, since releases 1.4 and 1.5 changed
+  only the resets and the tie cells of the SRAM pins.
+- No gate-level simulation with the layout's delays drops a reset pin in
+  steps through the last nanoseconds before an edge. `make reset-assertion`
+  stands in for it. The accept decision register and the push register of
+  the ring slave sample a ready that falls with the pins, and their
+  metastability was not analysed beyond the ring cycle that they have to
+  resolve. Pulses below the 120 ns minimum (review items Q3 and S1) were run
+  only in the reviewers' directed benches, which are not part of the
+  testbench, and commit 2007ca9, the fix of item S1, was not reviewed.
+  The register that clears `dn_*` is commented in the RTL as placed beside
+  them, and no constraint places it. In run `release_1_5` it lies 380 um from
+  `dn_valid`, and its clear path meets the downlink output budget by
+  +0.156 ns at slow, a path that only `make reset-assertion` times.
 - The block carries no metal fill. The kit's density rules, run outside
   sign-off, fail on Metal2 to TopMetal2, and the decap cells now meet the
   Activ and Metal1 rules. Fill and its check are left to the chip (Combiner
@@ -263,8 +274,8 @@ Other targets are `make synth`, `make place`, `make check-floorplan`,
 `groute`, `decap`, `droute`, `eco`, `eco2`, `eco3`, `eco4` (sizing only),
 `finish` and `gds`,
 `make final_timing` (the flow's last reading of setup and hold on the final
-extraction, under each sign-off mode), `make reset-assertion` (the reset pins
-through the clear of the reset flags), `make utilization` (the netlist's fill
+extraction, under each sign-off mode), `make reset-assertion` (the reset paths to
+the port registers through clear pins), `make utilization` (the netlist's fill
 of the frozen core), `make reports` and `make signoff`,
 which rebuilds everything to GDS and runs the full `signoff` with the
 project's own checks: the flow's last timing reading, the reset assertion
