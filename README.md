@@ -229,7 +229,8 @@ Open:
   The register that clears `dn_*` is commented in the RTL as placed beside
   them, and no constraint places it. In run `release_1_5` it lies 380 um from
   `dn_valid`, and its clear path meets the downlink output budget by
-  +0.156 ns at slow, a path that only `make reset-assertion` times.
+  +0.156 ns at slow, a path that only `make reset-assertion` times. The
+  sharing of tie cells among tied SRAM pins was not reviewed.
 - The block carries no metal fill. The kit's density rules, run outside
   sign-off, fail on Metal2 to TopMetal2, and the decap cells now meet the
   Activ and Metal1 rules. Fill and its check are left to the chip (Combiner
